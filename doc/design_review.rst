@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was read against the requirements before design work, and read again
+later with fresh cases. Each row gives a case that failed on the plan as it
+stood, how serious it was, what changed, and the test or run that covers it
+now. Rows R1 to R12 come from the first reading and S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 33 lines five macros need 2 x 33 x 16 = 1,056 words each, so 6 to 8
+       macros are needed, and eight stacked macros (2,692 um) do not fit a
+       2,200 um core.
+     - high
+     - Above 32 lines the band buffer becomes two columns and the core grows.
+       The floorplan script finds the macros by query, so it follows
+       ``BAND_MACROS``.
+     - floorplan check in CI at the chosen ``BAND_LINES``
+   * - R2
+     - With contexts A, B, A, B at one symbol per cycle, the read of the third
+       symbol meets the write of the first on one edge and gets undefined
+       data; a stale full word written back loses the other context's update.
+     - high
+     - Every write in flight is compared with each read by word address and
+       the newest value of each context is merged. Each write changes only its
+       own byte through the bit mask. The base encoder and the decoder follow
+       the same rule.
+     - bench run ``halftone2``; encoder unit bench
+   * - R3
+     - A letter page has 6,600 = 206 x 32 + 8 lines. The last band of 8 lines
+       is never handed over, or the next page fills it and mixes two pages.
+     - high
+     - A band closes at ``BAND_LINES`` lines or at the end of the image, with
+       its valid line count; short bands give narrower layers, and every image
+       starts in a fresh half.
+     - bench runs ``pages`` (last bands of 8 and 1 lines, pages back to back)
+       and ``abort``
+   * - R4
+     - Line 0 of the first band reads lines -1 and -2 from the other half,
+       which holds the previous page, and a white top margin coded as typical
+       lines copies that stale line down the page.
+     - medium
+     - A first-band flag makes the rows above line 0 white for the context
+       and for the copy.
+     - bench run ``pages`` (a page after an all-black page); gate-level runs
+       from random and all-ones starts
+   * - R5
+     - With 36 lines and 6 macros a truncated stride of 13 puts word 78 of
+       line 0 and word 0 of line 1 on one address.
+     - medium
+     - The stride is ceil(80 / M), and M is the smallest count for which
+       2 x ``BAND_LINES`` x stride fits 1,024 words.
+     - address-map check for every ``BAND_LINES`` from 24 to 48, seen to fail
+       with the truncated stride
+   * - R6
+     - In scan shift, a 0 shifted into a reset synchroniser clears every core
+       flip-flop and the chains read zeros.
+     - high
+     - In ``test_mode`` every reset synchroniser passes ``rst_n`` through, the
+       soft-reset and BIST-hold terms are masked, and the shift constraints
+       hold ``rst_n`` inactive.
+     - scan shift simulation of every chain on the final netlist
+   * - R7
+     - The core soft-reset bit's own handshake is cleared by the reset, so the
+       reset repeats; after an input-port reset the parser still holds a
+       0xFF and takes the next header's first 0x00 as stuffing.
+     - high
+     - Reset bits, both sides of the ring crossing and BIST are reset by
+       ``rst_n`` only; the input-port reset returns the parser to its header
+       state and ends the decoder's image.
+     - bench runs ``resets`` and ``abort`` (a stream cut after 0xFF)
+   * - R8
+     - BIST_EN guarded on one port only, so the first March write can land on
+       an extra clock edge; BIST started mid-band leaves test patterns in the
+       state memories and the table.
+     - high
+     - BIST holds the core in reset, changes BIST_EN only with both enables
+       low around it on every port, and the wrapper asserts the rule; the
+       table must be loaded again. Groups are chosen so BIST power stays below
+       the workload's.
+     - wrapper assertion in every run; bench run ``bist``; BIST simulation on
+       the final netlist
+   * - R9
+     - An asynchronous clear of the divider gives ``out_clk`` a 2 ns high
+       pulse when a reset arrives just after a rising edge.
+     - medium
+     - The divider is cleared on a ``clk`` edge by the chip reset only; a soft
+       core reset leaves ``out_clk`` running.
+     - bench run ``outclk``
+   * - R10
+     - Sizing the core from the first synthesis ends near 57% utilization
+       once scan, the tree, repair and hold cells are in.
+     - medium
+     - The core is sized from the projected routed cell area, 1.35 times the
+       first synthesis, and utilization is measured on the routed database.
+     - utilization check on the placed and the routed database
+   * - R11
+     - Spare groups on a plain grid leave the centre of the 1024x32 macro and
+       the back edges of the band-buffer macros over 200 um from a group.
+     - medium
+     - Groups sit in a row gap between the backs of the band-buffer pairs and
+       against the middle of each long macro side, with the halo opened
+       there.
+     - spare-distance script on the final layout
+   * - R12
+     - 497 pixels per 1,000 cycles is 52.7 Mpixel/s, below 53, and a count
+       inside one band misses the band change.
+     - medium
+     - The goal is 499.5 per 1,000 cycles over two consecutive full-width
+       dense bands, band change included.
+     - bench run ``workload`` against the locked goal
+   * - S1
+     - Contexts A and B share word W and only A has a write in flight. On
+       the edge where A's state is written, B's read of W returns undefined
+       data, and a merge that replaces only A's byte keeps B's undefined byte.
+       A model that returns the old word hides it.
+     - high
+     - Each write in flight carries its complete merged word. On a same-edge
+       address match the SRAM output is discarded and that word is used, then
+       newer writes are merged. All three state memories work this way.
+     - encoder and decoder unit benches with a RAM model that returns X on a
+       same-address read and write; bench run ``halftone2``
+   * - S2
+     - A soft reset clears the parser or the datapath asynchronously next to
+       logic and SRAMs that keep running, so the decoder may take half-old
+       values and a macro may see its pins change at its clock edge.
+     - high
+     - A ``clk`` register blocks the parser's outputs and holds every
+       functional SRAM enable low one cycle before the reset asserts, and
+       until after it is released.
+     - reset controller unit bench; bench run ``resets``
+   * - S3
+     - A core reset in the middle of a packet leaves the engine controller
+       counting payload words that never come, and it reads the next header
+       as payload.
+     - high
+     - The first word after every core reset is 0xFFFF, which no header or
+       payload word can equal and which ends any open packet.
+     - bench runs ``resets`` and ``bist``
+   * - S4
+     - The power workload averages two bands, but the encoders are idle for
+       about 47% of each band, so the peak load (decode while rotating and
+       encoding) is counted at about half.
+     - medium
+     - Power is taken from a window of the workload run in which the decoder,
+       transposer, filter and both encoders are all busy; the whole run still
+       gives the throughput figure.
+     - workload run's window figures, read by sign-off's power check
+   * - S5
+     - An ABORT just after a band closes leaves an open half with no lines;
+       closing it would send a band of width 0 or hang the transposer.
+     - medium
+     - An image that ends with no complete line in the open half frees that
+       half without closing a band, starting the transposer or sending a
+       packet.
+     - bench run ``abort``

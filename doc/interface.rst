@@ -1,0 +1,275 @@
+Interface
+=========
+
+This page gives everything that you can see at the pads and in the registers
+of the BRC, with the outcome wherever two requests can meet on one address or
+resource. The function behind it is in :doc:`specification`.
+
+Pads
+----
+
+Every signal goes through a kit I/O cell. Outputs use ``sg13g2_IOPadOut16mA``,
+because a 4 mA pad needs 8.6 ns into the 10 pF board load at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Pad
+     - Dir
+     - Edge
+     - Function
+   * - ``in_clk``
+     - in
+     - west
+     - input port clock from the host, 53 MHz at most
+   * - ``in_valid``
+     - in
+     - west
+     - the host offers ``in_data``
+   * - ``in_ready``
+     - out
+     - west
+     - the BRC accepts a word
+   * - ``in_data[15:0]``
+     - in
+     - west
+     - compressed input words
+   * - ``out_clk``
+     - out
+     - east
+     - forwarded output clock, ``clk`` / 2
+   * - ``out_valid``
+     - out
+     - east
+     - ``out_data`` holds a word
+   * - ``out_ready``
+     - in
+     - east
+     - the engine controller accepts a word
+   * - ``out_data[15:0]``
+     - out
+     - east
+     - packet words
+   * - ``ring_clk``
+     - in
+     - north
+     - register ring clock, 25 MHz
+   * - ``ring_sync_in``, ``ring_data_in``
+     - in
+     - north
+     - request frames
+   * - ``ring_sync_out``, ``ring_data_out``
+     - out
+     - north
+     - response frames
+   * - ``irq``
+     - out
+     - north
+     - interrupt, STATUS masked by IRQ_ENABLE
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - north
+     - memory BIST result
+   * - ``clk``
+     - in
+     - south
+     - core clock, 106 MHz
+   * - ``rst_n``
+     - in
+     - south
+     - chip reset, active low
+   * - ``test_mode``
+     - in
+     - south
+     - scan test mode; 0 in normal operation
+   * - ``scan_en``
+     - in
+     - south
+     - scan shift enable
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - south
+     - scan chains
+
+Each edge also has three core supply pads and one pair of I/O supply pads.
+
+Input port
+----------
+
+``in_valid`` and ``in_data`` are sampled, and ``in_ready`` is launched, on the
+rising edge of ``in_clk``. A word is transferred on a rising edge of ``in_clk``
+at which ``in_valid`` and ``in_ready`` are both 1. While ``in_valid`` is 1 and
+``in_ready`` is 0 you must hold the word. The host drives its inputs at most
+8.5 ns after the edge and samples ``in_ready`` with the same budget.
+
+``in_ready`` is 0 while either side of the input FIFO is in reset, and for the
+first ``in_clk`` edges after the release until both sides are running. It is
+also 0 while the FIFO is full, for example while the decoder waits for a free
+band half or while BIST runs.
+
+Output port
+-----------
+
+``out_clk`` is ``clk`` divided by 2. ``out_valid`` and ``out_data`` change on
+the ``clk`` edge that raises ``out_clk``, and ``out_ready`` is sampled on that
+same edge. A word is transferred on a rising edge of ``out_clk`` at which
+``out_valid`` and ``out_ready`` are both 1; you sample ``out_data`` there. Once
+``out_valid`` is 1 the word is held until it is transferred, except that a
+core reset drops it. The engine controller drives ``out_ready`` at most 8.5 ns
+after the rising edge of ``out_clk``.
+
+``out_clk`` runs from the release of the chip reset on. A chip reset lets the
+current high phase finish and holds ``out_clk`` low. A soft core reset and BIST
+leave ``out_clk`` running and hold ``out_valid`` low.
+
+Register ring
+-------------
+
+``ring_sync_in`` and ``ring_data_in`` are sampled, and ``ring_sync_out`` and
+``ring_data_out`` are launched, on the rising edge of ``ring_clk``, with 16 ns
+each way. A request frame is 40 bits, most significant first, and
+``ring_sync_in`` is 1 with its first bit.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Bits
+     - Request
+     - Response
+   * - 39
+     - 1 write, 0 read
+     - as in the request
+   * - 38 to 32
+     - register address
+     - as in the request
+   * - 31 to 0
+     - write data
+     - register value after the access
+
+The response starts within 16 ``ring_clk`` cycles after the last bit of the
+request, with ``ring_sync_out`` 1 on its first bit. ``ring_data_out`` is 0
+between responses. Send the next request only after the response has ended. A
+request that starts earlier is dropped without a response, and
+STATUS.ring_overrun is set.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x00
+     - ID
+     - R
+     - 0x42524301
+   * - 0x01
+     - CONTROL
+     - RW
+     - [0] core soft reset, [1] input-port soft reset
+   * - 0x02
+     - STATUS
+     - R, W1C
+     - [0] image ended, [1] stream error, [2] write refused, [3] ring overrun,
+       [4] BIST done, [5] BIST failed
+   * - 0x03
+     - IRQ_ENABLE
+     - RW
+     - [5:0], one bit for each STATUS bit
+   * - 0x04
+     - BIST
+     - W, R
+     - write [0] = 1 starts; read [0] running, [1] done, [2] failed,
+       [16 + k] macro k failed
+   * - 0x05
+     - TABLE_ADDR
+     - RW
+     - [8:0] next prediction table word
+   * - 0x06
+     - TABLE_DATA
+     - W
+     - writes the table word at TABLE_ADDR, then TABLE_ADDR increments
+   * - 0x07
+     - COUNT
+     - R
+     - [15:0] images ended, [31:16] bands closed, both since the last core
+       reset
+
+Unused addresses read 0 and ignore writes. STATUS bits are sticky; writing 1
+clears a bit, and an event in the same cycle wins over the clear. ``irq`` is
+the OR of STATUS and IRQ_ENABLE, and ``irq``, ``bist_done`` and ``bist_fail``
+come from ``ring_clk`` registers.
+
+The BIST fail bits count band-buffer macros first, then the decoder states,
+the base-layer states, the differential-layer states and the prediction
+table. With ``BAND_LINES`` = 32 these are bits 16 to 20, 21, 22, 23 and 24.
+
+Shared resources and their outcome
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - Band-buffer macro: decoder write, decoder read (context row or copy
+       source) and transposer read in one cycle
+     - One access per macro per cycle, in the order decoder write, decoder
+       read, transposer read. The loser waits and retries the next cycle. The
+       decoder and transposer never use one half except that the decoder reads
+       the last two lines of the half being turned, so no request changes data
+       that another reads.
+   * - Two-port state SRAM: a read and a write of one word in one cycle
+     - The SRAM's own result is undefined, so it is never used. Every write
+       in flight carries the complete merged word, and a read of that word
+       takes the newest value of each context from it. Each write changes only
+       its own context's byte through the bit mask.
+   * - Register writes while a band is running
+     - CONTROL, IRQ_ENABLE, TABLE_ADDR and STATUS writes act at once. They
+       change no image in progress, except the resets of CONTROL.
+   * - TABLE_DATA write while the differential encoder has a band open, or
+       during a core reset
+     - Refused: the table is unchanged, TABLE_ADDR does not move, and
+       STATUS.write_refused is set. Load the table while the output is idle,
+       after reset or BIST.
+   * - BIST start while an image is in progress
+     - BIST starts at once and holds the core in reset. The image and every
+       band in the buffer are lost; 0xFFFF is the first output word after the
+       run.
+   * - A request frame before the previous response has ended
+     - Dropped, STATUS.ring_overrun set.
+   * - Input-port reset while the decoder codes a line
+     - The decoder ends its image as with ABORT: complete lines are kept as a
+       short band, the partial line is dropped, and an empty open half is
+       freed. The rest of the chip goes on with the bands it holds.
+   * - Core reset during an output packet
+     - The packet is cut. The first word after the reset is 0xFFFF, which
+       ends it for the receiver.
+
+Resets
+------
+
+``rst_n`` may be asserted at any time and asynchronously clears every domain.
+Hold it low for at least 200 ns with ``clk``, ``in_clk`` and ``ring_clk``
+running: the longest need is four ``ring_clk`` cycles (160 ns) for the ring
+port's synchroniser and the status outputs. After the release
+
+- the register ring answers the first request that starts 4 ``ring_clk``
+  cycles later or after;
+- ``in_ready`` rises within 4 ``in_clk`` and 4 ``clk`` cycles;
+- ``out_clk`` starts toggling within 4 ``clk`` cycles, and the first word
+  offered on the output port is 0xFFFF.
+
+A soft reset bit acts as long as it holds 1. Write 1, wait at least 1 us, and
+write 0; two ring writes in a row already take longer than that. The 1 us
+covers 4 cycles of the slowest legal ``in_clk`` (about 4 MHz). A soft reset of
+the core or the input port takes effect within 3 ``clk`` cycles of the
+register write. The first word that you may send after an input-port reset is
+accepted on the first ``in_clk`` edge at which ``in_ready`` is 1, and it is
+taken as the first word of a new header.

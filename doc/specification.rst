@@ -1,0 +1,567 @@
+Band rotation codec
+===================
+
+The band rotation codec (BRC) sits between a printer's host controller and its
+engine controller. The host sends a page as a compressed portrait image. The
+BRC decodes it one band at a time into a two-band buffer, turns every full band
+by 90 degrees, and encodes the turned band again as two layers, a
+half-resolution base layer and a full-resolution differential layer, which the
+engine controller receives in packets. One band is decoded while the other is
+turned and encoded, so a page streams through the chip at the decoder's rate.
+
+The chip is built in IHP SG13G2 with 78 pads, nine SRAM macros and about 32,000
+standard cells, and runs its core at 106 MHz. This document is the
+specification. What you see at the ports and registers, with every ordering
+rule, is in :doc:`interface`. The floorplan and its sizes are in
+:doc:`floorplan`, and the findings of the plan's review in
+:doc:`design_review`.
+
+Data flow
+---------
+
+Data moves from west to east across the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 48 20
+
+   * - Unit
+     - Clock
+     - Function
+     - Rate
+   * - ``brc_rx_port``, ``brc_async_fifo``
+     - ``in_clk``, ``clk``
+     - input registers and a 16-word Gray-pointer FIFO into the core
+     - one word per ``in_clk``
+   * - ``brc_marker_parser``
+     - ``clk``
+     - header, stuffing and markers; bytes to the decoder
+     - two bytes per cycle at peak
+   * - ``brc_decoder``, ``brc_arith_decoder``
+     - ``clk``
+     - three-line context, typical prediction, line copy
+     - one pixel per two cycles; 64 pixels per cycle on a copy
+   * - ``brc_band_buffer``
+     - ``clk``
+     - ``BAND_MACROS`` single-port macros, arbitration, read registers
+     - one access per macro per cycle
+   * - ``brc_transposer``
+     - ``clk``
+     - turns 64-pixel word columns into rotated lines
+     - one rotated line per cycle at peak
+   * - ``brc_rr_filter``
+     - ``clk``
+     - half-resolution image
+     - one low-resolution pixel per cycle
+   * - ``brc_base_encoder``
+     - ``clk``
+     - base layer
+     - one pixel per two cycles
+   * - ``brc_diff_encoder``
+     - ``clk``
+     - differential layer with typical and deterministic prediction
+     - one pixel per cycle
+   * - ``brc_arith_encoder``
+     - ``clk``
+     - coder core, one in each layer encoder
+     - one symbol per cycle
+   * - ``brc_out_merge``, ``brc_tx_port``
+     - ``clk``
+     - packets of both layers onto the output port, ``out_clk``
+     - one word per ``out_clk``
+   * - ``brc_ring_port``, ``brc_regfile``
+     - ``ring_clk``, ``clk``
+     - register ring, registers, prediction table load
+     - one bit per ``ring_clk``
+   * - ``brc_mbist_ctrl``, ``brc_mbist_collar``
+     - ``clk``
+     - March C- through every macro's BIST port
+     - one access per macro per cycle
+
+The design is parameterised by ``BAND_LINES``, the number of lines in a band.
+The chip is built with ``BAND_LINES`` = 32. Values from 24 to 48 are legal;
+they change ``BAND_MACROS`` and the transposer's size (about 200 cells per band
+line).
+
+Pixels and image lines
+----------------------
+
+A pixel is 1 for black and 0 for white. An image line of width W (1 to 5,120
+pixels) occupies up to 80 words of 64 bits. Pixel x lies in word ``x >> 6`` at
+bit ``63 - (x & 63)``, so the leftmost pixel of a word is its most significant
+bit. Bits of the last word beyond W are 0.
+
+Wherever a context, a copy or the filter reads a pixel outside an image (left
+or right of the line, above line 0 of the image or below its last line), the
+pixel reads as 0.
+
+Input stream
+------------
+
+The host sends 16-bit words, the earlier byte in bits 15 to 8. Each image is a
+header followed by its stripes. The header starts on a word boundary and is not
+escaped.
+
+.. list-table:: Image header
+   :header-rows: 1
+   :widths: 12 20 50 18
+
+   * - Byte
+     - Field
+     - Meaning
+     - Legal values
+   * - 0, 1
+     - XD
+     - width in pixels, most significant byte first
+     - 1 to 5,120
+   * - 2, 3
+     - YD
+     - height in lines, most significant byte first
+     - 1 to 65,535
+   * - 4
+     - L0
+     - lines per stripe
+     - 1 to 255
+   * - 5
+     - TX
+     - horizontal offset of the adaptive-template pixel
+     - 2 to 15
+   * - 6
+     - options
+     - bit 0 enables typical prediction (TPGDON); bits 7 to 1 are 0
+     - 0, 1
+   * - 7
+     - reserved
+     - 0
+     - 0
+
+The image is coded in stripes of L0 lines; the last stripe ends at line YD - 1
+and may be shorter. A stripe is the arithmetic coder's output, in which every
+data byte 0xFF is followed by a stuffing byte 0x00, ended by a marker.
+
+.. list-table:: Markers
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Marker
+     - Bytes
+     - Action
+   * - ESC STUFF
+     - FF 00
+     - a data byte 0xFF
+   * - SDNORM
+     - FF 02
+     - end of stripe
+   * - SDRST
+     - FF 03
+     - end of stripe; all 1,024 decoder states return to 0 before the next
+       stripe
+   * - ABORT
+     - FF 04
+     - the image ends; inside stripe data it first ends the stripe like any
+       marker
+   * - NEWLEN
+     - FF 05, two bytes
+     - a new height YD (1 to 65,535), most significant byte first; allowed only
+       directly after SDNORM or SDRST
+   * - any other
+     - FF xx
+     - stream error
+
+The arithmetic decoder is initialised at the start of every stripe. If it
+reaches a marker before it has decoded the stripe's last line, it is fed 0x00
+bytes until it has. The parser then drops bytes up to and including the next
+marker, which must be SDNORM or SDRST, or ABORT, which ends the image. An ABORT
+inside stripe data therefore keeps that stripe's lines, decoded on 0x00 bytes.
+This makes the lines that an aborted image keeps independent of how far the
+decoder reads ahead. An ABORT in place of a stripe's first byte ends the image
+with the earlier stripes' lines. A NEWLEN
+after that marker changes the height; if the new height is at or below the
+number of lines already decoded, the image ends there. Otherwise the image
+ends after the stripe that holds line YD - 1 and its marker.
+
+After an image ends, normally or by ABORT, the parser drops the rest of the
+current 16-bit word, so the next header starts on the next word.
+
+Stream errors
+~~~~~~~~~~~~~
+
+An illegal header field, an unknown marker, a marker other than SDNORM, SDRST
+or ABORT at the end of a stripe, or a NEWLEN anywhere else is a stream error.
+STATUS.stream_error is set, the image ends as if ABORT had been read, and the
+parser accepts and drops every further word until an input-port reset or a
+core reset.
+
+Decoder
+-------
+
+The decoder keeps 1,024 probability states of eight bits each (the MPS value
+in bit 7 and the state index in bits 6 to 0). They are all 0 at the start of an
+image and after SDRST. The context of pixel (x, y) has ten bits, bit 9 first:
+
+.. code-block:: text
+
+   cx = { p(y-2,x-1), p(y-2,x), p(y-2,x+1),
+          p(y-1,x-2), p(y-1,x-1), p(y-1,x), p(y-1,x+1), p(y-1,x+2),
+          p(y,x-1), p(y,x-TX) }
+
+The last pixel is the adaptive-template pixel.
+
+With typical prediction enabled, a pseudo-pixel S(y) is decoded at the start of
+every line with context 0x195, which shares its state with pixel context 0x195.
+The line is typical when T(y) = S(y) XOR T(y-1) is 1, with T(-1) = 0 at the
+start of each image. A typical line is a copy of the line above it (line -1 is
+white) and has no coded pixels. Without typical prediction every pixel is
+coded.
+
+Rows above line 0 of an image read as white both in the context and as the
+source of a copy, whatever the band buffer holds there.
+
+Arithmetic coder
+----------------
+
+The coder is the QM-coder of ITU-T Recommendation T.82 (JBIG), with the
+probability estimation table of that recommendation. The encoder registers are
+A (17 bits), C (28 bits), the shift counter CT, the count SC of held 0xFF bytes
+and a one-byte output buffer. The encoder works as follows.
+
+.. code-block:: text
+
+   INIT:     A = 0x10000, C = 0, CT = 11, SC = 0, buffer empty
+
+   ENCODE(cx, pix):
+       lsz = LSZ[index]
+       A = A - lsz
+       if pix != mps:
+           if A >= lsz: C = C + A; A = lsz
+           state = (mps XOR SWITCH[index]) << 7 | NLPS[index]
+       else:
+           if A >= 0x8000: done
+           if A < lsz: C = C + A; A = lsz
+           state = mps << 7 | NMPS[index]
+       repeat
+           A = A << 1; C = C << 1; CT = CT - 1
+           if CT == 0: BYTEOUT; C = C & 0x7FFFF; CT = 8
+       until A >= 0x8000
+
+   BYTEOUT:
+       t = C >> 19
+       if t > 0xFF:  emit(buffer + 1) if held; emit 0x00 SC times; SC = 0; buffer = t & 0xFF
+       if t == 0xFF: SC = SC + 1
+       if t < 0xFF:  emit(buffer) if held; emit 0xFF SC times; SC = 0; buffer = t
+
+   FLUSH:
+       t = (A - 1 + C) & 0xFFFF0000
+       C = t + 0x8000 if t < C, else t
+       C = C << CT
+       if C & 0xF8000000: emit(buffer + 1) if held; emit 0x00 SC times
+       else:              emit(buffer) if held; emit 0xFF SC times
+       emit((C >> 19) & 0xFF); emit((C >> 11) & 0xFF)
+
+``emit(b)`` writes b and, if b is 0xFF, a stuffing byte 0x00 after it. The
+decoder is the inverse of this encoder; its register layout is free.
+
+Band buffer
+-----------
+
+The band buffer holds two halves of ``BAND_LINES`` lines each, in ``BAND_MACROS``
+single-port 1024x64 macros. With M macros and the stride S = ceil(80 / M),
+word w of line l in half b lies in macro ``w mod M`` at address
+``(b * BAND_LINES + l) * S + w / M``. M is the smallest count for which
+2 x ``BAND_LINES`` x S is at most 1,024, so 32 lines fill five macros exactly.
+
+.. list-table:: Macro count
+   :header-rows: 1
+
+   * - ``BAND_LINES``
+     - ``BAND_MACROS``
+     - stride
+     - words used per macro
+   * - 24, 25
+     - 4
+     - 20
+     - 960, 1,000
+   * - 26 to 32
+     - 5
+     - 16
+     - 832 to 1,024
+   * - 33 to 36
+     - 6
+     - 14
+     - 924 to 1,008
+   * - 37 to 42
+     - 7
+     - 12
+     - 888 to 1,008
+   * - 43 to 48
+     - 8
+     - 10
+     - 860 to 960
+
+Consecutive words of a line lie in different macros. A typical-line copy reads
+word w of the line above while it writes word w - 2 of the new line, and the
+transposer reads its column from a macro that neither uses in most cycles.
+
+Image line y is band line ``y mod BAND_LINES`` of band ``y / BAND_LINES``.
+Bands use the halves in turn; the first band after a core reset uses half 0,
+and every image starts in the next half in turn. A band is closed when it holds
+``BAND_LINES`` lines, or when the image ends with at least one complete line in
+the open half. That count n is the band's valid line count. If the image ends
+with no complete line in the open half, the half is freed again: no band is
+closed, the transposer does not start and no packet is sent. A closed band
+carries its valid line count, the image width, whether it is the first band of
+its image, and its number within the image.
+
+The decoder writes only the half that it is filling, and reads only that half
+and the last two lines of the other half. The transposer reads only a closed
+half. The decoder waits for a free half when both are taken.
+
+Rotation
+--------
+
+A closed band of n lines and width W becomes a rotated image R of H = W lines
+of n pixels, turned counter-clockwise:
+
+.. code-block:: text
+
+   R(r, i) = band line i, column W-1-r        for r = 0 .. H-1, i = 0 .. n-1
+
+The transposer reads 64-pixel word columns from word ``(W-1) >> 6`` down to 0,
+one read from each band line, and releases the half once it has read the last
+column.
+
+Resolution reduction
+--------------------
+
+The base layer is the low-resolution image Lo of H' = ceil(H/2) lines of
+n' = ceil(n/2) pixels, with h = R:
+
+.. code-block:: text
+
+   S = 4 h(2j,2i)
+     + 2 (h(2j-1,2i) + h(2j+1,2i) + h(2j,2i-1) + h(2j,2i+1))
+     +   (h(2j-1,2i-1) + h(2j-1,2i+1) + h(2j+1,2i-1) + h(2j+1,2i+1))
+     - 3 (L(j-1,i-1) + L(j-1,i) + L(j-1,i+1) + L(j,i-1))
+
+   L(j,i) = 1 if S > 4, else 0
+
+Encoded layers
+--------------
+
+Each band gives one base-layer stream and one differential-layer stream. Each
+stream is one stripe: INIT, the band's symbols, FLUSH, then SDNORM (FF 02). All
+probability states are 0 at the start of every band.
+
+Base layer
+~~~~~~~~~~
+
+Lo is coded with the decoder's context, with TX = 2 and without typical
+prediction. The states are 1,024 bytes.
+
+Differential layer
+~~~~~~~~~~~~~~~~~~
+
+R is coded with Lo known. For pixel (y, x) with j = y >> 1 and i = x >> 1 the
+context has twelve bits, bit 11 first:
+
+.. code-block:: text
+
+   cx = { y&1, x&1, L(j-1,i), L(j,i-1), L(j,i), L(j+1,i),
+          h(y-1,x-1), h(y-1,x), h(y-1,x+1), h(y-1,x+2), h(y,x-1), h(y,x-2) }
+
+Typical prediction works on line pairs. At the start of every even line 2j a
+symbol T(j) is coded with context 0xFFF. T(j) is 1 when, for every i whose 3x3
+neighbourhood in Lo (lines j-1 to j+1, pixels i-1 to i+1) has one colour c,
+every pixel of R in lines 2j, 2j+1 and pixels 2i, 2i+1 is c. T(j) is coded for
+the last pair too, even if its odd line does not exist.
+
+Pixels are coded line by line from x = 0. A pixel is skipped when T(j) is 1
+and the neighbourhood of L(j,i) has one colour. Otherwise a pixel with both y
+and x odd is skipped when the deterministic prediction table gives it. Every
+other pixel is coded with its context.
+
+Deterministic prediction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pixel (2j+1, 2i+1) is the last pixel of the filter's window for L(j,i). Its
+table index has 13 bits, bit 12 first:
+
+.. code-block:: text
+
+   { L(j,i), L(j-1,i-1), L(j-1,i), L(j-1,i+1), L(j,i-1),
+     h(2j-1,2i-1), h(2j-1,2i), h(2j-1,2i+1),
+     h(2j,2i-1), h(2j,2i), h(2j,2i+1),
+     h(2j+1,2i-1), h(2j+1,2i) }
+
+Entry k is two bits at bits ``2(k & 15) + 1`` and ``2(k & 15)`` of table word
+``k >> 4``, so the table is 512 words of 32 bits. Entry 2 means the pixel is 0,
+3 means it is 1, and 0 or 1 means it is coded. The table is data: you load it
+over the register ring. The one that matches the filter has, for each index,
+2 or 3 where exactly one value of the pixel gives L(j,i) back through the
+filter, and 0 otherwise. The reference model derives it.
+
+Output packets
+--------------
+
+A layer's band stream, its bytes followed by SDNORM and, if the count is odd, a
+pad byte 0x00, is packed into 16-bit words with the earlier byte in bits 15 to
+8. The words leave in packets of a header and 1 to 16 payload words of one
+layer of one band.
+
+.. list-table:: Packet header
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 15
+     - layer: 0 base, 1 differential
+   * - 14
+     - first band of its image
+   * - 13
+     - bit 0 of the band's number within its image
+   * - 12 to 7
+     - width of the layer's image minus 1: n - 1 for the differential layer,
+       n' - 1 for the base layer
+   * - 6 to 0
+     - payload words, 1 to 16
+
+A packet closes when it holds 16 words or when its layer's band stream ends.
+Each layer's packets leave in order. The order of packets between the two
+layers is free, so neither encoder waits for the other, and only a full output
+FIFO stalls an encoder.
+
+The first word after every core reset (the chip reset, the soft core reset and
+the end of memory BIST) is 0xFFFF. It ends any packet that the receiver still
+had open. No header equals it, because the width field is at most 47, and no
+payload word does, because every 0xFF byte is followed by 0x00.
+
+Throughput
+----------
+
+The decoder codes one pixel every two cycles on a dense halftone and copies a
+typical line at 64 pixels a cycle. A full-width line of 5,120 coded pixels
+therefore takes 10,240 cycles, and the decoder may spend about 10 cycles more
+per line on the typical-prediction symbol, the line change and the band
+change. Over two consecutive full-width dense bands, counted from the first
+pixel of the first to the last pixel of the second, it reaches at least 499.5
+pixels per 1,000 cycles, which is 53 Mpixel/s at 106 MHz. A letter page at 600
+dpi (5,100 by 6,600 pixels) then takes 0.64 s.
+
+The differential encoder codes one symbol per cycle, so a dense band of
+163,840 pixels takes about 166,000 cycles with its typical-prediction symbols,
+about half the decoder's time for the same band. The base encoder codes a
+quarter of the pixels at one per two cycles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - south pad
+     - 9.43 ns (106 MHz); 40 ns in scan shift
+     - every core unit
+   * - ``in_clk``
+     - west pad, from the host
+     - 18.86 ns (53 MHz) or longer
+     - input registers, FIFO write side
+   * - ``ring_clk``
+     - north pad
+     - 40 ns (25 MHz)
+     - ring port and status outputs
+   * - ``clk_div2``
+     - divide-by-2 register of ``clk`` and its clock buffer
+     - 18.86 ns
+     - drives the ``out_clk`` pad
+   * - ``out_clk``
+     - east pad, forwarded
+     - 18.86 ns
+     - output port
+
+``in_clk`` and ``ring_clk`` are asynchronous to ``clk``. Every crossing goes
+through a two-flip-flop synchroniser, a Gray-coded FIFO pointer, or held data
+qualified by a synchronised handshake. The constraints bound each crossing by
+``set_max_delay -ignore_clock_latency`` of at most one destination period.
+
+The ``out_clk`` divider has no asynchronous clear. The chip reset clears it on
+a ``clk`` edge, so ``out_clk`` always completes its high phase and stops low.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously everywhere and is released through a reset
+synchroniser in each clock domain. Two register bits give soft resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n`` (chip)
+     - everything, including the ``out_clk`` divider on a ``clk`` edge
+     -
+   * - CONTROL[0] (core)
+     - input port, FIFO, parser, decoder, band buffer control, transposer,
+       filter, encoders, output stage; ``out_valid`` goes low
+     - register file, ring crossing, reset bits, BIST controller, ``out_clk``
+   * - CONTROL[1] (input port)
+     - input port, FIFO (both sides), parser (back to its header state, stream
+       error cleared); the decoder ends its image as ABORT would
+     - everything else
+   * - memory BIST
+     - holds the core reset for the whole run
+     -
+
+Before a soft reset or the BIST hold asserts, a ``clk`` register blocks the
+parser's outputs and holds every functional SRAM enable low. The reset asserts
+one cycle later, and the block is removed after the reset has been released.
+The decoder therefore sees an orderly abort, and no SRAM sees a clock edge with
+its pins changing under a clear.
+
+No port accepts a transfer while the logic behind it is in reset. ``in_ready``
+is 0 while either side of the input FIFO is in reset, and ``out_valid`` is 0
+while the output stage is. The minimum lengths and the behaviour of the first
+cycles after each reset are in :doc:`interface`.
+
+In ``test_mode`` every reset synchroniser passes ``rst_n`` straight through,
+and the soft-reset and BIST-hold terms are masked, so shifting a scan chain
+never resets a domain.
+
+Memory BIST
+-----------
+
+You start BIST by writing 1 to BIST[0] over the ring. The controller holds the
+core in reset for the whole run, so ``in_ready`` and ``out_valid`` stay low and
+any image in progress is lost. It runs March C-
+({w0}, up {r0, w1}, up {r1, w0}, down {r0, w1}, down {r1, w0}, {r0}) on every
+macro through its BIST port at 106 MHz. A two-port macro is written through
+port A and read through port B. The macros are tested in groups, band-buffer
+macros two at a time and then the rest, so that BIST power stays below the
+functional workload's.
+
+A port's BIST_EN changes only while its MEN and BIST_MEN have been low on the
+edge before and stay low on the edge after, as the SRAM datasheet requires.
+Each SRAM wrapper checks this rule with an assertion.
+
+``bist_done`` rises at the end of the run, and ``bist_fail`` with it if any
+read differed. Both hold until the next start or the chip reset. BIST leaves
+test patterns in every macro, so you must load the prediction table again
+afterwards.
+
+Scan test
+---------
+
+Every flip-flop is a scan flip-flop on one of four chains, balanced to within
+one flip-flop, from ``scan_in[3:0]`` to ``scan_out[3:0]``. ``test_mode`` puts
+the ``in_clk`` and ``ring_clk`` domains on ``clk`` through clock multiplexers,
+opens the clock gates and bypasses the reset synchronisers; ``scan_en``
+selects shifting. Chains shift at 25 MHz. No chain ends on the first stage of a
+synchroniser.

@@ -1,0 +1,1 @@
+"""BRC reference model"""
