@@ -255,21 +255,48 @@ Shared resources and their outcome
 Resets
 ------
 
-``rst_n`` may be asserted at any time and asynchronously clears every domain.
-Hold it low for at least 200 ns with ``clk``, ``in_clk`` and ``ring_clk``
-running: the longest need is four ``ring_clk`` cycles (160 ns) for the ring
-port's synchroniser and the status outputs. After the release
+Every reset clears its flip-flops asynchronously, so no clock has to run while
+a reset is held, and only the release is synchronised.
 
-- the register ring answers the first request that starts 4 ``ring_clk``
-  cycles later or after;
-- ``in_ready`` rises within 4 ``in_clk`` and 4 ``clk`` cycles;
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Minimum length
+     - Release
+   * - ``rst_n``
+     - 2 ``clk`` cycles (19 ns) with ``clk`` running; ``in_clk`` and
+       ``ring_clk`` need not run
+     - the ``clk`` domain leaves reset on the second ``clk`` edge after
+       ``rst_n`` rises, the ring port on the second ``ring_clk`` edge, and the
+       ``in_clk`` side two ``in_clk`` edges after the ``clk`` side
+   * - CONTROL[0], CONTROL[1]
+     - 1 ``clk`` cycle; a write of 1 followed by a write of 0 over the ring
+       always takes longer
+     - the reset asserts on the second ``clk`` edge after the bit is set and
+       is released on the fourth ``clk`` edge after it clears; the ``in_clk``
+       side follows two ``in_clk`` edges later
+   * - BIST
+     - the whole run, 41,077 ``clk`` cycles (387 us) with five band-buffer
+       macros
+     - as CONTROL[0], at the end of the run
+
+The ``clk`` register that blocks the parser and the SRAM enables is set one
+``clk`` edge before its reset asserts and drops one edge after the reset is
+released. A soft reset that is held for a single cycle still gives a reset of
+about three ``clk`` cycles.
+
+After ``rst_n`` rises
+
 - ``out_clk`` starts toggling within 4 ``clk`` cycles, and the first word
-  offered on the output port is 0xFFFF.
+  offered on the output port is 0xFFFF;
+- ``in_ready`` rises once both sides of the input FIFO are out of reset, within
+  4 ``clk`` and 4 ``in_clk`` cycles;
+- the ring port takes a request that starts 2 ``ring_clk`` cycles after the
+  release or later.
 
-A soft reset bit acts as long as it holds 1. Write 1, wait at least 1 us, and
-write 0; two ring writes in a row already take longer than that. The 1 us
-covers 4 cycles of the slowest legal ``in_clk`` (about 4 MHz). A soft reset of
-the core or the input port takes effect within 3 ``clk`` cycles of the
-register write. The first word that you may send after an input-port reset is
-accepted on the first ``in_clk`` edge at which ``in_ready`` is 1, and it is
-taken as the first word of a new header.
+The input port is cleared asynchronously, so ``in_ready`` can fall late in an
+``in_clk`` cycle when a reset asserts, and a word offered in that cycle may be
+lost. After an input-port reset, send the next image from its header; the
+first word is taken on the first ``in_clk`` edge at which ``in_ready`` is 1.

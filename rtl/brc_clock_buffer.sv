@@ -1,0 +1,13 @@
+// Clock buffer cell
+
+module brc_clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  sg13g2_buf_8 buffer_cell (
+    .A(clk_in),
+    .X(clk_out)
+  );
+
+endmodule

@@ -1,0 +1,124 @@
+// Differential state SRAM, two ports, 1024 x 32
+
+module brc_sram_2p_1024x32 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        block,
+  input  logic        a_men,
+  input  logic        a_wen,
+  input  logic        a_ren,
+  input  logic [9:0]  a_addr,
+  input  logic [31:0] a_din,
+  input  logic [31:0] a_bm,
+  output logic [31:0] a_dout,
+  input  logic        b_men,
+  input  logic        b_wen,
+  input  logic        b_ren,
+  input  logic [9:0]  b_addr,
+  input  logic [31:0] b_din,
+  input  logic [31:0] b_bm,
+  output logic [31:0] b_dout,
+  input  logic        a_bist_en,
+  input  logic        a_bist_men,
+  input  logic        a_bist_wen,
+  input  logic        a_bist_ren,
+  input  logic [9:0]  a_bist_addr,
+  input  logic [31:0] a_bist_din,
+  input  logic [31:0] a_bist_bm,
+  input  logic        b_bist_en,
+  input  logic        b_bist_men,
+  input  logic        b_bist_wen,
+  input  logic        b_bist_ren,
+  input  logic [9:0]  b_bist_addr,
+  input  logic [31:0] b_bist_din,
+  input  logic [31:0] b_bist_bm
+);
+
+  logic a_men_pin;
+  logic a_bist_men_pin;
+  logic a_bist_en_last;
+  logic a_clock_enable;
+  logic a_clk;
+  logic b_men_pin;
+  logic b_bist_men_pin;
+  logic b_bist_en_last;
+  logic b_clock_enable;
+  logic b_clk;
+
+  // Hold every enable low in test mode so that scan shifting never writes the array
+  assign a_men_pin = a_men & ~block & ~test_mode;
+  assign a_bist_men_pin = a_bist_men & ~test_mode;
+  assign b_men_pin = b_men & ~block & ~test_mode;
+  assign b_bist_men_pin = b_bist_men & ~test_mode;
+
+  // Run each port clock for every access and on both edges around a BIST_EN change
+  always_ff @(posedge clk) begin
+    a_bist_en_last <= a_bist_en;
+    b_bist_en_last <= b_bist_en;
+  end
+
+  assign a_clock_enable = a_men_pin | a_bist_en | a_bist_en_last;
+  assign b_clock_enable = b_men_pin | b_bist_en | b_bist_en_last;
+
+  brc_clock_gate a_clock_gate (
+    .clk(clk),
+    .enable(a_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(a_clk)
+  );
+
+  brc_clock_gate b_clock_gate (
+    .clk(clk),
+    .enable(b_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(b_clk)
+  );
+
+  // Drive both clock pins of a port from one gate so that the internal BIST clock switch cannot glitch
+  RM_IHPSG13_2P_1024x32_c2_bm_bist macro (
+    .A_CLK(a_clk),
+    .A_MEN(a_men_pin),
+    .A_WEN(a_wen),
+    .A_REN(a_ren),
+    .A_ADDR(a_addr),
+    .A_DIN(a_din),
+    .A_DLY(1'b1),
+    .A_DOUT(a_dout),
+    .A_BM(a_bm),
+    .A_BIST_CLK(a_clk),
+    .A_BIST_EN(a_bist_en),
+    .A_BIST_MEN(a_bist_men_pin),
+    .A_BIST_WEN(a_bist_wen),
+    .A_BIST_REN(a_bist_ren),
+    .A_BIST_ADDR(a_bist_addr),
+    .A_BIST_DIN(a_bist_din),
+    .A_BIST_BM(a_bist_bm),
+    .B_CLK(b_clk),
+    .B_MEN(b_men_pin),
+    .B_WEN(b_wen),
+    .B_REN(b_ren),
+    .B_ADDR(b_addr),
+    .B_DIN(b_din),
+    .B_DLY(1'b1),
+    .B_DOUT(b_dout),
+    .B_BM(b_bm),
+    .B_BIST_CLK(b_clk),
+    .B_BIST_EN(b_bist_en),
+    .B_BIST_MEN(b_bist_men_pin),
+    .B_BIST_WEN(b_bist_wen),
+    .B_BIST_REN(b_bist_ren),
+    .B_BIST_ADDR(b_bist_addr),
+    .B_BIST_DIN(b_bist_din),
+    .B_BIST_BM(b_bist_bm)
+  );
+
+  // Check the datasheet rule for switching BIST_EN on each port, which the kit model does not check
+  a_bist_en_switch: assert property (
+    @(posedge clk) !$changed(a_bist_en) || (!(a_men_pin | a_bist_men_pin) && !$past(a_men_pin | a_bist_men_pin))
+  ) else $error("brc_sram_2p_1024x32: port A BIST_EN changed next to an enabled cycle");
+
+  b_bist_en_switch: assert property (
+    @(posedge clk) !$changed(b_bist_en) || (!(b_men_pin | b_bist_men_pin) && !$past(b_men_pin | b_bist_men_pin))
+  ) else $error("brc_sram_2p_1024x32: port B BIST_EN changed next to an enabled cycle");
+
+endmodule
