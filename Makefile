@@ -1,0 +1,59 @@
+# Band rotation codec
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BAND_LINES ?= 32
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/brc_chip.toml
+FLOW := $(MAKE) -f flow/Makefile BAND_LINES=$(BAND_LINES) THREADS=$(THREADS)
+
+.PHONY: ci model-test cases unit bench coverage mutants xcheck synth place check-floorplan early signoff clean
+
+# checks run on every landing
+ci: model-test unit bench xcheck place check-floorplan early
+
+# reference model
+model-test:
+	python3 -m pytest -q tests/model
+
+cases:
+	python3 tests/gen_cases.py --band-lines $(BAND_LINES)
+
+# unit benches
+unit:
+	$(MAKE) -f tests/unit/Makefile.infra infra-unit
+	$(MAKE) -f tests/unit/Makefile.top top-unit
+	$(MAKE) -f tests/unit/Makefile.bandbuf all
+	$(MAKE) -f tests/unit/Makefile.decoder run
+	$(MAKE) -f tests/unit/Makefile.encoder all
+
+# top-level bench through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+# four-state check of the control outputs
+xcheck:
+	$(MAKE) -f tests/xcheck/Makefile.xcheck xcheck
+
+# physical flow through detailed placement
+synth:
+	$(FLOW) synth
+
+place:
+	$(FLOW) detail
+
+check-floorplan:
+	$(FLOW) check
+
+early:
+	$(FLOW) early
+
+clean:
+	rm -rf build/*
