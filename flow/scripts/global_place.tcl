@@ -1,0 +1,119 @@
+# Global placement and scan stitching
+
+source flow/scripts/load.tcl
+load_stage $flow_dir/5_pdn.odb
+set block [ord::get_db_block]
+
+# Spread the cells, timing-driven
+global_placement -density 0.55 -timing_driven -pad_left 1 -pad_right 1
+puts "global placement done"
+
+# Find the pad net behind a port, creating it where the RTL leaves it open
+proc pad_net {port pin} {
+  set block [ord::get_db_block]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      set core_side [$inst findITerm $pin]
+      set net [$core_side getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${port}_core"]
+        $core_side connect $net
+      }
+      return [list $core_side $net]
+    }
+  }
+  fail "no pad for $port"
+}
+
+# Collect the scan flip-flops with their places
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set count [llength $flops]
+puts "stitching $count scan flip-flops into 4 chains"
+
+# Order them in a serpentine over horizontal stripes, so that each chain stays local
+set core [$block getCoreArea]
+set stripes 16
+set stripe_height [expr {double([$core dy]) / $stripes}]
+set ordered {}
+for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+  set members {}
+  foreach flop $flops {
+    set row [expr {min($stripes - 1, max(0, int(([lindex $flop 2] - [$core yMin]) / $stripe_height)))}]
+    if {$row == $stripe} {
+      lappend members $flop
+    }
+  }
+  set direction [expr {$stripe % 2 ? "-decreasing" : "-increasing"}]
+  lappend ordered {*}[lsort -integer $direction -index 1 $members]
+}
+
+# Cut the order into four chains that differ by one flip-flop at most
+set chains {}
+set start 0
+for {set chain 0} {$chain < 4} {incr chain} {
+  set length [expr {$count / 4 + ($chain < $count % 4 ? 1 : 0)}]
+  lappend chains [lrange $ordered $start [expr {$start + $length - 1}]]
+  incr start $length
+}
+
+# Keep every chain off a synchronizer's first stage at its end
+# The first stage may go metastable in capture, so it must not drive scan_out directly.
+proc first_stage {inst} {
+  return [string match *stage1 [$inst getName]]
+}
+set fixed {}
+foreach members $chains {
+  set last [expr {[llength $members] - 1}]
+  set swap $last
+  while {$swap > 0 && [first_stage [lindex $members $swap 0]]} {
+    incr swap -1
+  }
+  if {$swap != $last} {
+    set tail [lindex $members $last]
+    lset members $last [lindex $members $swap]
+    lset members $swap $tail
+  }
+  lappend fixed $members
+}
+set chains $fixed
+
+# Connect Q to the next SCD, from scan_in to scan_out
+for {set chain 0} {$chain < 4} {incr chain} {
+  lassign [pad_net "scan_in\[$chain\]" p2c] in_pin previous
+  foreach flop [lindex $chains $chain] {
+    set inst [lindex $flop 0]
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      $q connect $previous
+    }
+  }
+  lassign [pad_net "scan_out\[$chain\]" c2p] out_pin tie_net
+  $out_pin disconnect
+  $out_pin connect $previous
+
+  # Remove the tie cell that held scan_out low
+  if {[llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  set members [lindex $chains $chain]
+  puts [format "  chain %d: %d flip-flops, ends on %s" $chain [llength $members] [[lindex $members end 0] getName]]
+}
+
+check_constraints
+
+write_db $flow_dir/6_place.odb
+puts "wrote $flow_dir/6_place.odb"

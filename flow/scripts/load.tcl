@@ -1,0 +1,78 @@
+# Stage set-up
+
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_names {
+  RM_IHPSG13_1P_1024x64_c2_bm_bist
+  RM_IHPSG13_2P_512x16_c2_bm_bist
+  RM_IHPSG13_2P_1024x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+
+# Read cells, pads and SRAMs at the slow and fast corners
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+foreach name $sram_names {
+  read_liberty -corner slow $sram_dir/lib/${name}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_dir/lib/${name}_fast_1p32V_m55C.lib
+}
+
+# Stop on the first error a stage meets
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+# Read a stage database with the functional constraints
+proc load_stage {odb} {
+  read_db $odb
+  read_sdc constraints/brc_func.sdc
+
+  # Leave scan_en free so that the flow repairs shift paths as well.
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock clk -max 2.0 [get_ports scan_en]
+  set_input_delay -clock clk -min 0.0 [get_ports scan_en]
+
+  source $::platform_dir/setRC.tcl
+
+  # Keep repair off the pads, the clock gates and the kit's unused cells
+  set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+}
+
+# Fail on unconstrained endpoints and ports, unclocked registers and loops
+# Two ports are left out: out_clk carries its own generated clock, and rst_n is
+# asynchronous and bounded by set_max_delay alone.
+proc check_constraints {} {
+  set report [file join $::flow_dir check_setup.rpt]
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -multiple_clock -no_clock \
+    -loops -generated_clocks > $report
+  set items {}
+  foreach line [split [exec cat $report] "\n"] {
+    if {[string match "  *" $line] && [string trim $line] ni {out_clk rst_n}} {
+      lappend items [string trim $line]
+    }
+  }
+  if {[llength $items] > 0} {
+    puts [exec head -40 $report]
+    fail "check_setup lists [llength $items] items, see $report"
+  }
+  puts "constraints clean"
+}
+
+# Tie every supply pin to its net
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^vdd$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^vss$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+  add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+  add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+  global_connect
+}
