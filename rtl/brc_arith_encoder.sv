@@ -341,7 +341,7 @@ module brc_arith_encoder #(
             fill <= final_carry ? 8'h00 : 8'hFF;
             flushing <= 1'b1;
             buffer_valid <= 1'b0;
-            mode <= stack != 20'd0 ? EMIT_FILL : EMIT_FINAL_HIGH;
+            mode <= emit_mode_t'(stack != 20'd0 ? EMIT_FILL : EMIT_FINAL_HIGH);
           end else if (event_pop && event_head[8:0] == 9'h0FF) begin
             stack <= stack + 20'd1;
           end else if (event_pop) begin
@@ -357,7 +357,7 @@ module brc_arith_encoder #(
           if (emit_enable) begin
             stack <= stack - 20'd1;
             if (stack == 20'd1) begin
-              mode <= flushing ? EMIT_FINAL_HIGH : EMIT_EVENT;
+              mode <= emit_mode_t'(flushing ? EMIT_FINAL_HIGH : EMIT_EVENT);
             end
           end
         end

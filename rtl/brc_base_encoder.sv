@@ -43,7 +43,8 @@ module brc_base_encoder #(
 
   localparam int LO_EXT = LOW_LINES + 4;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
+    WAKE,
     CLEAR,
     IDLE,
     RUN,
@@ -51,6 +52,7 @@ module brc_base_encoder #(
   } band_state_t;
 
   band_state_t state;
+  logic [1:0]  wake_count;
   logic [8:0]  clear_addr;
   logic [5:0]  lines;
   logic        open_band;
@@ -140,7 +142,8 @@ module brc_base_encoder #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= CLEAR;
+      state <= WAKE;
+      wake_count <= 2'd0;
       clear_addr <= 9'd0;
       lines <= 6'd1;
       enc_width_m1 <= 6'd0;
@@ -155,6 +158,13 @@ module brc_base_encoder #(
       x <= 6'd0;
     end else begin
       case (state)
+        // Wait out the SRAM block, which drops one cycle after the reset
+        WAKE: begin
+          wake_count <= wake_count + 2'd1;
+          if (wake_count == 2'd2) begin
+            state <= CLEAR;
+          end
+        end
         CLEAR: begin
           clear_addr <= clear_addr + 9'd1;
           if (clear_addr == 9'd511) begin

@@ -60,7 +60,8 @@ module brc_diff_encoder #(
   localparam int HI_EXT = BAND_LINES + 4;
   localparam int LO_EXT = LOW_LINES + 2;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
+    WAKE,
     CLEAR,
     IDLE,
     RUN,
@@ -74,6 +75,7 @@ module brc_diff_encoder #(
   } slot_kind_t;
 
   band_state_t state;
+  logic [1:0]  wake_count;
   logic [9:0]  clear_addr;
   logic [5:0]  lines;
   logic        open_band;
@@ -263,7 +265,8 @@ module brc_diff_encoder #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= CLEAR;
+      state <= WAKE;
+      wake_count <= 2'd0;
       clear_addr <= 10'd0;
       lines <= 6'd1;
       enc_width_m1 <= 6'd0;
@@ -290,6 +293,13 @@ module brc_diff_encoder #(
       typical <= 1'b0;
     end else begin
       case (state)
+        // Wait out the SRAM block, which drops one cycle after the reset
+        WAKE: begin
+          wake_count <= wake_count + 2'd1;
+          if (wake_count == 2'd2) begin
+            state <= CLEAR;
+          end
+        end
         CLEAR: begin
           clear_addr <= clear_addr + 10'd1;
           if (clear_addr == 10'd1023) begin
@@ -415,7 +425,7 @@ module brc_diff_encoder #(
       stage1_dp_select <= 4'd0;
     end else begin
       stage1_valid <= issue || issue_flush;
-      stage1_kind <= issue_flush ? SLOT_FLUSH : issue_typical ? SLOT_TYPICAL : SLOT_PIXEL;
+      stage1_kind <= slot_kind_t'(issue_flush ? SLOT_FLUSH : issue_typical ? SLOT_TYPICAL : SLOT_PIXEL);
       stage1_addr <= slot_cx[11:2];
       stage1_lane <= slot_cx[1:0];
       stage1_pix <= issue_typical ? typical_now : pixel_value;

@@ -134,19 +134,27 @@ package brc_qm_pkg;
   endfunction
 
   function automatic logic [15:0] qm_lsz(input logic [6:0] ss);
-    return qm_row(ss).lsz;
+    qm_row_t row;
+    row = qm_row(ss);
+    return row.lsz;
   endfunction
 
   function automatic logic [6:0] qm_nmps(input logic [6:0] ss);
-    return qm_row(ss).nmps;
+    qm_row_t row;
+    row = qm_row(ss);
+    return row.nmps;
   endfunction
 
   function automatic logic [6:0] qm_nlps(input logic [6:0] ss);
-    return qm_row(ss).nlps;
+    qm_row_t row;
+    row = qm_row(ss);
+    return row.nlps;
   endfunction
 
   function automatic logic qm_switch(input logic [6:0] ss);
-    return qm_row(ss).switch_mps;
+    qm_row_t row;
+    row = qm_row(ss);
+    return row.switch_mps;
   endfunction
 
 endpackage

@@ -146,7 +146,7 @@ module brc_rr_filter
             end
             has_odd <= 1'b0;
             last_pair <= rot_last;
-            state <= rot_last ? FILTER : TAKE_ODD;
+            state <= state_t'(rot_last ? FILTER : TAKE_ODD);
           end
         end
 

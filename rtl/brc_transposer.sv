@@ -143,7 +143,7 @@ module brc_transposer
               received <= '0;
               tr_rd_line <= tr_rd_line - LW'(lines);
               column <= column - 7'd1;
-              state <= column == '0 ? IDLE : READ;
+              state <= state_t'(column == '0 ? IDLE : READ);
             end
           end
         end

@@ -1,0 +1,5 @@
+// Bond pad model
+
+module bondpad_70x70 (pad);
+  inout pad;
+endmodule
