@@ -3,7 +3,7 @@
 module brc_band_buffer
   import brc_pkg::*;
 #(
-  parameter int BAND_LINES = 32,
+  parameter int BAND_LINES = 24,
   localparam int BAND_MACROS = band_macros(BAND_LINES),
   localparam int STRIDE = band_stride(BAND_LINES),
   localparam int LW = line_bits(BAND_LINES)

@@ -1,7 +1,7 @@
 // Base layer encoder
 
 module brc_base_encoder #(
-  parameter int BAND_LINES = 32,
+  parameter int BAND_LINES = 24,
   localparam int LOW_LINES = (BAND_LINES + 1) / 2
 ) (
   input  logic                 clk,

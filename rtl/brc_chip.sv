@@ -1,7 +1,7 @@
 // BRC chip with pads
 
 module brc_chip #(
-  parameter int BAND_LINES = 32
+  parameter int BAND_LINES = 24
 ) (
   input  logic        in_clk,
   input  logic        in_valid,

@@ -3,7 +3,7 @@
 module brc_core
   import brc_pkg::*;
 #(
-  parameter int BAND_LINES = 32,
+  parameter int BAND_LINES = 24,
   localparam int BAND_MACROS = band_macros(BAND_LINES),
   localparam int LW = line_bits(BAND_LINES),
   localparam int LOW_BL = low_lines(BAND_LINES),

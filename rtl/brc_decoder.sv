@@ -3,7 +3,7 @@
 module brc_decoder
   import brc_pkg::*;
 #(
-  parameter int BAND_LINES = 32,
+  parameter int BAND_LINES = 24,
   localparam int LW = line_bits(BAND_LINES)
 ) (
   input  logic          clk,

@@ -1,7 +1,7 @@
 // Differential layer encoder
 
 module brc_diff_encoder #(
-  parameter int BAND_LINES = 32,
+  parameter int BAND_LINES = 24,
   localparam int LOW_LINES = (BAND_LINES + 1) / 2
 ) (
   input  logic                  clk,

@@ -3,7 +3,7 @@
 module brc_rr_filter
   import brc_pkg::*;
 #(
-  parameter int BAND_LINES = 32,
+  parameter int BAND_LINES = 24,
   localparam int LOW_BL = low_lines(BAND_LINES)
 ) (
   input  logic clk,

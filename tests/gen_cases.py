@@ -34,7 +34,7 @@ CASE_FORMATS = """\
 # Lines of this manifest:
 #   segment K FILE WORDS     input segment K (an input-port reset comes before segment 1)
 #   layer NAME FILE PACKETS WORDS   WORDS counts headers and payload
-#   image K width W height YD stripe L0 tx TX tpgdon T lines N end KIND pixels P coded_lines C
+#   image K width W height YD stripe L0 tx TX tpgdon T lines N end KIND pixels P coded_lines C first_stripe_coded F
 #       N lines reach the band buffer, P = N * W, C lines are not typical copies;
 #       KIND is normal, abort, error or reset
 #   band K image I number B first F lines n width W low_width n' base_words X diff_words Y
@@ -75,14 +75,14 @@ def random_rows(generator, width, height, density):
     return [[int(generator.random() < density) for _ in range(width)] for _ in range(height)]
 
 
-def text_like(generator, width, height):
+def text_like(generator, width, height, kinds=("white", "bars", "noise", "noise", "block")):
     """White top margin, then runs of repeated lines of a few kinds."""
     rows = []
     margin = min(height, generator.randrange(3, 7))
     rows += [[0] * width for _ in range(margin)]
     while len(rows) < height:
         run = generator.randrange(3, 14)
-        kind = generator.choice(("white", "bars", "noise", "noise", "block"))
+        kind = generator.choice(kinds)
         if kind == "white":
             row = [0] * width
         elif kind == "bars":
@@ -145,8 +145,8 @@ def word_hazards(trace, per_word, reach):
 
 # Case writer
 
-def typical_lines(item):
-    rows = item.lines
+def typical_lines(item, count=None):
+    rows = item.lines[:count]
     white = bytes(item.width)
     return sum(1 for y, row in enumerate(rows) if row == (rows[y - 1] if y else white))
 
@@ -190,9 +190,11 @@ def write_case(folder, name, band_lines, sources, table, notes=()):
     for k, item in enumerate(result.images):
         count = len(item.rows)
         coded = count - typical_lines(item) if item.tpgdon else count
+        first = min(count, item.stripe)
+        first_coded = first - typical_lines(item, first) if item.tpgdon else first
         lines.append(f"image {k} width {item.width} height {item.height} stripe {item.stripe} "
                      f"tx {item.tx} tpgdon {item.tpgdon} lines {count} end {item.end} "
-                     f"pixels {count * item.width} coded_lines {coded}")
+                     f"pixels {count * item.width} coded_lines {coded} first_stripe_coded {first_coded}")
     for k, band in enumerate(result.bands):
         lines.append(f"band {k} image {band.image} number {band.number} first {band.first} "
                      f"lines {band.lines} width {band.width} low_width {(band.lines + 1) // 2} "
@@ -224,8 +226,8 @@ def case_copy(band_lines):
     generator = random.Random(11)
     width = 5120
     height = 2 * band_lines + 5
-    pixels = text_like(generator, width, height)
-    return [[image(pixels, width, height, 64, 3, True)]], []
+    pixels = text_like(generator, width, height, kinds=("white", "bars", "block"))
+    return [[image(pixels, width, height, 2 * band_lines, 3, True)]], []
 
 
 def case_pages(band_lines):
@@ -486,7 +488,7 @@ def write_units(folder, band_lines, pages, halftone_result):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
-    parser.add_argument("--band-lines", type=int, default=32)
+    parser.add_argument("--band-lines", type=int, default=24)
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent / "cases"))
     parser.add_argument("--only", nargs="*", choices=sorted(CASES))
     args = parser.parse_args()

@@ -7,7 +7,7 @@ module brc_transposer_tb;
 
   parameter int BAND_LINES = 32;
 
-  // Folder of the reference model's band vectors, which are made for 32 lines
+  // Folder of the reference model's band vectors, which are made for 24 lines
   parameter string CASES = "";
   localparam int MACROS = band_macros(BAND_LINES);
   localparam int LW = line_bits(BAND_LINES);
@@ -587,7 +587,7 @@ module brc_transposer_tb;
     if (CASES != "") begin
       $display("model vectors from %s", CASES);
       ready_percent = 100;
-      send_model_band("full", 32, 200);
+      send_model_band("full", BAND_LINES, 200);
       drain(100000);
       send_model_band("short", 8, 200);
       drain(100000);
