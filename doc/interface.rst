@@ -148,10 +148,13 @@ each way. A request frame is 40 bits, most significant first, and
      - register value after the access
 
 The response starts within 16 ``ring_clk`` cycles after the last bit of the
-request, with ``ring_sync_out`` 1 on its first bit. ``ring_data_out`` is 0
-between responses. Send the next request only after the response has ended. A
-request that starts earlier is dropped without a response, and
-STATUS.ring_overrun is set.
+request, with ``ring_sync_out`` 1 on its first bit; the chip answers after 6
+cycles. ``ring_data_out`` is 0 between responses. Send the next request only
+after the response has ended: its first bit may be sampled on the
+``ring_clk`` edge that ends the response's last bit, or later. A request that
+starts earlier is dropped without a response, and STATUS.ring_overrun is set.
+So is a second ``ring_sync_in`` pulse inside a request, which is otherwise
+ignored.
 
 Registers
 ---------
@@ -200,14 +203,17 @@ Registers
      - [15:0] images ended, [31:16] bands closed, both since the last core
        reset
 
-Unused addresses read 0 and ignore writes. STATUS bits are sticky; writing 1
-clears a bit, and an event in the same cycle wins over the clear. ``irq`` is
-the OR of STATUS and IRQ_ENABLE, and ``irq``, ``bist_done`` and ``bist_fail``
-come from ``ring_clk`` registers.
+Unused addresses read 0 and ignore writes, and so does a write to a read-only
+register. STATUS bits are sticky; writing 1 clears a bit, and an event in the
+same cycle wins over the clear. TABLE_DATA reads 0, and TABLE_ADDR wraps from
+511 to 0. A BIST start while BIST runs is ignored. COUNT returns to 0 on a
+core reset and during BIST, and wraps at 16 bits. ``irq`` is the OR of STATUS
+and IRQ_ENABLE, and ``irq``, ``bist_done`` and ``bist_fail`` come from
+``ring_clk`` registers that change only after two equal samples.
 
 The BIST fail bits count band-buffer macros first, then the decoder states,
 the base-layer states, the differential-layer states and the prediction
-table. With ``BAND_LINES`` = 32 these are bits 16 to 20, 21, 22, 23 and 24.
+table. With ``BAND_LINES`` = 24 these are bits 16 to 19, 20, 21, 22 and 23.
 
 Shared resources and their outcome
 ----------------------------------
@@ -278,7 +284,7 @@ a reset is held, and only the release is synchronised.
        is released on the fourth ``clk`` edge after it clears; the ``in_clk``
        side follows two ``in_clk`` edges later
    * - BIST
-     - the whole run, 41,077 ``clk`` cycles (387 us) with five band-buffer
+     - the whole run, 30,810 ``clk`` cycles (291 us) with four band-buffer
        macros
      - as CONTROL[0], at the end of the run
 
@@ -289,7 +295,7 @@ about three ``clk`` cycles.
 
 After ``rst_n`` rises
 
-- ``out_clk`` starts toggling within 4 ``clk`` cycles, and the first word
+- ``out_clk`` first rises on the fifth ``clk`` edge, and the first word
   offered on the output port is 0xFFFF;
 - ``in_ready`` rises once both sides of the input FIFO are out of reset, within
   4 ``clk`` and 4 ``in_clk`` cycles;

@@ -9,8 +9,8 @@ half-resolution base layer and a full-resolution differential layer, which the
 engine controller receives in packets. One band is decoded while the other is
 turned and encoded, so a page streams through the chip at the decoder's rate.
 
-The chip is built in IHP SG13G2 with 78 pads, nine SRAM macros and about 32,000
-standard cells, and runs its core at 106 MHz. This document is the
+The chip is built in IHP SG13G2 with 78 pads, eight SRAM macros and about
+43,000 standard cells, and runs its core at 106 MHz. This document is the
 specification. What you see at the ports and registers, with every ordering
 rule, is in :doc:`interface`. The floorplan and its sizes are in
 :doc:`floorplan`, and the findings of the plan's review in
@@ -79,9 +79,10 @@ Data moves from west to east across the die.
      - one access per macro per cycle
 
 The design is parameterised by ``BAND_LINES``, the number of lines in a band.
-The chip is built with ``BAND_LINES`` = 32. Values from 24 to 48 are legal;
-they change ``BAND_MACROS`` and the transposer's size (about 200 cells per band
-line).
+The chip is built with ``BAND_LINES`` = 24 and four band-buffer macros, the
+height within the legal 24 to 48 that comes nearest the planned cell count
+(see the first synthesis run in runs/). Other heights change ``BAND_MACROS`` and
+the transposer's size, by about 385 cells per band line.
 
 Pixels and image lines
 ----------------------
@@ -449,8 +450,9 @@ pixels per 1,000 cycles, which is 53 Mpixel/s at 106 MHz. A letter page at 600
 dpi (5,100 by 6,600 pixels) then takes 0.64 s.
 
 The differential encoder codes one symbol per cycle, so a dense band of
-163,840 pixels takes about 166,000 cycles with its typical-prediction symbols,
-about half the decoder's time for the same band. The base encoder codes a
+24 x 5,120 = 122,880 pixels takes about 125,000 cycles with its
+typical-prediction symbols, about half the decoder's 245,760 cycles for the
+same band. The base encoder codes a
 quarter of the pixels at one per two cycles.
 
 Clocks

@@ -198,6 +198,8 @@ module brc_decoder
   logic [6:0]    push_word;
   logic [63:0]   push_data;
   logic          queue_pop;
+  logic          queue_direct;
+  logic          queue_store;
 
   // Line copy
   logic [6:0]  copy_issue;
@@ -876,7 +878,13 @@ module brc_decoder
     end
   end
 
-  assign queue_pop = dec_wr_valid && dec_wr_ready;
+  // Write a pushed word straight through when the queue is empty. A copy then
+  // writes word w-3 while it reads word w, and three words apart never share a
+  // macro; through the queue the gap was four, which meets itself on every
+  // cycle with four band-buffer macros.
+  assign queue_direct = queue_push && (queue_count == 3'd0);
+  assign queue_store = queue_push && !(queue_direct && dec_wr_ready);
+  assign queue_pop = (queue_count != 3'd0) && dec_wr_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -884,28 +892,28 @@ module brc_decoder
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (queue_push) begin
+      if (queue_store) begin
         queue_tail <= (queue_tail == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
       end
       if (queue_pop) begin
         queue_head <= (queue_head == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
       end
-      queue_count <= queue_count + (queue_push ? 3'd1 : 3'd0) - (queue_pop ? 3'd1 : 3'd0);
+      queue_count <= queue_count + (queue_store ? 3'd1 : 3'd0) - (queue_pop ? 3'd1 : 3'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (queue_store) begin
       queue_line[queue_tail] <= push_line;
       queue_word[queue_tail] <= push_word;
       queue_data[queue_tail] <= push_data;
     end
   end
 
-  assign dec_wr_valid = (queue_count != 3'd0);
-  assign dec_wr_line = queue_line[queue_head];
-  assign dec_wr_word = queue_word[queue_head];
-  assign dec_wr_data = queue_data[queue_head];
+  assign dec_wr_valid = (queue_count != 3'd0) || queue_push;
+  assign dec_wr_line = queue_direct ? push_line : queue_line[queue_head];
+  assign dec_wr_word = queue_direct ? push_word : queue_word[queue_head];
+  assign dec_wr_data = queue_direct ? push_data : queue_data[queue_head];
 
   // State SRAM read and write-back. Port A reads the next context in the
   // decision cycle, and port B writes the decided state one cycle later.

@@ -495,9 +495,16 @@ module brc_diff_encoder #(
   assign sym_pix = stage2_pix;
 
   // Put the new state into its byte of the word
+  // The byte is chosen by a case, because Yosys drops a variable part-select
+  // write whose offset field is only just wide enough for the top byte.
   always_comb begin
     written_word = merged_word;
-    written_word[{stage2_lane, 3'b000} +: 8] = sym_next_state;
+    case (stage2_lane)
+      2'd0: written_word[7:0] = sym_next_state;
+      2'd1: written_word[15:8] = sym_next_state;
+      2'd2: written_word[23:16] = sym_next_state;
+      default: written_word[31:24] = sym_next_state;
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
