@@ -126,8 +126,9 @@ now. Rows R1 to R12 come from the first reading and S1 to S5 from the second.
      - Each write in flight carries its complete merged word. On a same-edge
        address match the SRAM output is discarded and that word is used, then
        newer writes are merged. All three state memories work this way.
-     - encoder and decoder unit benches with a RAM model that returns X on a
-       same-address read and write; bench run ``halftone2``
+     - encoder and decoder unit benches, whose state RAM models return
+       garbage for a read that meets a write of its word on one edge; bench
+       run ``halftone2``
    * - S2
      - A soft reset clears the parser or the datapath asynchronously next to
        logic and SRAMs that keep running, so the decoder may take half-old
@@ -153,7 +154,8 @@ now. Rows R1 to R12 come from the first reading and S1 to S5 from the second.
      - Power is taken from a window of the workload run in which the decoder,
        transposer, filter and both encoders are all busy; the whole run still
        gives the throughput figure.
-     - workload run's window figures, read by sign-off's power check
+     - the workload run prints the busy window (``busy_from_ns``,
+       ``busy_to_ns``), which the sign-off configuration gives its power check
    * - S5
      - An ABORT just after a band closes leaves an open half with no lines;
        closing it would send a band of width 0 or hang the transposer.

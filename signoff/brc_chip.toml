@@ -121,3 +121,9 @@ name = ["u_pad_west_in_ready/pad", "u_pad_east_out_clk/pad", "u_pad_east_out_val
         "u_pad_north_ring_sync_out/pad", "u_pad_north_ring_data_out/pad", "u_pad_north_irq/pad",
         "u_pad_north_bist_done/pad", "u_pad_north_bist_fail/pad", "u_pad_south_scan_out*/pad"]
 reason = "the 10 pF board load lies above the output pad's Liberty capacitance limit, although its delay tables reach 30 pF"
+
+# power over the part of the workload in which the decoder, the transposer, the filter and both encoders are all busy
+[power]
+workload = "test=workload"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
