@@ -58,11 +58,14 @@ set_input_delay -clock out_clk -min 0.0 [get_ports out_ready]
 
 # Launch out_valid and out_data two clk cycles before the out_clk edge that
 # takes them, because they change only on the clk edge that raises out_clk.
+# The bench's output receiver fails any change of them while out_clk is low.
 set_multicycle_path -setup -start 2 -to $out_outputs
 set_multicycle_path -hold -start 1 -to $out_outputs
 
 # Capture out_ready two clk cycles after the out_clk edge that launches it,
-# because it is sampled only on the clk edge that raises out_clk.
+# because it is sampled only on the clk edge that raises out_clk. The bench
+# changes out_ready on the falling out_clk edge, so a sample on any other clk
+# edge would take or drop a word against its scoreboard.
 set_multicycle_path -setup -end 2 -from [get_ports out_ready]
 set_multicycle_path -hold -end 1 -from [get_ports out_ready]
 
