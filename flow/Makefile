@@ -1,11 +1,12 @@
-# BRC physical flow, run from the project root: make -f flow/Makefile place
+# BRC physical flow
 
 SHELL := /bin/bash
+.DELETE_ON_ERROR:
 .SHELLFLAGS := -o pipefail -c
 
 FLOW_DIR ?= build/flow
-BAND_LINES ?= 32
-THREADS ?= 6
+BAND_LINES ?= 24
+THREADS ?= 8
 
 SYNTH_ODB = $(FLOW_DIR)/results/ihp-sg13g2/brc_chip/base/1_synth.odb
 OPENROAD = FLOW_DIR=$(FLOW_DIR) SYNTH_ODB=$(SYNTH_ODB) openroad -threads $(THREADS) -exit
@@ -14,7 +15,7 @@ COMMON = flow/scripts/load.tcl constraints/brc_func.sdc
 # Stop a stage whose log names an object that the constraints do not find
 UNMATCHED = ! grep -E 'STA-0(349|351|354|361|363|366)'
 
-.PHONY: synth floorplan macros scan pdn place detail check early clean
+.PHONY: synth floorplan macros scan pdn place detail cts repair spares groute decap droute final check early clean
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -23,6 +24,13 @@ scan: $(FLOW_DIR)/4_scan.odb
 pdn: $(FLOW_DIR)/5_pdn.odb
 place: $(FLOW_DIR)/6_place.odb
 detail: $(FLOW_DIR)/7_detail.odb
+cts: $(FLOW_DIR)/8_cts.odb
+repair: $(FLOW_DIR)/9_repair.odb
+spares: $(FLOW_DIR)/10_spares.odb
+groute: $(FLOW_DIR)/11_groute.odb
+decap: $(FLOW_DIR)/12_decap.odb
+droute: $(FLOW_DIR)/13_droute.odb
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
 # synthesis
 $(SYNTH_ODB): flow/config.mk constraints/brc_func.sdc $(wildcard rtl/*.sv)
@@ -50,6 +58,52 @@ $(FLOW_DIR)/7_detail.odb: $(FLOW_DIR)/6_place.odb flow/scripts/detail_place.tcl 
 	$(OPENROAD) flow/scripts/detail_place.tcl 2>&1 | tee $(FLOW_DIR)/7_detail.log
 	$(UNMATCHED) $(FLOW_DIR)/7_detail.log
 
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_detail.odb flow/scripts/clock_tree.tcl flow/scripts/clock_arrival.tcl $(COMMON)
+	$(OPENROAD) flow/scripts/clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/8_cts.log
+	$(UNMATCHED) $(FLOW_DIR)/8_cts.log
+
+$(FLOW_DIR)/9_repair.odb: $(FLOW_DIR)/8_cts.odb flow/scripts/repair.tcl $(COMMON)
+	$(OPENROAD) flow/scripts/repair.tcl 2>&1 | tee $(FLOW_DIR)/9_repair.log
+
+$(FLOW_DIR)/10_spares.odb: $(FLOW_DIR)/9_repair.odb flow/scripts/spares.tcl scripts/check_spares.tcl $(COMMON)
+	$(OPENROAD) flow/scripts/spares.tcl 2>&1 | tee $(FLOW_DIR)/10_spares.log
+	CHECK_ODB=$@ openroad -exit scripts/check_spares.tcl 2>&1 | tee -a $(FLOW_DIR)/10_spares.log
+
+$(FLOW_DIR)/11_groute.odb: $(FLOW_DIR)/10_spares.odb flow/scripts/global_route.tcl $(COMMON)
+	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(FLOW_DIR)/11_groute.log
+
+$(FLOW_DIR)/12_decap.odb: $(FLOW_DIR)/11_groute.odb flow/scripts/decap.tcl scripts/check_decap.tcl $(COMMON)
+	$(OPENROAD) flow/scripts/decap.tcl 2>&1 | tee $(FLOW_DIR)/12_decap.log
+	CHECK_ODB=$@ openroad -exit scripts/check_decap.tcl 2>&1 | tee -a $(FLOW_DIR)/12_decap.log
+
+$(FLOW_DIR)/13_droute.odb: $(FLOW_DIR)/12_decap.odb flow/scripts/detail_route.tcl $(COMMON)
+	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/13_droute.log
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/13_droute.odb flow/scripts/fill.tcl flow/scripts/port_timing.tcl $(COMMON)
+	$(OPENROAD) flow/scripts/fill.tcl 2>&1 | tee $(FLOW_DIR)/14_fill.log
+	CHECK_ODB=$@ openroad -exit scripts/check_spares.tcl 2>&1 | tee -a $(FLOW_DIR)/14_fill.log
+	CHECK_ODB=$@ openroad -exit scripts/check_decap.tcl 2>&1 | tee -a $(FLOW_DIR)/14_fill.log
+	for corner in slow fast; do \
+	  CORNER=$$corner FLOW_DIR=$(FLOW_DIR) openroad -exit flow/scripts/port_timing.tcl > $(FLOW_DIR)/reports/14_ports_$$corner.rpt 2>&1; \
+	done
+
+# layout: stream the filled database with the kit's cell layouts, then add the
+# seal ring and the Activ and GatPoly fill. The kit's seal ring script lays its
+# width along y, so the die's sizes go to it crossed.
+RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/brc_chip/base
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/scripts/gds_fill.py
+	cp $(FLOW_DIR)/final.def $(RESULTS)/6_final.def
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+	  BAND_LINES=$(BAND_LINES) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged 2>&1 | tee $(FLOW_DIR)/15_gds.log
+	read width height < $(FLOW_DIR)/die.txt; \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(FLOW_DIR)/sealed.gds \
+	  -rd width=$$height -rd height=$$width 2>&1 | tee -a $(FLOW_DIR)/15_gds.log; \
+	$(KLAYOUT_KIT) -r flow/scripts/gds_fill.py -rd input=$(FLOW_DIR)/sealed.gds -rd output=$@ \
+	  -rd width=$$width -rd height=$$height 2>&1 | tee -a $(FLOW_DIR)/15_gds.log
+
 # floorplan and scan targets
 check: $(FLOW_DIR)/7_detail.odb
 	FLOW_DIR=$(FLOW_DIR) openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
@@ -59,4 +113,4 @@ early: $(FLOW_DIR)/7_detail.odb
 	signoff run signoff/brc_chip.toml --early $(FLOW_DIR)/7_detail.odb --out build/signoff/early
 
 clean:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/reports
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/reports $(FLOW_DIR)/final.* $(FLOW_DIR)/sealed.gds $(FLOW_DIR)/die.txt

@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = brc_chip
 export PLATFORM = ihp-sg13g2
 
 # sources
-BAND_LINES ?= 32
+BAND_LINES ?= 24
 BRC_PACKAGES = $(sort $(wildcard $(BRC_ROOT)/rtl/*_pkg.sv))
 export VERILOG_FILES ?= $(BRC_PACKAGES) $(filter-out $(BRC_PACKAGES),$(sort $(wildcard $(BRC_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang

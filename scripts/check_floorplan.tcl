@@ -152,9 +152,11 @@ foreach inst $macros {
   lappend zones [list [expr {$left - $halo}] [expr {$open_below ? $bottom : $bottom - $halo}] \
     [expr {$right + $halo}] [expr {$open_above ? $top : $top + $halo}]]
 }
+# Spare groups are left out, because the halo is opened for them.
 set intruders 0
 set example ""
 foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} continue
   lassign [microns [$inst getBBox]] left bottom right top
   foreach zone $zones {
     lassign $zone zone_left zone_bottom zone_right zone_top

@@ -135,15 +135,23 @@ set west_middle [expr {($core_left + $column_left - $halo) / 2.0}]
 put $decoder_states [expr {$west_middle - $width / 2.0}] [expr {$core_middle_y + $channel / 2.0}] R0
 
 # Pair the differential states and the table across a channel in the south-east
+# They stand flush with the east edge of the core, so that the strip between them
+# and the band column stays as wide as the core allows for the transposer.
 puts "east"
+# Leave two sites spare, because place_macro may move a macro by up to a track
+# when it aligns the pins.
+proc east_edge_x {width} {
+  global core_right
+  return [expr {$core_right - ceil($width / 0.48 - 1e-6) * 0.48 - 0.96}]
+}
 lassign [size_of $diff_states] width height
-set top [put $diff_states [expr {$core_right - $edge_margin - $width}] [expr {$core_bottom + $edge_margin}] MX]
+set top [put $diff_states [east_edge_x $width] [expr {$core_bottom + $edge_margin}] MX]
 lassign [size_of $table] width height
-put $table [expr {$core_right - $edge_margin - $width}] [expr {$top + $channel}] R0
+put $table [east_edge_x $width] [expr {$top + $channel}] R0
 
 # Put the base states in the north-east corner, pins south
 lassign [size_of $base_states] width height
-put $base_states [expr {$core_right - $edge_margin - $width}] [expr {$core_top - $edge_margin - $height - 3.78}] R0
+put $base_states [east_edge_x $width] [expr {$core_top - $edge_margin - $height - 3.78}] R0
 
 # Check that macros lie in the core and keep their halos apart
 set names [dict keys $boxes]
@@ -162,6 +170,24 @@ foreach first $names {
     set space_y [expr {max($bottom2 - $top1, $bottom1 - $top2)}]
     if {max($space_x, $space_y) < min($back_gap, 2 * $halo) - 0.01} {
       fail "$first and $second are closer than [expr {min($back_gap, 2 * $halo)}] um"
+    }
+  }
+}
+
+# Check the strips of rows left between facing halos
+# The Metal1 rails of a strip narrower than a VDD and VSS pair of TopMetal1 straps
+# (10 um each, 5 um apart) cannot be reached by the grid, so pdngen stops on it.
+set narrowest 30.0
+foreach first $names {
+  lassign [dict get $boxes $first] left1 bottom1 right1 top1
+  foreach second $names {
+    if {$first eq $second} continue
+    lassign [dict get $boxes $second] left2 bottom2 right2 top2
+    if {$left2 < $right1 || $bottom2 > $top1 + 2 * $halo || $top2 < $bottom1 - 2 * $halo} continue
+    set strip [expr {$left2 - $right1 - 2 * $halo}]
+    if {$strip > 0.0 && $strip < $narrowest} {
+      fail [format "%.1f um of rows between %s and %s, less than the %.0f um the grid needs" \
+        $strip $first $second $narrowest]
     }
   }
 }

@@ -1,0 +1,56 @@
+# Global routing and antenna repair
+
+source flow/scripts/load.tcl
+load_stage $flow_dir/10_spares.odb 1
+set reports $flow_dir/reports
+file mkdir $reports
+
+# Route signals on Metal2 to Metal5
+# Metal2 is derated most, because crowding it slows detailed routing most.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/11_congestion.rpt -verbose
+puts "global routing done"
+
+# Repair on the global routes
+# Routed wires run longer than placement estimated around the macro column, so
+# slew and setup are repaired again on the routes' parasitics, and only the
+# nets that the legalizer touched are routed again.
+set_placement_padding -global -left 1 -right 1
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/11_congestion_design.rpt
+puts "design repair on the routes done"
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/11_congestion_timing.rpt
+puts "timing repair on the routes done"
+
+# Repair antennas with diodes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $reports/11_antennas.rpt
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 > $reports/11_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 > $reports/11_hold_fast.rpt
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "routed globally, worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
+report_tns
+
+write_db $flow_dir/11_groute.odb
+puts "wrote $flow_dir/11_groute.odb"

@@ -1,0 +1,104 @@
+Runs
+====
+
+Each row is one run of the physical flow. Timing is at the slow corner in
+``func`` for setup and at the fast corner for hold, in ns. Area is the cell
+area without fill and decap. A run that decided something has its own record.
+Runs 2 to 6 were synthesized from the RTL of commit ``c4be4bb`` with
+``BAND_LINES`` = 24 given on the command line. The RTL has changed since
+(encoder state clear after reset, line copy, a byte write), so the layout must
+be built again from the current RTL before a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``BAND_LINES``
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - record
+   * - 1
+     - 24, 32
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 0.796, 1.233
+     - :doc:`r01_first_synthesis`
+   * - 2a
+     - 24
+     - power grid (PDN-0179)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r02_band24_grid`
+   * - 2b
+     - 24
+     - detailed placement
+     - -0.052
+     - -0.27
+     - -0.632
+     -
+     -
+     - 0.888
+     - :doc:`r02_band24_grid`
+   * - 3
+     - 24
+     - clock tree and repair
+     - -1.937
+     - -5.28
+     - +0.027
+     -
+     -
+     -
+     - :doc:`r03_clock_tree_repair`
+   * - 4
+     - 24
+     - spare groups and decap
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r04_spares_decap`
+   * - 5a
+     - 24
+     - global routing, no repair
+     - -4.823
+     - -580.71
+     - -0.493
+     - 0
+     -
+     -
+     - :doc:`r05_global_route`
+   * - 5b
+     - 24
+     - global routing, repaired
+     - -2.218
+     - -87.68
+     - +0.049
+     - 0
+     -
+     -
+     - :doc:`r05_global_route`
+   * - 6
+     - 24
+     - detailed routing, before antenna repair
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - :doc:`r06_detail_route`
