@@ -13,7 +13,7 @@ The design is **not signed off**: no filled, sealed GDS has been through the sig
 | Decoder throughput, dense halftone | at least 499.5 pixels per 1000 cycles | 499.9 | bench `test=workload`, RTL at commit `7e41927` |
 | Typical-line copy | 64 pixels a cycle (80 cycles a 5,120-pixel line) | 95.0 cycles a line, image start and end included | bench `test=copy`, RTL at `7e41927` |
 | Bench runs | all pass | 10 of 10 | `make bench` |
-| Mutants | 85% of 30, 70% of 20 in control | all: 18 of 30 (60%), two survivors since caught; control: 18 of 20 (90%) | `make bench`, signoff/pending |
+| Mutants | 85% of 30, 70% of 20 in control | all: 20 of 30 (66.7%); control: 18 of 20 (90%) | `make bench`, signoff/pending |
 | Cells | about 32,000 (ceiling 64,000) | 43,336 logic cells at 24 band lines | runs/r01, r02 |
 | Core clock, placed | within 5% of 9.43 ns at slow, 1.08 V, 125 C, 5% OCV | WNS -0.052 ns | runs/r02 |
 | Core clock, global routes | met | WNS -2.218 ns (scan_out ports), -0.91 ns elsewhere | runs/r05 |
