@@ -78,6 +78,8 @@ set_output_delay -clock ring_clk -max 16.0 $ring_outputs
 set_output_delay -clock ring_clk -min 0.0 $ring_outputs
 
 # scan ports
+# Scan insertion gates scan_in and scan_out with test_mode, so with test_mode
+# held low here no path reaches them. The delays keep both ports constrained.
 set_input_delay -clock clk -max 1.0 [get_ports {scan_in[*]}]
 set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk -max 1.0 [get_ports {scan_out[*]}]

@@ -133,6 +133,13 @@ Scan
 Every flip-flop is swapped for a scan flip-flop before the grid is built, and
 the four chains are stitched by placement after global placement, balanced to
 within one flip-flop. No chain ends on the first stage of a synchroniser.
+Each chain's ends pass through an AND gate with ``test_mode``, placed at the
+pad: ``scan_in`` reaches the first flip-flop and the last flip-flop reaches
+``scan_out`` only in test mode. Outside test the scan pads then carry no data
+and do not switch, and no functional timing path reaches them. In shift, the
+chains cross between the clock trees that ``test_mode`` puts on ``clk``, so
+hold is repaired a second time with the shift constraints alone
+(``flow/scripts/repair_shift.tcl``).
 
 The level is ``brc_chip``, one flat level, so there is no hierarchy to time
 across and no timing budget between levels.

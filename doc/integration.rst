@@ -80,4 +80,4 @@ Hold ``test_mode`` at 1 for the whole test. It puts every flip-flop on
 ``clk``, opens the clock gates, bypasses the reset synchronisers and masks the
 soft resets and BIST. Shift with ``scan_en`` at 1 at 25 MHz; the four chains
 start at ``scan_in[3:0]`` and end at ``scan_out[3:0]``. Keep ``rst_n`` high
-while shifting.
+while shifting. ``scan_out[3:0]`` stays low whenever ``test_mode`` is 0.

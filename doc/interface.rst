@@ -90,7 +90,7 @@ because a 4 mA pad needs 8.6 ns into the 10 pF board load at the slow corner.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - south
-     - scan chains
+     - scan chains; ``scan_out`` is 0 while ``test_mode`` is 0
 
 Each edge also has three core supply pads and one pair of I/O supply pads.
 

@@ -566,4 +566,5 @@ one flip-flop, from ``scan_in[3:0]`` to ``scan_out[3:0]``. ``test_mode`` puts
 the ``in_clk`` and ``ring_clk`` domains on ``clk`` through clock multiplexers,
 opens the clock gates and bypasses the reset synchronisers; ``scan_en``
 selects shifting. Chains shift at 25 MHz. No chain ends on the first stage of a
-synchroniser.
+synchroniser. Both ends of every chain are gated with ``test_mode``, so
+``scan_out`` is 0 and ``scan_in`` is ignored outside test mode.

@@ -12,10 +12,39 @@ SYNTH_ODB = $(FLOW_DIR)/results/ihp-sg13g2/brc_chip/base/1_synth.odb
 OPENROAD = FLOW_DIR=$(FLOW_DIR) SYNTH_ODB=$(SYNTH_ODB) openroad -threads $(THREADS) -exit
 COMMON = flow/scripts/load.tcl constraints/brc_func.sdc
 
+# Each stage reruns when the content of its inputs changes, not their dates, so
+# a fresh checkout over a kept build folder reruns only what changed. A stage's
+# sum file is rewritten only when the checksums of its inputs differ.
+SUMS = $(FLOW_DIR)/sums
+INPUTS_synth = flow/config.mk constraints/brc_func.sdc $(sort $(wildcard rtl/*.sv))
+INPUTS_floorplan = flow/scripts/floorplan.tcl $(COMMON)
+INPUTS_macros = flow/scripts/macros.tcl $(COMMON)
+INPUTS_scan = flow/scripts/scan_replace.tcl $(COMMON)
+INPUTS_pdn = flow/scripts/pdn.tcl $(COMMON)
+INPUTS_place = flow/scripts/global_place.tcl $(COMMON)
+INPUTS_detail = flow/scripts/detail_place.tcl $(COMMON)
+INPUTS_cts = flow/scripts/clock_tree.tcl flow/scripts/clock_arrival.tcl $(COMMON)
+INPUTS_repair = flow/scripts/repair.tcl $(COMMON)
+INPUTS_shift = flow/scripts/repair_shift.tcl constraints/brc_shift.sdc $(COMMON)
+INPUTS_spares = flow/scripts/spares.tcl scripts/check_spares.tcl $(COMMON)
+INPUTS_groute = flow/scripts/global_route.tcl $(COMMON)
+INPUTS_decap = flow/scripts/decap.tcl scripts/check_decap.tcl $(COMMON)
+INPUTS_droute = flow/scripts/detail_route.tcl $(COMMON)
+INPUTS_fill = flow/scripts/fill.tcl flow/scripts/port_timing.tcl scripts/check_spares.tcl scripts/check_decap.tcl $(COMMON)
+INPUTS_gds = flow/scripts/gds_fill.py flow/config.mk
+INPUTS_views = flow/scripts/views.tcl constraints/brc_func.sdc
+
+.PHONY: FORCE
+FORCE:
+$(SUMS)/%.sum: FORCE
+	@mkdir -p $(SUMS)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
 # Stop a stage whose log names an object that the constraints do not find
 UNMATCHED = ! grep -E 'STA-0(349|351|354|361|363|366)'
 
-.PHONY: synth floorplan macros scan pdn place detail cts repair spares groute decap droute final check early clean
+.PHONY: synth floorplan macros scan pdn place detail cts repair spares groute decap droute final views check early clean
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -33,53 +62,56 @@ droute: $(FLOW_DIR)/13_droute.odb
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
 # synthesis
-$(SYNTH_ODB): flow/config.mk constraints/brc_func.sdc $(wildcard rtl/*.sv)
+$(SYNTH_ODB): $(SUMS)/synth.sum
 	mkdir -p $(FLOW_DIR)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
 	  NUM_CORES=$(THREADS) BAND_LINES=$(BAND_LINES) synth 2>&1 | tee $(FLOW_DIR)/1_synth.log
 
-$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_ODB) flow/scripts/floorplan.tcl $(COMMON)
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_ODB) $(SUMS)/floorplan.sum
 	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/2_floorplan.log
 	$(UNMATCHED) $(FLOW_DIR)/2_floorplan.log
 
-$(FLOW_DIR)/3_macros.odb: $(FLOW_DIR)/2_floorplan.odb flow/scripts/macros.tcl $(COMMON)
+$(FLOW_DIR)/3_macros.odb: $(FLOW_DIR)/2_floorplan.odb $(SUMS)/macros.sum
 	$(OPENROAD) flow/scripts/macros.tcl 2>&1 | tee $(FLOW_DIR)/3_macros.log
 
-$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_macros.odb flow/scripts/scan_replace.tcl $(COMMON)
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_macros.odb $(SUMS)/scan.sum
 	$(OPENROAD) flow/scripts/scan_replace.tcl 2>&1 | tee $(FLOW_DIR)/4_scan.log
 
-$(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_scan.odb flow/scripts/pdn.tcl $(COMMON)
+$(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_scan.odb $(SUMS)/pdn.sum
 	$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(FLOW_DIR)/5_pdn.log
 
-$(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/5_pdn.odb flow/scripts/global_place.tcl $(COMMON)
+$(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/5_pdn.odb $(SUMS)/place.sum
 	$(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(FLOW_DIR)/6_place.log
 
-$(FLOW_DIR)/7_detail.odb: $(FLOW_DIR)/6_place.odb flow/scripts/detail_place.tcl $(COMMON)
+$(FLOW_DIR)/7_detail.odb: $(FLOW_DIR)/6_place.odb $(SUMS)/detail.sum
 	$(OPENROAD) flow/scripts/detail_place.tcl 2>&1 | tee $(FLOW_DIR)/7_detail.log
 	$(UNMATCHED) $(FLOW_DIR)/7_detail.log
 
-$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_detail.odb flow/scripts/clock_tree.tcl flow/scripts/clock_arrival.tcl $(COMMON)
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_detail.odb $(SUMS)/cts.sum
 	$(OPENROAD) flow/scripts/clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/8_cts.log
 	$(UNMATCHED) $(FLOW_DIR)/8_cts.log
 
-$(FLOW_DIR)/9_repair.odb: $(FLOW_DIR)/8_cts.odb flow/scripts/repair.tcl $(COMMON)
+$(FLOW_DIR)/9_repair_func.odb: $(FLOW_DIR)/8_cts.odb $(SUMS)/repair.sum
 	$(OPENROAD) flow/scripts/repair.tcl 2>&1 | tee $(FLOW_DIR)/9_repair.log
 
-$(FLOW_DIR)/10_spares.odb: $(FLOW_DIR)/9_repair.odb flow/scripts/spares.tcl scripts/check_spares.tcl $(COMMON)
+$(FLOW_DIR)/9_repair.odb: $(FLOW_DIR)/9_repair_func.odb $(SUMS)/shift.sum
+	$(OPENROAD) flow/scripts/repair_shift.tcl 2>&1 | tee $(FLOW_DIR)/9_repair_shift.log
+
+$(FLOW_DIR)/10_spares.odb: $(FLOW_DIR)/9_repair.odb $(SUMS)/spares.sum
 	$(OPENROAD) flow/scripts/spares.tcl 2>&1 | tee $(FLOW_DIR)/10_spares.log
 	CHECK_ODB=$@ openroad -exit scripts/check_spares.tcl 2>&1 | tee -a $(FLOW_DIR)/10_spares.log
 
-$(FLOW_DIR)/11_groute.odb: $(FLOW_DIR)/10_spares.odb flow/scripts/global_route.tcl $(COMMON)
+$(FLOW_DIR)/11_groute.odb: $(FLOW_DIR)/10_spares.odb $(SUMS)/groute.sum
 	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(FLOW_DIR)/11_groute.log
 
-$(FLOW_DIR)/12_decap.odb: $(FLOW_DIR)/11_groute.odb flow/scripts/decap.tcl scripts/check_decap.tcl $(COMMON)
+$(FLOW_DIR)/12_decap.odb: $(FLOW_DIR)/11_groute.odb $(SUMS)/decap.sum
 	$(OPENROAD) flow/scripts/decap.tcl 2>&1 | tee $(FLOW_DIR)/12_decap.log
 	CHECK_ODB=$@ openroad -exit scripts/check_decap.tcl 2>&1 | tee -a $(FLOW_DIR)/12_decap.log
 
-$(FLOW_DIR)/13_droute.odb: $(FLOW_DIR)/12_decap.odb flow/scripts/detail_route.tcl $(COMMON)
+$(FLOW_DIR)/13_droute.odb: $(FLOW_DIR)/12_decap.odb $(SUMS)/droute.sum
 	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/13_droute.log
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/13_droute.odb flow/scripts/fill.tcl flow/scripts/port_timing.tcl $(COMMON)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/13_droute.odb $(SUMS)/fill.sum
 	$(OPENROAD) flow/scripts/fill.tcl 2>&1 | tee $(FLOW_DIR)/14_fill.log
 	CHECK_ODB=$@ openroad -exit scripts/check_spares.tcl 2>&1 | tee -a $(FLOW_DIR)/14_fill.log
 	CHECK_ODB=$@ openroad -exit scripts/check_decap.tcl 2>&1 | tee -a $(FLOW_DIR)/14_fill.log
@@ -94,7 +126,7 @@ RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/brc_chip/base
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/scripts/gds_fill.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(SUMS)/gds.sum
 	cp $(FLOW_DIR)/final.def $(RESULTS)/6_final.def
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
 	  BAND_LINES=$(BAND_LINES) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged 2>&1 | tee $(FLOW_DIR)/15_gds.log
@@ -103,6 +135,15 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/scripts/gds_fill.py
 	  -rd width=$$height -rd height=$$width 2>&1 | tee -a $(FLOW_DIR)/15_gds.log; \
 	$(KLAYOUT_KIT) -r flow/scripts/gds_fill.py -rd input=$(FLOW_DIR)/sealed.gds -rd output=$@ \
 	  -rd width=$$width -rd height=$$height 2>&1 | tee -a $(FLOW_DIR)/15_gds.log
+
+# hand-off views: a timing model at each corner, the abstract, netlist, SDC,
+# SPEF and GDS
+views: $(FLOW_DIR)/views/brc_chip.lef
+
+$(FLOW_DIR)/views/brc_chip.lef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(SUMS)/views.sum
+	for corner in slow fast typ; do \
+	  CORNER=$$corner FLOW_DIR=$(FLOW_DIR) openroad -threads $(THREADS) -exit flow/scripts/views.tcl || exit 1; \
+	done 2>&1 | tee $(FLOW_DIR)/16_views.log
 
 # floorplan and scan targets
 check: $(FLOW_DIR)/7_detail.odb

@@ -243,7 +243,8 @@ proc sinks_of {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+    set test_gate [expr {[regexp {^scan_(in|out)[0-9]_gate$} [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master] || $test_gate} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[sinks_of [$output getNet]]
@@ -336,6 +337,19 @@ if {$plain > 0} {
 }
 verdict scan_chains [expr {[llength $chain_problems] == 0}] \
   [expr {[llength $chain_problems] ? [join $chain_problems "; "] : "4 chains of $lengths flip-flops"}]
+
+# Check that test_mode gates both ends of every chain
+set test_net [[pad_pin test_mode p2c] getNet]
+set gated 0
+foreach end {in out} {
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set gate [[ord::get_db_block] findInst "scan_${end}${chain}_gate"]
+    if {$gate ne "NULL" && [[$gate findITerm B] getNet] eq $test_net} {
+      incr gated
+    }
+  }
+}
+verdict scan_test_gates [expr {$gated == 8}] "$gated of 8 chain ends gated by test_mode"
 
 # Check the scan enable reaches every scan flip-flop
 set enable [pad_pin scan_en p2c]

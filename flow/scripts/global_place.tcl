@@ -84,9 +84,35 @@ foreach members $chains {
 }
 set chains $fixed
 
+# Find the test mode net behind its pad
+lassign [pad_net test_mode p2c] test_pin test_net
+
+# Gate a scan end with test_mode
+# Outside test the gate holds the chain's end quiet: scan_in reaches no SCD pin
+# and scan_out stays low, so the scan pads carry no functional data and no
+# switching in func and bist. The gate is put at the pad's core-side pin, and
+# detailed placement legalizes it.
+proc test_gate {name input near} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_and2_2]
+  set gate [odb::dbInst_create $block $master $name]
+  [$gate findITerm A] connect $input
+  [$gate findITerm B] connect $::test_net
+  set output [odb::dbNet_create $block "${name}_x"]
+  [$gate findITerm X] connect $output
+  lassign [$near getAvgXY] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return [list $gate $output]
+}
+
 # Connect Q to the next SCD, from scan_in to scan_out
 for {set chain 0} {$chain < 4} {incr chain} {
-  lassign [pad_net "scan_in\[$chain\]" p2c] in_pin previous
+  lassign [pad_net "scan_in\[$chain\]" p2c] in_pin in_net
+  lassign [test_gate "scan_in${chain}_gate" $in_net $in_pin] in_gate previous
   foreach flop [lindex $chains $chain] {
     set inst [lindex $flop 0]
     [$inst findITerm SCD] connect $previous
@@ -98,8 +124,9 @@ for {set chain 0} {$chain < 4} {incr chain} {
     }
   }
   lassign [pad_net "scan_out\[$chain\]" c2p] out_pin tie_net
+  lassign [test_gate "scan_out${chain}_gate" $previous $out_pin] out_gate gated
   $out_pin disconnect
-  $out_pin connect $previous
+  $out_pin connect $gated
 
   # Remove the tie cell that held scan_out low
   if {[llength [$tie_net getITerms]] == 1} {

@@ -13,6 +13,42 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Put a diode beside every SRAM input and every gate that an SRAM drives
+# The SRAM abstracts carry no antenna areas, so check_antennas cannot see a
+# long net that ends on an SRAM's gates, nor one that an SRAM's output drives
+# up to a gate on a higher metal. A diode at each such pin covers both.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {iterm name} {
+  set gate [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
+  [$gate findITerm A] connect [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr ::diodes
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      add_diode $iterm "sram_diode_$diodes"
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          add_diode $sink "sram_diode_$diodes"
+        }
+      }
+    }
+  }
+}
+puts "placed $diodes diodes at SRAM pins and SRAM loads"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+connect_supplies
+
 # Route
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/11_congestion.rpt -verbose

@@ -30,8 +30,17 @@ proc fail {message} {
 # Read the functional constraints
 # Once the tree is built they are read with clock_tree_built set, and every
 # clock is propagated.
-proc read_constraints {tree} {
+# In shift mode the shift constraints are read alone, for hold repair of the
+# chains, which cross between the clock trees that test_mode puts on clk.
+proc read_constraints {tree {mode func}} {
   set ::clock_tree_built $tree
+  if {$mode eq "shift"} {
+    read_sdc constraints/brc_shift.sdc
+    if {$tree} {
+      set_propagated_clock [all_clocks]
+    }
+    return
+  }
   read_sdc constraints/brc_func.sdc
 
   # Leave scan_en free so that the flow repairs shift paths as well.
@@ -54,9 +63,9 @@ proc read_constraints {tree} {
 }
 
 # Read a stage database with its constraints
-proc load_stage {odb {tree 0}} {
+proc load_stage {odb {tree 0} {mode func}} {
   read_db $odb
-  read_constraints $tree
+  read_constraints $tree $mode
   source $::platform_dir/setRC.tcl
 
   # Keep repair off the pads, the clock gates and the kit's unused cells

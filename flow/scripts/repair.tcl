@@ -74,5 +74,5 @@ puts [format "repaired worst setup slack %.3f ns, worst hold slack %.3f ns" $set
 report_tns
 report_design_area
 
-write_db $flow_dir/9_repair.odb
-puts "wrote $flow_dir/9_repair.odb"
+write_db $flow_dir/9_repair_func.odb
+puts "wrote $flow_dir/9_repair_func.odb"
