@@ -30,6 +30,7 @@ INPUTS_spares = flow/scripts/spares.tcl scripts/check_spares.tcl $(COMMON)
 INPUTS_groute = flow/scripts/global_route.tcl $(COMMON)
 INPUTS_decap = flow/scripts/decap.tcl scripts/check_decap.tcl $(COMMON)
 INPUTS_droute = flow/scripts/detail_route.tcl $(COMMON)
+INPUTS_eco = flow/scripts/eco.tcl constraints/brc_shift.sdc $(COMMON)
 INPUTS_fill = flow/scripts/fill.tcl flow/scripts/port_timing.tcl scripts/check_spares.tcl scripts/check_decap.tcl $(COMMON)
 INPUTS_gds = flow/scripts/gds_fill.py flow/config.mk
 INPUTS_views = flow/scripts/views.tcl constraints/brc_func.sdc
@@ -44,7 +45,7 @@ $(SUMS)/%.sum: FORCE
 # Stop a stage whose log names an object that the constraints do not find
 UNMATCHED = ! grep -E 'STA-0(349|351|354|361|363|366)'
 
-.PHONY: synth floorplan macros scan pdn place detail cts repair spares groute decap droute final views check early clean
+.PHONY: synth floorplan macros scan pdn place detail cts repair spares groute decap droute eco final views check early clean
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -59,6 +60,7 @@ spares: $(FLOW_DIR)/10_spares.odb
 groute: $(FLOW_DIR)/11_groute.odb
 decap: $(FLOW_DIR)/12_decap.odb
 droute: $(FLOW_DIR)/13_droute.odb
+eco: $(FLOW_DIR)/13_eco.odb
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
 # synthesis
@@ -111,7 +113,12 @@ $(FLOW_DIR)/12_decap.odb: $(FLOW_DIR)/11_groute.odb $(SUMS)/decap.sum
 $(FLOW_DIR)/13_droute.odb: $(FLOW_DIR)/12_decap.odb $(SUMS)/droute.sum
 	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/13_droute.log
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/13_droute.odb $(SUMS)/fill.sum
+# timing ECO on the routes, in func
+$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_droute.odb $(SUMS)/eco.sum
+	ECO_MODE=func ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/13_eco.log
+	ECO_MODE=func ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco.log
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/13_eco.odb $(SUMS)/fill.sum
 	$(OPENROAD) flow/scripts/fill.tcl 2>&1 | tee $(FLOW_DIR)/14_fill.log
 	CHECK_ODB=$@ openroad -exit scripts/check_spares.tcl 2>&1 | tee -a $(FLOW_DIR)/14_fill.log
 	CHECK_ODB=$@ openroad -exit scripts/check_decap.tcl 2>&1 | tee -a $(FLOW_DIR)/14_fill.log

@@ -21,6 +21,21 @@ view = lay.LayoutView()
 view.load_layout(source, options, True)
 view.max_hier()
 
+# Hide fill and the front-end layers of a GDS, which cover the cells
+# The kit draws metal, Activ and GatPoly fill on datatype 22 and 23. Wells,
+# implants, Activ, GatPoly, contacts, Metal1 and cell boundaries fill every
+# row solid.
+front_end = {1, 5, 6, 7, 8, 14, 31, 46, 189}
+hidden = 0
+layers = view.begin_layers()
+while not layers.at_end():
+    node = layers.current()
+    if node.source_datatype in (22, 23) or node.source_layer in front_end:
+        node.visible = False
+        hidden += 1
+    layers.next()
+print(f"layout_picture: hid {hidden} fill and front-end layers")
+
 # Draw the whole die
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

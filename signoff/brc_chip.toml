@@ -100,6 +100,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in before the power grid and stitched by placement, so the RTL leaves scan_in unread and scan_out tied low"
 
+# scan ports outside shift, against clk
+# test_mode gates both chain ends, so no path reaches these ports in func or
+# bist, and the budget only matches the SDC's delays.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 # every data port during scan shift, against clk at 40 ns
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "in_valid", "in_data*", "in_ready", "out_valid", "out_ready", "out_data*",

@@ -25,7 +25,7 @@ read_db $flow_dir/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/brc_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/final.spef
+read_spef $flow_dir/[dict get {slow final_max.spef typ final.spef fast final_min.spef} $corner]
 file mkdir $views_dir
 
 # Write the timing model of this corner
