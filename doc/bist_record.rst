@@ -5,15 +5,19 @@ Memory BIST runs March C- on every SRAM macro through the macro's own BIST
 port, and you start it with one register write over the ring. This record
 shows that sequence on a gate-level netlist of the chip, from the ring frame
 that starts the run to the result read back over the ring, once with good
-memories and once with a stuck bit planted in one macro.
+memories and once with a stuck bit planted in one macro. It also gives the
+power of the run, taken from the simulated activity of every cell pin.
 
 Netlist and models
 ------------------
 
-The netlist is the flow's placed design at ``BAND_LINES`` = 24, with four
-band-buffer macros, 7,568 scan flip-flops stitched into four chains and the
-placement repair buffers. It has no clock tree and no routing yet. It was
-written from the detailed-placement database with OpenROAD.
+The runs below are on the final netlist, which the flow writes from the
+routed, filled and extracted database, at ``BAND_LINES`` = 24 with four
+band-buffer macros. It holds the clock tree, the repair and shift-hold
+buffers, the spare groups, the antenna diodes, the decap and filler cells and
+the ``test_mode`` gates at each scan end. The runs read copies of the
+netlist, the database and the parasitics, taken once the flow had written
+all three.
 
 .. list-table::
    :header-rows: 1
@@ -21,14 +25,20 @@ written from the detailed-placement database with OpenROAD.
 
    * - Item
      - Value
-   * - Database
-     - ``build/flow/7_detail.odb`` (MD5 ``62e8c167f1f4bc04d735564cf9515188``)
    * - Netlist
-     - ``build/gates/brc_chip_bl24_detail.v`` (MD5
-       ``efc050e51a2fa81a1507974545862abb``), 56,580 instances
+     - ``build/flow/final.v`` (MD5 ``acc027f32fafbd4916e4b87fd931e200``),
+       307,281 instances, 7,574 scan flip-flops
+   * - Database
+     - ``build/flow/final.odb`` (MD5 ``14664d565beaa1a11719d40b18b3a873``)
+   * - Parasitics
+     - ``build/flow/final.spef`` (MD5 ``5bb364c827a9dd8173a757f7d2cdc4eb``)
    * - Standard cells
      - functions from the PDK's typical Liberty, converted by
        ``tests/gates/make_netlist_models.sh``, zero delay
+   * - Cells without logic
+     - ``sg13g2_decap_4``, ``sg13g2_decap_8``, ``sg13g2_fill_1`` to
+       ``sg13g2_fill_8`` and ``sg13g2_antennanp``, modelled as empty
+       modules
    * - Clock gate
      - ``tests/models/sg13g2_slgcp_1.v``
    * - SRAMs
@@ -38,24 +48,34 @@ written from the detailed-placement database with OpenROAD.
    * - Simulator
      - Verilator 5.046, ``--binary --timing``
 
+The model script gives a cell an empty model only when its Liberty entry has
+no output or inout pin. It stops on any output that the converted model
+leaves undriven, so a logic cell without a Liberty function cannot pass as a
+filler.
+
 The simulation is functional only. Setup and hold of the ``bist`` mode are
 checked by static timing, not here.
 
 How to run it
 -------------
 
-Write a netlist from a placed or routed database, then run both BIST runs on
-it::
+Run both BIST runs on the final netlist::
 
-   make -f tests/gates/Makefile.gates gates-netlist ODB=build/flow/7_detail.odb NETLIST=build/gates/brc_chip_bl24_detail.v
-   make -f tests/gates/Makefile.gates bist-sim NETLIST=build/gates/brc_chip_bl24_detail.v
+   make -f tests/gates/Makefile.gates bist-sim NETLIST=build/flow/final.v
 
-``bist-sim`` finds the macros in the netlist, so it follows ``BAND_MACROS``.
-It builds the testbench in about 2.5 minutes, and each run then takes about
-2 seconds. The second run plants the fault set by ``FAULT`` (a macro name,
-``band0`` to ``band7``, ``decoder``, ``base``, ``diff`` or ``table``),
-``FAULT_ADDR``, ``FAULT_BIT`` and ``FAULT_VALUE``. The target ends with
-``bist-sim: PASS`` only if both runs give exactly the expected result.
+For an earlier stage, write a netlist from a copy of its database first::
+
+   make -f tests/gates/Makefile.gates gates-netlist ODB=build/flow/12_decap.odb NETLIST=build/gates/decap.v
+
+``gates-netlist`` keeps the database copy beside the netlist, because a rerun
+of the flow rewrites the stage databases. ``bist-sim`` finds the macros in
+the netlist, so it follows ``BAND_MACROS``. It builds the testbench in about
+2.5 minutes, and each run then takes about 2 seconds. The second run plants
+the fault set by ``FAULT`` (a macro name, ``band0`` to ``band7``,
+``decoder``, ``base``, ``diff`` or ``table``), ``FAULT_ADDR``, ``FAULT_BIT``
+and ``FAULT_VALUE``. The target ends with ``bist-sim: PASS`` only if both runs
+give exactly the expected result. Set ``GATES_BUILD`` to move the build
+folder.
 
 Procedure
 ---------
@@ -86,6 +106,9 @@ zeros. It checks the datasheet's rule that BIST_EN changes only with MEN and
 BIST_MEN low on the edges before and after, because the wrapper's assertion
 of that rule is not in the netlist. While the core is held in reset it
 requires every functional MEN, ``in_ready`` and ``out_valid`` to stay low.
+It prints the span of the BIST hold and of each group of macros in BIST, and
+requires one group per pair of band-buffer macros plus one for the other
+four macros.
 
 Results
 -------
@@ -101,7 +124,7 @@ Results
      - 3.947 us
      - 3.947 us
    * - ``bist_done`` at the pad
-     - 1 at 292.787 us
+     - 1 at 292.787 us, 30,253 ``clk`` cycles after the start access
      - 1 at 292.787 us
    * - ``bist_fail`` at the pad
      - 0
@@ -178,42 +201,150 @@ The macro coverage was the same in both runs.
      - 2,560
      - 0
 
-At most four macros had BIST_EN high at once, and at most two of them were
-band-buffer macros.
+The controller ran three groups, one after the other.
 
-The same two runs also passed on the placed netlist at ``BAND_LINES`` = 32
-(database MD5 ``a12b5c0d7fe20bd66f2543282a4339f4``, five band-buffer macros,
-8,410 scan flip-flops). There the hold lasted 41,077 ``clk`` cycles, the figure
-that the interface specification gives for five band-buffer macros, with
-24 BIST_EN changes, and the planted fault gave 0x00800006 (bit 23).
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - BIST_EN high (us)
+   * - 1
+     - ``band0``, ``band1``
+     - 2.164 to 98.897
+   * - 2
+     - ``band2``, ``band3``
+     - 98.982 to 195.715
+   * - 3
+     - ``decoder``, ``base``, ``diff``, ``table``
+     - 195.800 to 292.533
+
+BIST power
+----------
+
+The design must keep the power of each BIST group below the functional
+workload's, because the grid and its IR-drop budget are sized for the
+workload. The figures come from the clean run with a dump of every cell pin::
+
+   make -f tests/gates/Makefile.gates bist-power NETLIST=build/flow/final.v ODB=build/flow/final.odb \
+     SPEF=build/flow/final.spef SIGNOFF_REPORT=build/signoff/brc_chip/report.json
+
+``bist-power`` builds the testbench again with tracing, runs the clean run
+with a VCD dump from the start access on, and checks that it passes. The
+traced build takes about 10 minutes, and the dump is about 120 MB. The dump
+is cut into the BIST hold and the three groups, using the spans that the
+testbench prints. ``scripts/bist_power.tcl`` then reads the database with the
+typical Liberty of the cells, pads and SRAMs (1.20 V, 25 C), the ``bist``
+constraints with propagated clocks, and each window's dump, and runs
+``report_power``. Give ``SPEF`` for extracted parasitics. Without it the
+script estimates them from placement and says so, which serves only for
+stages before detailed routing.
+
+The script fails if a window's dump annotates less than 95% of the pins, if a
+cell with signal pins has no Liberty model, or if the database and the
+netlist differ in their instance count. It then reads ``power_mw`` and
+``macro_power_mw`` from the sign-off report (``SIGNOFF_REPORT``, by default
+``build/signoff/brc_chip/report.json``) and fails if the highest group draws
+more than the workload.
+
+Every window annotated 202,831 of 202,831 pins. Power is in mW, with the
+extracted parasitics of the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Sequential
+     - Combinational
+     - Clock
+     - SRAM macros
+     - Pads
+     - Total
+     - SRAM share
+   * - Group 1
+     - 33.296
+     - 1.162
+     - 44.972
+     - 21.479
+     - 6.620
+     - 107.530
+     - 20.0%
+   * - Group 2
+     - 33.307
+     - 1.155
+     - 44.973
+     - 21.479
+     - 6.611
+     - 107.526
+     - 20.0%
+   * - Group 3
+     - 33.457
+     - 1.195
+     - 45.269
+     - 8.911
+     - 6.611
+     - 95.444
+     - 9.3%
+   * - Whole hold
+     - 33.281
+     - 1.173
+     - 45.071
+     - 6.173
+     - 6.614
+     - 92.313
+     - 6.7%
+
+The clock tree and the flip-flops' clock pins draw most of the power,
+because ``clk`` runs at 106 MHz through the whole run while the core is held
+in reset. The pads draw 6.6 mW, mostly for ``out_clk``, which keeps running
+into its 10 pF load.
+
+A band-buffer macro in BIST draws 9.387 mW and 0.895 mW when idle. The
+four macros of group 3 draw 0.420 (``decoder``), 0.420 (``base``), 3.319
+(``diff``) and 1.172 mW (``table``). Note that the whole-hold figure
+understates the SRAM power. The macro's Liberty weights its access energy by
+the probability that MEN is high as well as by the clock's toggle rate, and
+over the whole hold both are about a third of their value within the macro's
+own group. Judge BIST power by the group windows.
+
+The comparison with the workload failed on this run, because a sign-off run
+had emptied its folder and not yet written a report::
+
+   bist_power: FAIL, no sign-off report /work/main/build/signoff/brc_chip/report.json, so there is no workload power to compare with; run the sign-off power check first
+
+A report without ``power_mw`` fails the same way, as it did in the run on the
+netlist after decap insertion. That run, with parasitics estimated from
+placement, gave figures within 0.1 mW of those above.
 
 Checks seen to fail
 -------------------
 
-Each of the following copies of the 32-line netlist differs from it in one
-connection, and each made ``bist-sim`` fail.
+Each of the following made a check fail as it must.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Change
+   * - Input
      - Result
-   * - ``table`` macro's A_BIST_MEN tied low
-     - ``bist_fail`` 1 in run 1 with mask bit 24, ``table`` 0 BIST writes and
-       0 BIST reads, 512 words nonzero, and in run 2 mask ``110000000``
-       against ``010000000``
-   * - ``table`` macro's A_MEN tied high
-     - BIST itself passes, but both runs fail with 2 of 24 BIST_EN changes
-       next to an enabled edge and the functional enable high while the core
-       is held
+   * - ``diff`` address 1000 bit 7 stuck at 0
+     - ``bist_fail`` 1 and mask bit 22, as listed above
+   * - Clean-run dump without ``--trace-underscore``, on the placed netlist
+     - Verilator left out every gate whose name begins with an underscore,
+       and ``bist-power`` failed with 35.9% of the pins annotated
+   * - Sign-off report without power figures
+     - ``bist-power`` failed at the comparison, as shown above
+
+Earlier runs on the 32-line placed netlist also made ``bist-sim`` fail with
+the ``table`` macro's A_BIST_MEN tied low (mask bit 24, no BIST writes or
+reads, 512 words nonzero) and with its A_MEN tied high (two BIST_EN changes
+next to an enabled edge).
 
 Not yet shown
 -------------
 
-The runs above are on placed netlists, not the final one. The acceptance run
-must be repeated on the netlist written from the routed and filled database,
-which adds the clock tree and the hold buffers. The run checks function
-without delays, so it says nothing about timing in the ``bist`` mode. BIST
-power is judged here only by the number of macros active at once, not by
-measured activity.
+The BIST groups are not yet compared with the workload's power, because no
+sign-off report with ``power_mw`` existed when these runs were made. The runs
+check function without delays, so they say nothing about timing in the
+``bist`` mode. The power is a zero-delay estimate without glitches, at the
+typical corner, and it rests on the typical Liberty of the SRAMs.

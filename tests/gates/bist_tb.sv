@@ -139,6 +139,39 @@ module bist_tb;
     end
   end
 
+  // Report the BIST run and each group of macros in BIST as activity windows
+  // The power estimate reads these lines from the log to cut the dump.
+  logic [MACROS-1:0] group_en = '0;
+  realtime group_from = 0.0;
+  realtime hold_from = 0.0;
+  bit hold_seen = 0;
+  int groups = 0;
+
+  always @(posedge clk) begin
+    string members;
+    if (counting && dut.\u_core.bist_hold  && !hold_seen) begin
+      hold_seen = 1;
+      hold_from = $realtime;
+    end else if (counting && !dut.\u_core.bist_hold  && hold_seen) begin
+      hold_seen = 0;
+      $display("bist_tb: window run %0.3f %0.3f ns", hold_from, $realtime);
+    end
+    if (counting && bist_en != group_en) begin
+      if (group_en != '0) begin
+        groups++;
+        members = "";
+        for (int i = 0; i < MACROS; i++) begin
+          if (group_en[i]) begin
+            members = {members, members == "" ? "" : "+", macro_name(i)};
+          end
+        end
+        $display("bist_tb: window group%0d %0.3f %0.3f ns %s", groups, group_from, $realtime, members);
+      end
+      group_en = bist_en;
+      group_from = $realtime;
+    end
+  end
+
   // Check the datasheet rule for BIST_EN, which the netlist no longer asserts
   // A port's BIST_EN may change between two edges only if MEN and BIST_MEN are low on both.
   logic [MACROS-1:0] last_a_en = '0;
@@ -248,6 +281,7 @@ module bist_tb;
     bit expected_fail;
     int cycles;
     int left;
+    string vcd_file;
 
     // Pick the planted fault by macro name, if any
     if ($value$plusargs("fault=%s", fault_name)) begin
@@ -294,6 +328,13 @@ module bist_tb;
     most_band_active = 0;
     most_active = 0;
     counting = 1;
+
+    // Dump the pins of every cell from here on, for the power estimate
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      $display("bist_tb: dumping cell pins to %s", vcd_file);
+      $dumpfile(vcd_file);
+      $dumpvars(2, dut);
+    end
     access(1'b1, BIST_ADDR, 32'h0000_0001, value);
     $display("bist_tb: %0.3f us, BIST started, response 0x%08h", $realtime / 1000.0, value);
 
@@ -347,6 +388,8 @@ module bist_tb;
     $display("bist_tb: peak %0d macros in BIST, %0d of them band buffer", most_active, most_band_active);
     check("at most two band-buffer macros at once", most_band_active <= 2);
     check("at most four macros at once", most_active <= 4);
+    check($sformatf("%0d BIST groups, expected %0d", groups, (BAND_MACROS + 1) / 2 + 1),
+          groups == (BAND_MACROS + 1) / 2 + 1);
     $display("bist_tb: BIST hold for %0d clk cycles, core in reset for %0d of them", hold_cycles, reset_cycles);
     check("core in reset for most of the hold", reset_cycles > hold_cycles - 16);
     check("functional enables low while the core is held", functional_cycles == 0);
