@@ -13,10 +13,10 @@ scripts.
 Core and die
 ------------
 
-The core is sized so that standard cells and macros fill 52% of it once the
-design is routed. Scan, the clock tree, timing repair and the SRAM hold cells
-add about 35% to the cell area of the synthesized netlist, so the core is
-sized from 1.35 times that area.
+The core outline is frozen with the RTL. It was sized so that the routed
+cell and macro area of run 7, the first full pass, fills 52% of it. Before
+freeze the core came from 1.35 times the synthesized cell area, which run 7
+exceeded by its 2,811 antenna diodes and its repair, so it routed at 53.31%.
 
 .. list-table::
    :header-rows: 1
@@ -25,22 +25,19 @@ sized from 1.35 times that area.
      - Value
    * - macro area, 4 x 1024x64, 2 x 512x16, 1024x32, 512x32
      - 1.577 mm2
-   * - synthesized cell area, ABC buffers removed
-     - 0.725 mm2
-   * - projected routed cell area, x 1.35
-     - 0.979 mm2
+   * - routed cell area of run 7, decap and filler aside
+     - 1.038 mm2
    * - core area at 52%
-     - 4.916 mm2
-   * - core, aspect 2400 : 2200
-     - 2314.08 x 2124.36 um
+     - 5.028 mm2
+   * - core, frozen, 4,880 sites by 568 rows
+     - 2342.40 x 2147.04 um
    * - edge: core ring margin, pad, bond pad, seal-ring offset
-     - 40 + 180 + 70 + 70 = 360 um
-   * - die
-     - 3034.08 x 2850.12 um
+     - 40 + 180 + 70 + 70 = 360 um, rounded up to the row and site grid
+   * - die, frozen
+     - 3062.40 x 2872.80 um
 
-The core outline becomes fixed at RTL freeze through ``CORE_SIZE``. The
-utilization measured on the placed design is 50.1%, and 52.3% after the clock
-tree and timing repair (runs 2 and 3 in runs/).
+``CORE_SIZE`` (width and height in um) overrides the outline for a trial. On
+the frozen outline the placed design is at 49.0%.
 
 Macros
 ------

@@ -32,23 +32,21 @@ foreach inst [$block getInsts] {
 puts "synthesized logic cells: $logic_cells, buffers and ties aside"
 puts [format "synthesized cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 
-# Size the core from the projected routed cell area
-# Scan, the clock tree, repair and SRAM hold cells add about 35% to the synthesized
-# cell area, so the core is sized for that and the routed design lands at 52%.
-# CORE_SIZE (width and height in um) fixes the outline once the RTL is frozen.
+# Use the frozen core outline
+# The outline was fixed at RTL freeze so that the routed cell and macro area of
+# the first full run, 2,614,704 um2, fills 52% of it. Before freeze the core was
+# sized from the synthesized area times 1.35, which the projection below still
+# prints. CORE_SIZE (width and height in um) overrides the outline for a trial.
 set growth 1.35
-set utilization 0.52
-set core_area [expr {($growth * $cell_area + $macro_area) / $utilization}]
+set core_width 2342.40
+set core_height 2147.04
 if {[info exists ::env(CORE_SIZE)]} {
   lassign $::env(CORE_SIZE) core_width core_height
-} else {
-  set core_height [expr {sqrt($core_area * 2200.0 / 2400.0)}]
-  set core_width [expr {$core_area / $core_height}]
 }
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 puts [format "core %.2f x %.2f um, planned utilization %.1f%%" $core_width $core_height \
   [expr {100.0 * ($growth * $cell_area + $macro_area) / ($core_width * $core_height)}]]
 
