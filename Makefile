@@ -8,10 +8,10 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/brc_chip.toml
 FLOW := $(MAKE) -f flow/Makefile BAND_LINES=$(BAND_LINES) THREADS=$(THREADS)
 
-.PHONY: ci model-test cases unit bench coverage mutants xcheck synth place check-floorplan early signoff clean
+.PHONY: ci model-test cases unit bench coverage mutants xcheck synth place check-floorplan early final views signoff clean
 
 # checks run on every landing
-ci: model-test unit bench xcheck place check-floorplan early
+ci: model-test unit bench coverage xcheck place check-floorplan early
 
 # reference model
 model-test:
@@ -54,6 +54,22 @@ check-floorplan:
 
 early:
 	$(FLOW) early
+
+# layout to the filled, sealed GDS, and the hand-off views
+final:
+	$(FLOW) final
+
+views:
+	$(FLOW) views
+
+# whole sign-off run on the final layout, then the project's own checks
+# The sign-off command exits 0 when every miss is listed in signoff/pending, and
+# the own checks fail here on any miss.
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/brc_chip || status=1; \
+	THREADS=$(THREADS) scripts/signoff_checks.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

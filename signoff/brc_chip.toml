@@ -3,10 +3,14 @@
 include = "signoff/brc_chip.limits.toml"
 design = "design.json"
 
+# the flow's build folder; -D flow_dir=... judges another build
+[vars]
+flow_dir = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/brc_chip/base/1_2_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow_dir/results/ihp-sg13g2/brc_chip/base/1_2_yosys.v"
+odb = "$flow_dir/final.odb"
+gds = "$flow_dir/final.gds"
 
 # pad views at each corner
 [[corner]]

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Final-layout checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+FLOW_DIR=${FLOW_DIR:-build/flow}
+SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff/brc_chip}
+LOGS=build/signoff/checks
+THREADS=${THREADS:-4}
+mkdir -p "$LOGS"
+export FLOW_DIR
+
+# Run one check into its log and keep its verdict
+failed=()
+passed=()
+check() {
+  local name=$1
+  shift
+  echo "check $name: $*"
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed+=("$name")
+    echo "check $name: PASS"
+  else
+    failed+=("$name")
+    echo "check $name: FAIL, see $LOGS/$name.log"
+    tail -5 "$LOGS/$name.log"
+  fi
+}
+
+# Check the layout
+check spares env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_spares.tcl
+check decap env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_decap.tcl
+check utilization env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_final.tcl
+for corner in slow fast; do
+  check clocks_$corner env CORNER=$corner CHECK_ODB=$FLOW_DIR/final.odb CHECK_SPEF=$FLOW_DIR/final_$([ $corner = slow ] && echo max || echo min).spef \
+    openroad -threads 3 -exit scripts/check_clocks.tcl
+done
+check tm2_spacing "$PYTHON_EXE" scripts/check_tm2_spacing.py "$FLOW_DIR/final.gds"
+
+# Simulate the final netlist
+check scan_sim make -f tests/gates/Makefile.gates NETLIST=$FLOW_DIR/final.v scan-sim
+check scan_cut make -f tests/gates/Makefile.gates NETLIST=$FLOW_DIR/final.v scan-cut
+check bist_sim make -f tests/gates/Makefile.gates NETLIST=$FLOW_DIR/final.v bist-sim
+check bist_power make -f tests/gates/Makefile.gates NETLIST=$FLOW_DIR/final.v ODB=$FLOW_DIR/final.odb \
+  SPEF=$FLOW_DIR/final.spef SIGNOFF_REPORT=$SIGNOFF_OUT/report.json bist-power
+
+# Report the verdicts
+echo "checks passed: ${passed[*]:-none}"
+echo "checks failed: ${failed[*]:-none}"
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "FAIL: ${#failed[@]} final-layout checks failed"
+  exit 1
+fi
+echo "PASS: every final-layout check passed"
