@@ -3,10 +3,7 @@
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(FLOW_DIR)/final.odb"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "[file rootname $odb].spef"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
-set views [dict create \
-  slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C} \
-  fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
-if {![dict exists $views $corner]} {
+if {$corner ni {slow fast}} {
   puts "FAIL clocks: set CORNER to slow or fast"
   exit 1
 }
@@ -16,17 +13,8 @@ if {$spef ne "placement" && ![file exists $spef]} {
 }
 
 # Load this corner alone
-# A generated clock's latency mixes the corners when several are loaded in one
-# session, so every corner gets a session of its own.
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-lassign [dict get $views $corner] cells pads srams
-read_liberty $platform_dir/lib/sg13g2_stdcell_$cells.lib
-read_liberty $platform_dir/lib/sg13g2_io_$pads.lib
-foreach name {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
-  RM_IHPSG13_1P_512x32_c2_bm_bist} {
-  read_liberty $sram_dir/lib/${name}_$srams.lib
-}
+source [file join [file dirname [info script]] .. flow scripts corner.tcl]
+read_corner $corner
 
 # Read the layout with propagated clocks
 puts "checking $odb at the $corner corner"
@@ -35,7 +23,7 @@ set ::clock_tree_built 1
 read_sdc constraints/brc_func.sdc
 set_propagated_clock [all_clocks]
 if {$spef eq "placement"} {
-  source $platform_dir/setRC.tcl
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
   puts "parasitics estimated from the placement"
 } else {
