@@ -5,9 +5,10 @@ Each row is one run of the physical flow. Timing is at the slow corner in
 ``func`` for setup and at the fast corner for hold, in ns. Area is the cell
 area without fill and decap. A run that decided something has its own record.
 Runs 2 to 6 were synthesized from the RTL of commit ``c4be4bb`` with
-``BAND_LINES`` = 24 given on the command line. The RTL has changed since
-(encoder state clear after reset, line copy, a byte write), so the layout must
-be built again from the current RTL before a sign-off run.
+``BAND_LINES`` = 24 given on the command line. Runs 7 and 8 use the frozen RTL
+of commit ``e3ea227``. From run 7 on, WNS, TNS and hold come from the sign-off
+command's own extraction and timing (TNS as the sum of the missing endpoints'
+slack), and the DRC column counts the kit deck's markers.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +103,23 @@ be built again from the current RTL before a sign-off run.
      - 0
      -
      - :doc:`r06_detail_route`
+   * - 7
+     - 24
+     - filled, sealed GDS; whole sign-off run
+     - -2.492
+     - -88.55
+     - -1.253 (shift)
+     - 0
+     - 62,625 or more
+     - 1.038
+     - :doc:`r07_first_full_pass`
+   * - 8
+     - 24
+     - routed ECO on run 7, filled GDS; sign-off timing only
+     - -1.793
+     - -2.19
+     - -1.255 (shift)
+     - 0
+     -
+     - 1.039
+     - :doc:`r08_routed_eco`

@@ -2,30 +2,48 @@
 
 The band rotation codec (BRC) decodes compressed portrait bands from a printer's host controller, turns each band by 90 degrees and encodes it again as a half-resolution base layer and a differential layer for the engine controller. It is one IHP SG13G2 chip: a 106 MHz core of about 43,000 cells, eight SRAM macros and 78 pads, built here from SystemVerilog RTL through placement, the clock tree and routing with this repository's own flow after OpenROAD-flow-scripts synthesis.
 
-![Layout after global routing, decap and spare groups (run 5)](doc/layout.png)
+![Filled and sealed layout of run 7, fill, wells, implants and Metal1 hidden](doc/layout.png)
 
-The design is **not signed off**: no filled, sealed GDS has been through the sign-off command yet. The RTL and its testbench pass, the placed design meets the placement target, and the flow is scripted to the GDS; every open sign-off item is listed in `signoff/pending`.
+The design is **not signed off**. Run 7 took the RTL to a filled, sealed GDS, and the whole sign-off run on it found the misses that `signoff/pending` lists with their figures. The run had not ended its DRC deck when this was written. The RTL is frozen, with the core outline below.
+
+## RTL freeze
+
+The RTL is frozen at commit `e3ea227`, the RTL of run 7. After freeze an RTL change needs a reason from a report, a review or a failing test. The core and die outline is frozen with it, sized so that run 7's routed cell and macro area (2,614,704 um2) fills 52% of the core:
+
+| | width (um) | height (um) |
+|---|---|---|
+| core | 2342.40 | 2147.04 |
+| die | 3062.40 | 2872.80 |
+
+Run 7 itself was built on the outline that the synthesized area gave before freeze (core 2313.12 x 2120.58 um), where its routed area came to 53.31%.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decoder throughput, dense halftone | at least 499.5 pixels per 1000 cycles | 499.9 | bench `test=workload`, RTL at commit `7e41927` |
-| Typical-line copy | 64 pixels a cycle (80 cycles a 5,120-pixel line) | 95.0 cycles a line, image start and end included | bench `test=copy`, RTL at `7e41927` |
-| Bench runs | all pass | 10 of 10 | `make bench` |
-| Mutants | 85% of 30, 70% of 20 in control | all: 20 of 30 (66.7%); control: 18 of 20 (90%) | `make bench`, signoff/pending |
-| Cells | about 32,000 (ceiling 64,000) | 43,336 logic cells at 24 band lines | runs/r01, r02 |
-| Core clock, placed | within 5% of 9.43 ns at slow, 1.08 V, 125 C, 5% OCV | WNS -0.052 ns | runs/r02 |
-| Core clock, global routes | met | WNS -2.218 ns (scan_out ports), -0.91 ns elsewhere | runs/r05 |
-| Hold at the fast corner | met | +0.049 ns on the global routes | runs/r05 |
-| Utilization | 52% within one point, routed | 50.1% placed, 52.8% with spares on the global routes | runs/r02, r05 |
-| Spare cells | about 2%, every point within 200 um | 1.97%, 198.9 um | runs/r04 |
-| Decap | at least 60% of empty row sites | 74.2% | runs/r04 |
-| Scan | four chains within one flip-flop | 4 chains of 1,893 to 1,894, shift simulation passes | tests/gates |
-| Memory BIST | every macro, done and fail on pads | passes; a planted fault reports fail | doc/bist_record.rst |
-| IR drop, DRC, LVS, antenna, fill, timing on the filled layout | as the specification | not yet measured | signoff/pending |
-
-The layout runs (2 to 6) were built from the RTL of commit `c4be4bb`; the RTL fixes since then have not been through the flow yet.
+| Decoder throughput, dense halftone | at least 499.5 pixels per 1000 cycles | 499.9 | bench `test=workload`, run 7's sign-off run |
+| Typical-line copy | 64 pixels a cycle (80 cycles a 5,120-pixel line) | 95.0 cycles a line, image start and end included | bench `test=copy` |
+| Bench runs | all pass, on RTL and netlists | 15 of 15 on RTL; gatesim passes on the synthesized and final netlists | run 7's sign-off run |
+| Coverage | 90% of lines and branches | passes (3 of 3) | run 7's sign-off run, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | all: 20 of 30 (66.7%); control: 18 of 20 (90%) | run 7's sign-off run |
+| Cells | about 32,000 (ceiling 64,000) | 43,347 logic cells after synthesis | runs/r01, size check passes |
+| Setup, slow, 1.08 V, 125 C, 5% OCV | met in func, shift and bist | -2.492 ns on 113 endpoints (run 7); -1.793 ns on 5 endpoints after the routed ECO (run 8) | runs/r07, r08 |
+| Hold, every corner | met | func and bist met; shift -1.253 ns at slow, -0.644 ns at fast, 20 endpoints from `out_ready` | runs/r07 |
+| Clock-pin slew at typical | at most 150 ps | 165.79 ps at one of 7,574 pins | runs/r07 |
+| Port registers near the clock mean | 2% of the period or 300 ps | within 30 ps at slow and 22 ps at fast | runs/r07, `scripts/check_clocks.tcl` |
+| Clock insertion delay and skew, `clk` | reported | 3.26 to 3.92 ns, 0.659 ns over all registers at slow | `scripts/check_clocks.tcl` on run 7 |
+| Utilization, routed | 52% within one point | 53.31% (run 7); the frozen outline gives 51.99% | `scripts/check_final.tcl` |
+| Spare cells | about 2%, every point within 200 um | 1.93%, 198.9 um | `scripts/check_spares.tcl` on run 7 |
+| Decap | at least 60% of empty row sites | 73.8% | `scripts/check_decap.tcl` on run 7 |
+| TopMetal2 wide-line spacing | 5 um where lines over 5 um run side by side for over 50 um | closest 5.000 um over 164 pairs | `scripts/check_tm2_spacing.py` on run 7's GDS |
+| IR drop | at most 1.6% per rail at the workload's power | VDD 1.643%, VSS passes | run 7's sign-off run |
+| Power, workload | reported | 96.75 mW at typical, the sum of the power check's instance table | run 7's sign-off run |
+| BIST power | below the workload's | 107.5 mW at typical while a band-buffer pair is under test, 11% above the workload | `tests/gates` bist-power on run 7's final netlist |
+| Antenna | clean | clean | run 7's sign-off run |
+| DRC | clean, no waiver | not clean: the deck's finished parts mark 62,395 minimum-area errors (missing router patches) and 230 others; one part had not ended when this was written | run 7's sign-off run |
+| LVS | clean | 6 faults at SRAM pin edges | run 7's sign-off run |
+| Scan | four chains within one flip-flop, shift simulation on the final netlist | 4 chains of 1,893 to 1,894; the shift simulation passes on run 7's final netlist, and fails on a copy with one link cut | `scripts/check_floorplan.tcl`, tests/gates |
+| Memory BIST | every macro, done and fail on pads, on the final netlist | passes on run 7's final netlist in 30,253 cycles; a stuck bit in the differential-state SRAM reports fail, mask bit 22 | doc/bist_record.rst |
 
 ## Using the repository
 
@@ -33,7 +51,7 @@ The one test command, which CI runs, is
 
     .ci/run
 
-It installs what it needs, then runs `make ci`: the reference model's tests, the unit benches, the top-level bench through the sign-off command (with mutants), the four-state check, the flow from synthesis through detailed placement, the floorplan check and the early sign-off run.
+It installs what it needs, then runs `make ci`: the reference model's tests, the unit benches, the top-level bench through the sign-off command (with mutants), coverage, the four-state check, the flow from synthesis through detailed placement, the floorplan check and the early sign-off run.
 
 | Command | What it does |
 |---|---|
@@ -45,9 +63,14 @@ It installs what it needs, then runs `make ci`: the reference model's tests, the
 | `make place` | synthesis, floorplan, macros, scan, power grid, placement |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make -f flow/Makefile final` | clock tree, repair, spares, routing, decap, fill and the sealed GDS |
+| `make coverage` | `signoff run --only coverage` |
+| `make final` | clock tree, repair, spares, routing, decap, the routed ECO, fill and the sealed GDS |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC |
+| `make signoff` | everything from a clean checkout to the filled GDS and the views, the whole `signoff run signoff/brc_chip.toml`, then `scripts/signoff_checks.sh` (spares, decap, utilization, clocks at each corner, TopMetal2 spacing, scan shift, BIST and BIST power on the final netlist); fails where any of them fails |
 
-Required tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
+Each flow stage reruns when the checksum of its scripts and inputs changes, not their dates. `signoff run signoff/brc_chip.toml -D flow_dir=DIR` judges a build in another folder.
+
+Required tools: `signoff` (the project's sign-off command, which is not part of this repository and whose checks the project does not repeat), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 ## Layout of the repository
 
@@ -66,6 +89,6 @@ Required tools: `signoff` (the project's sign-off command), OpenROAD-flow-script
 
 ## Status
 
-Closed: the specification and interface, the reference model, the full RTL at 24 band lines, the top-level testbench (every run passes, throughput goal met), unit benches, the scan and BIST simulations on placed netlists, constraints for all three modes, and the flow through detailed placement with timing within the placement target.
+Closed: the specification and interface, the reference model, the full RTL at 24 band lines (frozen), the top-level testbench, unit benches, coverage, constraints for all three modes, and the flow from synthesis to the filled, sealed GDS with a routed timing ECO. Run 7's whole sign-off run passed lock, design, size, bench, coverage, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, corners, parasitics, constrained and exceptions.
 
-Open: setup closure on the routes (the scan_out ports in func and the differential encoder's coder), the antenna repair of the detailed routes, fill, the sealed GDS and the whole sign-off run on it, the mutant score, coverage and RTL freeze. The outline (core 2314 x 2124 um, die 3034 x 2850 um) is not yet frozen.
+Open, each in `signoff/pending` with its figure: setup in func and bist and hold in shift, slew and capacitance on long routed nets, one clock pin's slew, VDD drop, the routing markers and LVS faults that the old order of extraction and database writing caused, DRC, the mutant score and routed utilization. The next pass rebuilds the layout on the frozen outline, keeps the shift hold buffers through the func repair on the global routes, and adds VDD straps west of the band column.
