@@ -110,7 +110,7 @@ slack), and the DRC column counts the kit deck's markers.
      - -88.55
      - -1.253 (shift)
      - 0
-     - 62,625 or more
+     - 64,579
      - 1.038
      - :doc:`r07_first_full_pass`
    * - 8

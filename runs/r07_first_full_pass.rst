@@ -96,31 +96,43 @@ parasitics. The last row is the flow's own extraction with the nominal rules.
 What the sign-off run found
 ---------------------------
 
-The run took about two hours on this machine, most of it in DRC, LVS and the
-router's own rule check. Its lines, with the pending-row failures counted as
-passes (each of those checks passed every item, and the run then asked for its
-stale pending row to go)::
+The run took 2 hours 30 minutes on this machine, most of it in DRC (150
+minutes, in parallel with the rest), LVS and the router's own rule check. It
+ended::
 
-   PASS  lock, design, size, bench (15 of 15), coverage, crossings, corners,
-         constrained, exceptions
-   PASS  structure, placement, equiv, rtl, gatesim, antenna, parasitics,
-         grid, macros, power (each "nothing fails under the pending row")
-   OPEN  electrical   13 of 28 items passed
-   OPEN  slack        52 of 57 items passed
-   OPEN  clocks       24 of 27 items passed
-   OPEN  mutants      1 of 2 items passed
-   OPEN  ir           1 of 2 items passed
-   OPEN  routing      4 of 9 items passed
-   OPEN  lvs          23 of 27 items passed
-   FAIL  sdc          29 of 31 items passed
-   (drc)  still running after 90 minutes when this record was written
+   SIGNOFF FAIL brc_chip (not signed off): 10 passed; failed: gatesim, equiv, rtl, structure, placement, macros, grid, antenna, power, parasitics, sdc, record; open: mutants, routing, ir, drc, lvs, slack, clocks, electrical
 
-The kit's DRC deck runs in parts. Those that had ended mark 62,395
-minimum-area errors on Metal2 to Metal4 (M2.d 53,975, M3.d 6,575, M4.d 1,845),
-the same missing router patches as the routing check, and besides them 117
-NW.b1, 75 LU.a, 29 M2Fil.h, 3 M3Fil.h, 3 Cnt.c and one each of M1.j and M2.j.
-The NWell spacing, latch-up and fill-rule markers have not been looked at
-yet.
+Of the failures, all but ``sdc`` and ``record`` are checks that passed every
+item and then asked for their stale pending row to go, for example::
+
+   FAIL  gatesim      20 of 21 items passed, 832 s
+           fail pending/*: nothing fails under the pending row brc_chip:gatesim: remove the row
+
+Those rows are gone. The checks that passed outright were lock, design, size,
+bench (15 of 15), coverage, crossings, corners, constrained, exceptions and
+goals. The main figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow, func and bist
+     - -2.492 ns
+   * - hold slack, shift, slow / typical / fast
+     - -1.253 / -0.854 / -0.644 ns
+   * - hold slack, func, fast
+     - +0.046 ns
+   * - power, workload, typical
+     - 96.751 mW (clock 44.95, sequential 30.27, macros 11.18, pads 7.23)
+   * - IR drop, VDD
+     - 1.643% (19.7 mV)
+   * - DRC markers
+     - 64,579
+   * - cell area
+     - 1.038 mm2 in a 4.905 mm2 core
+   * - synthesized cells
+     - 55,544
 
 The misses and their causes:
 
@@ -147,6 +159,13 @@ The misses and their causes:
 * ``sdc`` asked for a func and bist budget on ``scan_in``, whose entry this
   pass had dropped once the ``test_mode`` gates came in. The entry is back,
   and no path reaches the scan ports in those modes.
+* DRC, 64,579 markers. 62,395 are the minimum-area errors of the missing
+  router patches (M2.d 53,975, M3.d 6,575, M4.d 1,845). The rest lie mostly
+  along the SRAM pin edges near y = 1440 um and near the south core edge
+  (M1.b 1,298, M1.e 646, NW.b1 93, pSD.c 81, M2Fil.h 29, NW.c 12, NW.a 5,
+  pSD.e 5, M2.b 4, M2.a 3, M3Fil.h 3, Cnt.c 3, M1.j 1, M2.j 1). They have
+  not yet been traced to their cells. The SRAM diodes at the pins are the
+  first suspects there.
 * Mutants, 20 of 30 as before.
 * ``record``, which has no ``runs/signoff.csv`` yet.
 
@@ -180,10 +199,9 @@ The final-layout checks of ``scripts/signoff_checks.sh`` ran on the same
    * - BIST, final netlist
      - PASS in 30,253 cycles; the planted fault reports fail, mask bit 22
    * - BIST power
-     - MISS, 107.5 mW at typical while a band-buffer pair is under test,
-       against the workload's 96.75 mW (the sum of the power check's
-       instance table); the scripted comparison reads the run's
-       ``report.json``, which the unfinished run had not written
+     - FAIL, 107.53 mW at typical while a band-buffer pair is under test,
+       against the workload's 96.751 mW from the run's ``report.json``
+       (ratio 1.11)
 
 The clock figures read the flow's nominal SPEF, since this fill stage wrote
 no scaled ones.

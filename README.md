@@ -4,7 +4,7 @@ The band rotation codec (BRC) decodes compressed portrait bands from a printer's
 
 ![Filled and sealed layout of run 7, fill, wells, implants and Metal1 hidden](doc/layout.png)
 
-The design is **not signed off**. Run 7 took the RTL to a filled, sealed GDS, and the whole sign-off run on it found the misses that `signoff/pending` lists with their figures. The run had not ended its DRC deck when this was written. The RTL is frozen, with the core outline below.
+The design is **not signed off**. Run 7 took the RTL to a filled, sealed GDS, and the whole sign-off run on it ended SIGNOFF FAIL. Every miss is listed with its figure in `signoff/pending`. The RTL is frozen, with the core outline below.
 
 ## RTL freeze
 
@@ -37,10 +37,10 @@ Run 7 itself was built on the outline that the synthesized area gave before free
 | Decap | at least 60% of empty row sites | 73.8% | `scripts/check_decap.tcl` on run 7 |
 | TopMetal2 wide-line spacing | 5 um where lines over 5 um run side by side for over 50 um | closest 5.000 um over 164 pairs | `scripts/check_tm2_spacing.py` on run 7's GDS |
 | IR drop | at most 1.6% per rail at the workload's power | VDD 1.643%, VSS passes | run 7's sign-off run |
-| Power, workload | reported | 96.75 mW at typical, the sum of the power check's instance table | run 7's sign-off run |
-| BIST power | below the workload's | 107.5 mW at typical while a band-buffer pair is under test, 11% above the workload | `tests/gates` bist-power on run 7's final netlist |
+| Power, workload | reported | 96.751 mW at typical | run 7's sign-off run |
+| BIST power | below the workload's | 107.53 mW at typical while a band-buffer pair is under test, 1.11 times the workload | `tests/gates` bist-power on run 7's final netlist |
 | Antenna | clean | clean | run 7's sign-off run |
-| DRC | clean, no waiver | not clean: the deck's finished parts mark 62,395 minimum-area errors (missing router patches) and 230 others; one part had not ended when this was written | run 7's sign-off run |
+| DRC | clean, no waiver | 64,579 markers, 62,395 of them minimum-area errors from the missing router patches | run 7's sign-off run |
 | LVS | clean | 6 faults at SRAM pin edges | run 7's sign-off run |
 | Scan | four chains within one flip-flop, shift simulation on the final netlist | 4 chains of 1,893 to 1,894; the shift simulation passes on run 7's final netlist, and fails on a copy with one link cut | `scripts/check_floorplan.tcl`, tests/gates |
 | Memory BIST | every macro, done and fail on pads, on the final netlist | passes on run 7's final netlist in 30,253 cycles; a stuck bit in the differential-state SRAM reports fail, mask bit 22 | doc/bist_record.rst |
@@ -91,4 +91,4 @@ Required tools: `signoff` (the project's sign-off command, which is not part of 
 
 Closed: the specification and interface, the reference model, the full RTL at 24 band lines (frozen), the top-level testbench, unit benches, coverage, constraints for all three modes, and the flow from synthesis to the filled, sealed GDS with a routed timing ECO. Run 7's whole sign-off run passed lock, design, size, bench, coverage, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, corners, parasitics, constrained and exceptions.
 
-Open, each in `signoff/pending` with its figure: setup in func and bist and hold in shift, slew and capacitance on long routed nets, one clock pin's slew, VDD drop, the routing markers and LVS faults that the old order of extraction and database writing caused, DRC, the mutant score and routed utilization. The next pass rebuilds the layout on the frozen outline, keeps the shift hold buffers through the func repair on the global routes, and adds VDD straps west of the band column.
+Open, each in `signoff/pending` with its figure: setup in func and bist and hold in shift, slew and capacitance on long routed nets, one clock pin's slew, VDD drop, the routing markers, LVS faults and DRC markers (most of them from the old order of extraction and database writing), BIST power, the mutant score and routed utilization. The next pass rebuilds the layout on the frozen outline, keeps the shift hold buffers through the func repair on the global routes, and adds VDD straps west of the band column.
