@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/brc_chip.toml
 FLOW := $(MAKE) -f flow/Makefile BAND_LINES=$(BAND_LINES) THREADS=$(THREADS)
 
 .PHONY: ci model-test cases unit bench coverage mutants xcheck synth place check-floorplan early final views pinout \
-  check-pinout handoff signoff clean
+  check-pinout handoff picture signoff clean
 
 # checks run on every landing
 ci: model-test unit bench coverage xcheck place check-floorplan early
@@ -69,6 +69,12 @@ pinout:
 
 check-pinout:
 	scripts/check_pinout.sh build/flow/final.odb
+
+# layout picture for the README from the final database
+picture:
+	mkdir -p build/picture
+	CHECK_ODB=build/flow/final.odb PICTURE_DUMP=build/picture/dump.txt openroad -exit scripts/layout_picture.tcl
+	PICTURE_DUMP=build/picture/dump.txt PICTURE_OUTPUT=doc/layout.png "$$PYTHON_EXE" scripts/layout_picture.py
 
 handoff: views
 	scripts/handoff.sh build/flow
