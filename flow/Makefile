@@ -29,7 +29,8 @@ INPUTS_cts = flow/scripts/clock_tree.tcl flow/scripts/clock_arrival.tcl $(COMMON
 INPUTS_repair = flow/scripts/repair.tcl $(COMMON)
 INPUTS_shift = flow/scripts/repair_shift.tcl $(HOLD_INPUTS) $(COMMON)
 INPUTS_spares = flow/scripts/spares.tcl scripts/check_spares.tcl $(COMMON)
-INPUTS_groute = flow/scripts/global_route.tcl $(HOLD_INPUTS) $(COMMON)
+INPUTS_groute = flow/scripts/global_route.tcl $(COMMON)
+INPUTS_antenna = flow/scripts/antenna_route.tcl $(HOLD_INPUTS) $(COMMON)
 INPUTS_decap = flow/scripts/decap.tcl scripts/check_decap.tcl $(COMMON)
 INPUTS_droute = flow/scripts/detail_route.tcl $(COMMON)
 INPUTS_eco = flow/scripts/eco.tcl $(HOLD_INPUTS) $(COMMON)
@@ -112,8 +113,11 @@ $(FLOW_DIR)/10_spares.odb: $(FLOW_DIR)/9_repair.odb $(SUMS)/spares.sum
 	$(OPENROAD) flow/scripts/spares.tcl 2>&1 | tee $(FLOW_DIR)/10_spares.log
 	CHECK_ODB=$@ openroad -exit scripts/check_spares.tcl 2>&1 | tee -a $(FLOW_DIR)/10_spares.log
 
-$(FLOW_DIR)/11_groute.odb: $(FLOW_DIR)/10_spares.odb $(SUMS)/groute.sum
-	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(FLOW_DIR)/11_groute.log
+$(FLOW_DIR)/11_grepair.odb: $(FLOW_DIR)/10_spares.odb $(SUMS)/groute.sum
+	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(FLOW_DIR)/11_grepair.log
+
+$(FLOW_DIR)/11_groute.odb: $(FLOW_DIR)/11_grepair.odb $(SUMS)/antenna.sum
+	$(OPENROAD) flow/scripts/antenna_route.tcl 2>&1 | tee $(FLOW_DIR)/11_groute.log
 	$(call HOLD_CHECK,$@) || { rm -f $@; exit 1; }
 
 $(FLOW_DIR)/12_decap.odb: $(FLOW_DIR)/11_groute.odb $(SUMS)/decap.sum

@@ -106,19 +106,8 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/11_congestion_timing.rpt
 puts "timing repair on the routes done"
 
-# Repair antennas with diodes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-check_placement -verbose
-check_antennas -report_file $reports/11_antennas.rpt
-
-# Report timing on the global routes
-estimate_parasitics -global_routing
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 > $reports/11_setup_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 > $reports/11_hold_fast.rpt
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "routed globally, worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
-report_tns
-
-write_db $flow_dir/11_groute.odb
-puts "wrote $flow_dir/11_groute.odb"
+# The incremental routes after the repairs run no extra iterations to clear
+# overflow, and on run 10 they ended congested (GRT-0115). The next stage
+# therefore routes the whole design again from this database.
+write_db $flow_dir/11_grepair.odb
+puts "wrote $flow_dir/11_grepair.odb"
