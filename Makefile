@@ -84,7 +84,7 @@ handoff: views
 # the own checks fail here on any miss.
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/brc_chip || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/brc_chip || status=1; \
 	THREADS=$(THREADS) scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
