@@ -64,8 +64,10 @@ views:
 	$(FLOW) views
 
 # pinout page and hand-off list from the final database
+# RUN_NAME names the run in the pinout and hand-off pages
+RUN_NAME ?= run 10, the release run of release 1.0
 pinout:
-	CHECK_ODB=build/flow/final.odb openroad -exit scripts/pinout.tcl
+	CHECK_ODB=build/flow/final.odb PINOUT_RUN="$(RUN_NAME)" openroad -exit scripts/pinout.tcl
 
 check-pinout:
 	scripts/check_pinout.sh build/flow/final.odb
@@ -77,7 +79,7 @@ picture:
 	PICTURE_DUMP=build/picture/dump.txt PICTURE_OUTPUT=doc/layout.png "$$PYTHON_EXE" scripts/layout_picture.py
 
 handoff: views
-	scripts/handoff.sh build/flow
+	HANDOFF_RUN="$(RUN_NAME)" scripts/handoff.sh build/flow
 
 # whole sign-off run on the final layout, then the project's own checks
 # The sign-off command exits 0 when every miss is listed in signoff/pending, and

@@ -11,13 +11,13 @@ power of the run, taken from the simulated activity of every cell pin.
 Netlist and models
 ------------------
 
-The runs below are on the final netlist, which the flow writes from the
-routed, filled and extracted database, at ``BAND_LINES`` = 24 with four
-band-buffer macros. It holds the clock tree, the repair and shift-hold
+The runs below are on the final netlist of run 10, the release run, which
+the flow writes from the routed, filled and extracted database, at
+``BAND_LINES`` = 24 with four band-buffer macros. They ran as part of
+``make signoff`` (``scripts/signoff_checks.sh``). The netlist holds the
+datapath clock gate, the clock tree, the repair and shift-hold
 buffers, the spare groups, the antenna diodes, the decap and filler cells and
-the ``test_mode`` gates at each scan end. The runs read copies of the
-netlist, the database and the parasitics, taken once the flow had written
-all three.
+the ``test_mode`` gates at each scan end.
 
 .. list-table::
    :header-rows: 1
@@ -26,12 +26,13 @@ all three.
    * - Item
      - Value
    * - Netlist
-     - ``build/flow/final.v`` (MD5 ``acc027f32fafbd4916e4b87fd931e200``),
-       307,281 instances, 7,574 scan flip-flops
+     - ``build/flow/final.v`` of run 10, the release run (MD5
+       ``31dc968e1ca7e998b2d2e06ccd45dbfd``), 319,416 instances, 7,689 scan
+       flip-flops
    * - Database
-     - ``build/flow/final.odb`` (MD5 ``14664d565beaa1a11719d40b18b3a873``)
+     - ``build/flow/final.odb`` of run 10 (MD5 ``1b16cb7e9741005fa078a938831888f6``)
    * - Parasitics
-     - ``build/flow/final.spef`` (MD5 ``5bb364c827a9dd8173a757f7d2cdc4eb``)
+     - ``build/flow/final.spef`` of run 10 (MD5 ``b7c127ae77916cbce5c4c46c491a11a0``)
    * - Standard cells
      - functions from the PDK's typical Liberty, converted by
        ``tests/gates/make_netlist_models.sh``, zero delay
@@ -248,8 +249,11 @@ netlist differ in their instance count. It then reads ``power_mw`` and
 ``build/signoff/brc_chip/report.json``) and fails if the highest group draws
 more than the workload.
 
-Every window annotated 202,831 of 202,831 pins. Power is in mW, with the
-extracted parasitics of the final layout.
+Every window annotated 211,398 of 211,398 pins. Power is in mW, with the
+extracted parasitics of run 10's final layout, from the check that
+``make signoff`` ran; it was run once more alone with the same result, after
+a second copy of the check had been started beside it in the same build
+folder and stopped.
 
 .. list-table::
    :header-rows: 1
@@ -263,69 +267,69 @@ extracted parasitics of the final layout.
      - Total
      - SRAM share
    * - Group 1
-     - 33.296
-     - 1.162
-     - 44.972
-     - 21.479
-     - 6.620
-     - 107.530
-     - 20.0%
-   * - Group 2
-     - 33.307
-     - 1.155
-     - 44.973
-     - 21.479
-     - 6.611
-     - 107.526
-     - 20.0%
-   * - Group 3
-     - 33.457
-     - 1.195
-     - 45.269
-     - 8.911
-     - 6.611
-     - 95.444
-     - 9.3%
-   * - Whole hold
-     - 33.281
+     - 4.526
      - 1.173
-     - 45.071
+     - 9.286
+     - 21.479
+     - 6.585
+     - 43.049
+     - 49.9%
+   * - Group 2
+     - 4.525
+     - 1.162
+     - 9.286
+     - 21.479
+     - 6.576
+     - 43.029
+     - 49.9%
+   * - Group 3
+     - 4.564
+     - 1.156
+     - 9.581
+     - 8.911
+     - 6.576
+     - 30.788
+     - 28.9%
+   * - Whole hold
+     - 4.456
+     - 1.165
+     - 9.388
      - 6.173
-     - 6.614
-     - 92.313
-     - 6.7%
+     - 6.579
+     - 27.758
+     - 22.2%
 
-The clock tree and the flip-flops' clock pins draw most of the power,
-because ``clk`` runs at 106 MHz through the whole run while the core is held
-in reset. The pads draw 6.6 mW, mostly for ``out_clk``, which keeps running
-into its 10 pF load.
+The datapath clock gate closes for the whole hold, so the clock tree draws
+9.3 mW where it drew 45 mW in run 7, and the flip-flops 4.5 mW where they drew
+33 mW. The pads still draw 6.6 mW, mostly for ``out_clk``, which keeps
+running into its 10 pF load.
 
-A band-buffer macro in BIST draws 9.387 mW and 0.895 mW when idle. The
-four macros of group 3 draw 0.420 (``decoder``), 0.420 (``base``), 3.319
-(``diff``) and 1.172 mW (``table``). Note that the whole-hold figure
-understates the SRAM power. The macro's Liberty weights its access energy by
-the probability that MEN is high as well as by the clock's toggle rate, and
-over the whole hold both are about a third of their value within the macro's
-own group. Judge BIST power by the group windows.
+The SRAM figures are the same as in run 7: a band-buffer macro in BIST draws
+9.387 mW; the four macros of group 3 draw 0.420 (``decoder``), 0.420
+(``base``), 3.319 (``diff``) and 1.172 mW (``table``). The whole-hold figure
+understates the SRAM power, since the macro's Liberty weights its access
+energy by the probability that MEN is high as well as by the clock's toggle
+rate, and over the whole hold both are about a third of their value within
+the macro's own group. Judge BIST power by the group windows.
 
-The first comparison failed, because a sign-off run had emptied its folder
-and not yet written a report::
+The comparison with the workload of run 10's whole sign-off run::
 
-   bist_power: FAIL, no sign-off report /work/main/build/signoff/brc_chip/report.json, so there is no workload power to compare with; run the sign-off power check first
+   bist_power: workload power 105.286 mW, of it SRAM macros 11.177 mW (from /work/main/build/signoff/brc_chip/report.json)
+   bist_power: group1  43.049 mW, ratio 0.41 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group2  43.029 mW, ratio 0.41 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group3  30.788 mW, ratio 0.29 to the workload; SRAM macros 8.911 mW, ratio 0.80
+   bist_power: PASS, the highest group (band0+band1) draws 43.049 mW, 0.41 of the workload's 105.286 mW
 
-Once the whole sign-off run of run 7 had written its report, the comparison
-ran and failed on the figures. Each band-buffer group draws 11% more than the
-workload, mostly in the clock tree and the flip-flops that ``clk`` keeps
-running while BIST holds the core in reset::
+In run 7, before the clock gate, the same comparison failed on the figures::
 
    bist_power: workload power 96.751 mW, of it SRAM macros 11.181 mW (from /work/main/build/signoff/brc_chip/report.json)
    bist_power: group1  107.530 mW, ratio 1.11 to the workload; SRAM macros 21.479 mW, ratio 1.92
-   bist_power: group3  95.444 mW, ratio 0.99 to the workload; SRAM macros 8.911 mW, ratio 0.80
    bist_power: FAIL, the group band0+band1 draws 107.530 mW, above the workload's 96.751 mW
 
-A report without ``power_mw`` fails the same way, as it did in the run on the
-netlist after decap insertion. That run, with parasitics estimated from
-placement, gave figures within 0.1 mW of those above.
+It also failed, as it must, when a sign-off run had emptied its folder and not
+yet written a report::
+
+   bist_power: FAIL, no sign-off report /work/main/build/signoff/brc_chip/report.json, so there is no workload power to compare with; run the sign-off power check first
 
 Checks seen to fail
 -------------------
@@ -345,17 +349,19 @@ Each of the following made a check fail as it must.
        and ``bist-power`` failed with 35.9% of the pins annotated
    * - Sign-off report without power figures
      - ``bist-power`` failed at the comparison, as shown above
+   * - Run 7's netlist, without the datapath clock gate
+     - ``bist-power`` failed: 107.530 mW against the workload's 96.751 mW
 
 Earlier runs on the 32-line placed netlist also made ``bist-sim`` fail with
 the ``table`` macro's A_BIST_MEN tied low (mask bit 24, no BIST writes or
 reads, 512 words nonzero) and with its A_MEN tied high (two BIST_EN changes
 next to an enabled edge).
 
-Not yet shown
--------------
+Not shown
+---------
 
-BIST power is not yet below the workload's, which is listed as an open item
-of the sign-off. The runs
-check function without delays, so they say nothing about timing in the
-``bist`` mode. The power is a zero-delay estimate without glitches, at the
-typical corner, and it rests on the typical Liberty of the SRAMs.
+The runs check function without delays, so they say nothing about timing in
+the ``bist`` mode, which the sign-off run judges (setup +0.062 ns and hold
++0.040 ns in run 10). The power is a zero-delay estimate without glitches, at
+the typical corner, and it rests on the typical Liberty of the SRAMs, so it
+is an estimate.

@@ -173,55 +173,67 @@ at its cause.
      - high
      - Layer resistance and capacitance fitted to sign-off's extraction, with
        its corner scaling, in every stage; long nets buffered every 1,400 um.
-     - run 9 (run 7's routes re-estimated at -1.811 ns); a routed sign-off on
-       these values is still to come
+     - run 10: global routes -0.426 ns against the routed extraction's
+       -0.156 ns on the same netlist (0.27 ns, on the safe side); sign-off
+       setup +0.062 ns
    * - C2
      - Flat synthesis merged the BIST collars' registers, so one expect
        register drove the comparators of every macro across the die.
      - high
      - Keep attribute on the collar processes, one copy per macro.
-     - run 9's netlist; BIST unit bench and bench run ``bist``
+     - run 9's netlist; BIST unit bench and bench run ``bist``; run 10's
+       sign-off setup +0.062 ns in bist
    * - C3
      - The func repair on the routes removed the shift hold buffers (run 7,
        shift hold -1.253 ns).
      - high
      - No buffer removal in the repairs on the routes; a hold check in each
        mode at each corner ends every repair stage; the ECO runs in shift too.
-     - run 9 (hold checks at the repair stage)
+     - run 10: hold met in every mode at every corner (worst +0.040 ns)
    * - C4
      - A clock register hung 590 um from its driver on a trunk net (165.79 ps
        at typical).
      - medium
      - Clock nets buffered every 200 um after the tree.
-     - run 10
+     - run 10: clock-pin slew passes at sign-off
    * - C5
      - pdngen joined no VDD pad to the core ring, so all core current ran
        along the pad ring to three joins (VDD drop 1.643%).
      - high
      - A TopMetal2 join from every VDD pad to the ring.
-     - flow estimate on run 7's layout, 0.51%; sign-off on run 10 to come
+     - run 10: VDD 0.56%, VSS 0.75% at sign-off; the 65 um joins need slits
+       (3 Slt.c.TM2 markers)
    * - C6
      - BIST kept the datapath's clock tree and flip-flops running in reset
        (107.53 mW against the workload's 96.751 mW).
      - medium
      - A datapath clock gate closed under BIST hold, driven from the clock
        pad's net after the tree so that its registers land with the others.
-     - reset and BIST unit benches; run 10
+     - reset and BIST unit benches; run 10: 43.05 mW, 0.41 of the workload
    * - C7
      - Rows kept against the mirrored SRAMs' back edges broke Metal1, NWell
        and pSD rules (1,400 DRC markers).
      - high
      - Rows within 2.2 um of a macro are cut; the macro stage fails on one.
-     - run 9's macro stage; DRC on run 10 to come
+     - run 10: no Metal1, well or implant marker at sign-off
    * - C8
      - Metal fill limited to the core and to one Metal2 shape left Metal2 at
        22.88% against 35%.
      - high
      - Fill rules from the kit's values, fill out to 50 um from the die edge.
-     - kit density deck on run 8's routes, passing
+     - kit density deck on run 8's routes; run 10's sign-off density passes
    * - C9
      - The 80 um pin channel between two facing band SRAMs overflowed at its
        mouths on the global routes (run 9, 157).
      - high
      - Channels of 120 um.
      - run 10
+   * - C10
+     - The incremental routes after the repairs on the global routes ended
+       congested, and the stage stopped at its last estimate (run 10,
+       EST-0005).
+     - high
+     - Global routing in two stages: the repairs end in their own database;
+       the next stage routes the repaired design afresh, repairs antennas on
+       those routes and repairs hold with 0.1 ns margin.
+     - run 10 (no overflow, all six hold checks pass at global routing)

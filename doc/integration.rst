@@ -308,45 +308,48 @@ specification's 2% at 1.25 times the peak load.
      - Run
    * - Power, total
      - typical (1.20 V, 25 C), ``func``, workload window
-     - 96.751 mW
-     - 7
+     - 105.29 mW
+     - 10
    * - Power, clock tree
      - as above
-     - 44.95 mW
-     - 7
+     - 52.93 mW
+     - 10
    * - Power, sequential cells
      - as above
-     - 30.27 mW
-     - 7
+     - 30.79 mW
+     - 10
    * - Power, SRAM macros
      - as above
      - 11.18 mW
-     - 7
+     - 10
    * - Power, pads
      - as above
-     - 7.23 mW
-     - 7
+     - 7.20 mW
+     - 10
    * - Power, combinational cells
      - as above
-     - 3.11 mW
-     - 7
+     - 3.20 mW
+     - 10
    * - IR drop, VDD
      - typical, at the workload power, pad current left out
-     - 1.643% of 1.2 V (19.7 mV)
-     - 7
+     - 0.56% of 1.2 V (6.7 mV)
+     - 10
    * - IR drop, VSS
      - as above
-     - 0.62% of 1.2 V (7.5 mV)
-     - 7
+     - 0.75% of 1.2 V (9.0 mV)
+     - 10
    * - BIST power, band-buffer group
      - typical (1.20 V, 25 C), ``bist``, first group window
-     - 107.53 mW
-     - 7
+     - 43.05 mW
+     - 10
 
 Every figure in the table is an estimate, because the power views of the SRAM
 macros are abstract. The BIST figure is also a zero-delay estimate without
-glitches. The table holds run 7's figures. The released part will carry the
-figures of the release run, which replace these row by row.
+glitches. The table holds the figures of run 10, the release run, from its
+whole sign-off run and its BIST power check on the final netlist. The
+workload's clock-tree power rose from run 7's 44.95 mW, because the datapath
+clock gate hangs on the clock pad's net and the tree now spreads over 2.1 ns;
+BIST now stops the datapath clock and draws 0.41 of the workload.
 
 Memory BIST
 -----------
@@ -363,7 +366,8 @@ core reset is released. ``clk`` must keep running, and so must ``ring_clk``
 if you watch the result pads or read BIST during the run. The macros are
 tested in groups, the band-buffer macros two at a time and then the other four
 together. With four band-buffer macros the run takes 30,810 ``clk`` cycles
-(291 us), as simulated on run 7's final netlist in :doc:`bist_record`.
+(291 us), as simulated on the final netlist of run 10, the release run, in
+:doc:`bist_record`.
 
 ``bist_done`` rises at the end of the run, and ``bist_fail`` rises with it if
 any read differed. Both pads hold their value until the next start or the
@@ -417,28 +421,20 @@ after the rising edge of ``clk`` and sample ``scan_out`` with a budget of
 Open items
 ----------
 
-The chip is not signed off. The following misses of run 7, and of the routed
-ECO of run 8 where given, are still open.
+The chip is not signed off. Run 10, the release run, leaves the following
+open; ``signoff/pending`` holds each with its figure and cause.
 
-- Setup at the slow corner in ``func`` and ``bist`` misses by 2.492 ns on 113
-  endpoints, and by 1.793 ns on 5 endpoints after the routed ECO.
-- Hold in scan shift misses by 1.253 ns at slow and 0.644 ns at fast, on 20
-  paths from ``out_ready`` into the output port.
-- 115 pins exceed the slew limit and 71 pins the 300 fF capacitance limit at
-  slow, and 66 and 57 after the routed ECO.
-- One clock pin has a slew of 165.79 ps at typical, against 150 ps.
-- The VDD drop is 1.643% against 1.6%.
-- Routing leaves 16,572 Metal2, 1,947 Metal3 and 620 Metal4 minimum-area
-  markers and 2 Metal2 spacing markers.
+- DRC: 3 markers (Slt.c.TM2), at three 65 um wide TopMetal2 joins from VDD
+  pads to the core ring, which exceed the 30 um that TopMetal2 may be without
+  slits.
+- Electrical: 6 pins over their slew limit and 17 over their capacitance
+  limit at slow, 11 of them band and decoder SRAM outputs over the macro's
+  64 fF. An electrical ECO cleared all of them on run 10's routes (run 10e,
+  judged on timing only); it is not in the released layout.
+- The testbench catches 21 of 30 mutants (70%), against 85%.
 - The routing-layer check counts the bond-pad pins of the 58 signal ports on
   TopMetal2 as wiring above Metal5, although no routed signal wire lies above
-  Metal5.
-- LVS finds 6 faults where a wire touches an SRAM's inner Metal1 at its
-  edge.
-- DRC finds 64,579 markers, of which 62,395 are minimum-area errors.
-- No sign-off run has been recorded yet.
-- The testbench catches 20 of 30 mutants (66.7%), against 85%.
-- Routed utilization is 53.31%, against 52% within one point. The frozen
-  outline gives 51.99%.
-- BIST draws 107.53 mW while a band-buffer pair is under test, 1.11 times
-  the workload's 96.751 mW.
+  Metal5 (a fault of the check, listed as such).
+- A typical line takes 88 cycles, against the requirement's 80.
+- The ``bist`` mode's SDC view is the same file as ``func``'s, since BIST
+  runs on the functional clocks and pins; this is by design.

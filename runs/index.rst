@@ -8,8 +8,9 @@ Runs 2 to 6 were synthesized from the RTL of commit ``c4be4bb`` with
 ``BAND_LINES`` = 24 given on the command line. Runs 7 and 8 use the frozen RTL
 of commit ``e3ea227``. From run 7 on, WNS, TNS and hold come from the sign-off
 command's own extraction and timing (TNS as the sum of the missing endpoints'
-slack), and the DRC column counts the kit deck's markers. Runs 9 and 10 stopped
+slack), and the DRC column counts the kit deck's markers. Runs 9 and 9a stopped
 at global routing, so their figures are the flow's own, with the stage named.
+Run 10 is the release run of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -146,10 +147,20 @@ at global routing, so their figures are the flow's own, with the stage named.
      - :doc:`r09_closure_inputs`
    * - 10
      - 24
-     - global routing, gated datapath clock, 120 um channels; stopped at the stage's last report (EST-0005)
-     - -0.239 (routes, repaired)
-     - -3.6
-     - +0.017 (placement)
+     - filled, sealed GDS; whole sign-off run with ``--record`` (release 1.0)
+     - +0.062
+     - 0
+     - +0.040
+     - 0
+     - 3
+     - 1.084
+     - :doc:`r10_wide_channels`
+   * - 10e
+     - 24
+     - electrical ECO on run 10's routes, fill; sign-off electrical, slack and clocks only
+     - met
+     -
+     - met
      - 0
      -
      -

@@ -13,10 +13,11 @@ for input in "$odb" "$document"; do
   fi
 done
 
-# Regenerate the page into a scratch file
+# Regenerate the page into a scratch file, naming the run that the page names
+run=$(sed -n 's/^The tables come from the final database of \(.*\)\.$/\1/p' "$document")
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
-if ! CHECK_ODB=$odb PINOUT_FILE=$scratch/pinout.rst openroad -exit -no_splash scripts/pinout.tcl > "$scratch/pinout.log" 2>&1; then
+if ! CHECK_ODB=$odb PINOUT_RUN=$run PINOUT_FILE=$scratch/pinout.rst openroad -exit -no_splash scripts/pinout.tcl > "$scratch/pinout.log" 2>&1; then
   cat "$scratch/pinout.log"
   echo "PINOUT CHECK FAIL: scripts/pinout.tcl did not finish on $odb"
   exit 1

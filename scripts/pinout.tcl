@@ -131,6 +131,11 @@ puts $channel [join [list \
   "on the north and south edges. The page is generated from the final database by" \
   "``CHECK_ODB=build/flow/final.odb openroad -exit scripts/pinout.tcl``, and ``scripts/check_pinout.sh``" \
   "holds it to the database."] "\n"]
+# Name the run whose database the tables come from, when it is given
+if {[info exists ::env(PINOUT_RUN)] && $::env(PINOUT_RUN) ne ""} {
+  puts $channel ""
+  puts $channel "The tables come from the final database of $::env(PINOUT_RUN)."
+}
 set header {Signal Direction {Pad cell} {Bond x (um)} {Bond y (um)}}
 foreach side {west north east south} {
   set title "[string totitle $side] edge"
