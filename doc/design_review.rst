@@ -237,3 +237,13 @@ at its cause.
        the next stage routes the repaired design afresh, repairs antennas on
        those routes and repairs hold with 0.1 ns margin.
      - run 10 (no overflow, all six hold checks pass at global routing)
+   * - C11
+     - The timing ECO's repair_design times the nets that it rebuilds on
+       wire-load models (EST-0027), and left 6 slew and 17 capacitance pins
+       over their limits at sign-off, 11 of them SRAM outputs over the
+       macro's 64 fF (run 10).
+     - medium
+     - An electrical ECO stage after the shift ECO repairs each pin that a
+       fresh extraction reads over its limit: a buffer beside each SRAM
+       output, the next stronger cell at each other driver.
+     - run 10e (sign-off electrical, slack and clocks pass); no whole run yet

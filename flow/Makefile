@@ -33,7 +33,8 @@ INPUTS_groute = flow/scripts/global_route.tcl $(COMMON)
 INPUTS_antenna = flow/scripts/antenna_route.tcl $(HOLD_INPUTS) $(COMMON)
 INPUTS_decap = flow/scripts/decap.tcl scripts/check_decap.tcl $(COMMON)
 INPUTS_droute = flow/scripts/detail_route.tcl $(COMMON)
-INPUTS_eco = flow/scripts/eco.tcl $(HOLD_INPUTS) $(COMMON)
+INPUTS_eco = flow/scripts/eco.tcl flow/scripts/eco_common.tcl $(HOLD_INPUTS) $(COMMON)
+INPUTS_eco_electrical = flow/scripts/eco_electrical.tcl flow/scripts/eco_common.tcl $(COMMON)
 INPUTS_fill = flow/scripts/fill.tcl flow/scripts/fill_rules.json flow/scripts/port_timing.tcl scripts/check_spares.tcl scripts/check_decap.tcl $(HOLD_INPUTS) $(COMMON)
 INPUTS_gds = flow/scripts/gds_fill.py flow/config.mk
 INPUTS_views = flow/scripts/views.tcl flow/scripts/corner.tcl constraints/brc_func.sdc constraints/brc_shift.sdc constraints/brc_bist.sdc
@@ -133,9 +134,15 @@ $(FLOW_DIR)/13_eco_func.odb: $(FLOW_DIR)/13_droute.odb $(SUMS)/eco.sum
 	ECO_MODE=func ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_func.log
 	ECO_MODE=func ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_func.log
 
-$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco_func.odb
+$(FLOW_DIR)/13_eco_shift.odb: $(FLOW_DIR)/13_eco_func.odb
 	ECO_MODE=shift ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_shift.log
 	ECO_MODE=shift ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_shift.log
+
+# electrical ECO: each slew and capacitance miss of a fresh extraction,
+# repaired by hand (a buffer at an SRAM output, a stronger driver elsewhere)
+$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco_shift.odb $(SUMS)/eco_electrical.sum
+	ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco_electrical.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_electrical.log
+	ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco_electrical.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_electrical.log
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/13_eco.odb $(SUMS)/fill.sum
 	$(OPENROAD) flow/scripts/fill.tcl 2>&1 | tee $(FLOW_DIR)/14_fill.log

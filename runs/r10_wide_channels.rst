@@ -387,10 +387,13 @@ because it read the slew property in the wrong unit (it buffered a clock
 leaf buffer and a tie cell), and the second gave each SRAM only one buffer,
 because it counted a macro as done after its first pin.
 
-The script is committed with the release, but it is not a stage of the
-release's flow, which keeps run 10's stages; the next flow change puts it
-after the shift ECO. Run 10e's database is not the release, and no whole
-sign-off run has been made on it.
+The script was committed with the release as it ran, but it is not a stage
+of the release's flow, which keeps run 10's stages. The commit after the
+release puts it after the shift ECO (``13_eco_shift.odb`` to ``13_eco.odb``),
+with the steps that it shares with the timing ECO moved into
+``flow/scripts/eco_common.tcl``; that version was run once more on run 10's
+routes, reaching the same edits (24 cells new or resized, 41 nets cleared); the refactored timing ECO in shift likewise reached run 10's 23 cells. Run 10e's database is not the release, and no
+whole sign-off run has been made on it.
 
 Not run
 -------

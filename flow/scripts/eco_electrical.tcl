@@ -14,8 +14,10 @@
 #     slew is over 1 ns.
 # Board-facing pad pins are left out, as sign-off leaves them out.
 # Like eco.tcl, it runs twice: ECO_EXTRACT set writes the parasitics of
-# ECO_INPUT, then the repair reads them and writes ECO_OUTPUT.
+# ECO_INPUT, then the repair reads them and writes ECO_OUTPUT. It runs after
+# the shift ECO, and the final hold checks in every mode follow it.
 source flow/scripts/load.tcl
+source flow/scripts/eco_common.tcl
 load_stage $::env(ECO_INPUT) 1 func
 set block [ord::get_db_block]
 set reports $flow_dir/reports
@@ -24,12 +26,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set stem $flow_dir/13_eco_electrical
 
 if {[info exists ::env(ECO_EXTRACT)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef ${stem}_max.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-  write_spef ${stem}_min.spef
+  eco_extract $stem
   puts "wrote the parasitics of [file tail $::env(ECO_INPUT)]"
   exit
 }
@@ -84,19 +81,7 @@ proc stronger {master_name} {
   return $best
 }
 
-# Remember every cell's master and place, as eco.tcl does
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set decaps {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-    lappend decaps [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    odb::dbInst_destroy $inst
-  }
-}
-puts "removed [llength $decaps] decap cells"
+eco_begin
 
 global_route -start_incremental
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -162,89 +147,8 @@ foreach pin $slew_pins {
 }
 puts "upsized $upsized cells, inserted $buffered buffers"
 
-# Legalize the new and resized cells alone, as eco.tcl does
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![[$inst getMaster] isCore]} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-puts "[llength $changed] cells new or resized"
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] isCore]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-set cleared 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-}
-puts "cleared the wires of $cleared nets"
-global_route -end_incremental -congestion_report_file $reports/13_eco_electrical_congestion.rpt
-
-# Put the decap back where it fits
-set occupied [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-set db [ord::get_db]
-foreach decap $decaps {
-  lassign $decap name master_name x y orient
-  set master [$db findMaster $master_name]
-  set right [expr {$x + [$master getWidth]}]
-  set free 1
-  if {[dict exists $occupied $y]} {
-    foreach span [dict get $occupied $y] {
-      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
-        set free 0
-        break
-      }
-    }
-  }
-  if {$free} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-}
-puts "restored $restored of [llength $decaps] decap cells"
-connect_supplies
-check_placement -verbose
-
-set route_args [list -output_drc $reports/13_eco_electrical_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-for {set round 1} {$round <= 2} {incr round} {
-  if {![check_antennas -report_file $reports/13_eco_electrical_antennas.rpt]} {
-    break
-  }
-  puts "antenna repair round $round"
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $reports/13_eco_electrical_antennas.rpt
-if {![design_is_routed]} {
-  fail "some nets are not routed"
-}
+# Legalize, route and put the decap back
+eco_end $reports 13_eco_electrical
+eco_route $reports 13_eco_electrical
 write_db $::env(ECO_OUTPUT)
 puts "wrote $::env(ECO_OUTPUT)"

@@ -8,7 +8,7 @@ The design is **not signed off**. Release 1.0 is run 10, the last whole sign-off
 
 ## Release 1.0
 
-Release 1.0 is the commit whose README first carried this section. Its layout is run 10 (runs/r10_wide_channels.rst): RTL of `10fccdc`, flow and constraints of `dde070b`, taken from synthesis to the filled, sealed GDS with `make -f flow/Makefile final`, then `make signoff THREADS=11`, which wrote the hand-off views, ran `signoff run signoff/brc_chip.toml -j 11 --record` (runs/signoff.csv) and `scripts/signoff_checks.sh`. The layout was built in a kept build folder in which every stage's input checksums match `dde070b`; it was not rebuilt from a clean checkout for the release, since the layout alone takes about four hours here.
+Release 1.0 is commit `6ee2577`. Its layout is run 10 (runs/r10_wide_channels.rst): RTL of `10fccdc`, flow and constraints of `dde070b`, taken from synthesis to the filled, sealed GDS with `make -f flow/Makefile final`, then `make signoff THREADS=11`, which wrote the hand-off views, ran `signoff run signoff/brc_chip.toml -j 11 --record` (runs/signoff.csv) and `scripts/signoff_checks.sh`. The layout was built in a kept build folder in which every stage's input checksums match `dde070b`; it was not rebuilt from a clean checkout for the release, since the layout alone takes about four hours here.
 
 Closed in run 10:
 
@@ -24,7 +24,7 @@ Closed in run 10:
 Open in run 10:
 
 - DRC: 3 markers, Slt.c.TM2, where three 65 um wide TopMetal2 joins from VDD pads to the core ring exceed the 30 um that TopMetal2 may be without slits (flow/scripts/pdn.tcl). Fix: strips under 30 um, 5 um apart.
-- Electrical: 6 slew pins and 17 capacitance pins at slow (run 7: 115 and 71), mostly band SRAM outputs over the macro's 64 fF on long nets. The electrical ECO (flow/scripts/eco_electrical.tcl) cleared every one on run 10's routes in run 10e, judged by sign-off on electrical, slack and clocks only; it is not yet a stage of a whole run.
+- Electrical: 6 slew pins and 17 capacitance pins at slow (run 7: 115 and 71), mostly band SRAM outputs over the macro's 64 fF on long nets. The electrical ECO (flow/scripts/eco_electrical.tcl) cleared every one on run 10's routes in run 10e, judged by sign-off on electrical, slack and clocks only. Since the release it is a stage of the flow, after the shift ECO; no whole run has been made with it.
 - Mutants: 21 of 30 caught (70%, bar 85%); the 9 survivors are listed in `signoff/pending` with why the bench cannot see them at the ports.
 - Routing layer check (a 'tool:' row): it counts the 58 signal bond pads' own TopMetal2 pins as wiring above Metal5; `scripts/check_floorplan.tcl` holds the routed wiring to Metal2 to Metal5 in its place.
 - Typical-line copy: 88 cycles a line against the requirement's 80 (80 for the copy and 8 of per-line overhead that the specification states).
@@ -94,7 +94,7 @@ It installs what it needs, then runs `make ci`: the reference model's tests, the
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make coverage` | `signoff run --only coverage` |
-| `make final` | clock tree, repair, spares, routing, decap, the routed ECO, fill and the sealed GDS |
+| `make final` | clock tree, repair, spares, routing, decap, the routed timing ECO in func and shift, the electrical ECO, fill and the sealed GDS |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, Liberty and SPEF at slow, typical and fast, SDC for func, shift and bist, the routed, power-aware and scan-inserted netlists |
 | `make pinout` | writes `doc/pinout.rst` from the final database |
 | `make check-pinout` | fails where `doc/pinout.rst` differs from the final database |
