@@ -392,7 +392,7 @@ of the release's flow, which keeps run 10's stages. The commit after the
 release puts it after the shift ECO (``13_eco_shift.odb`` to ``13_eco.odb``),
 with the steps that it shares with the timing ECO moved into
 ``flow/scripts/eco_common.tcl``; that version was run once more on run 10's
-routes, reaching the same edits (24 cells new or resized, 41 nets cleared); the refactored timing ECO in shift likewise reached run 10's 23 cells. Run 10e's database is not the release, and no
+routes: it made the same edits (24 cells new or resized, 41 nets cleared) and its detailed routing went through the same violation counts (263, 19, 7, 0) to a routed database. The refactored timing ECO in shift, run on run 10's ``13_eco_func.odb``, made run 10's 23 changes and routed through 34, 20, 18, 1, 1 and 0 violations, as run 10's shift ECO did. Run 10e's database is not the release, and no
 whole sign-off run has been made on it.
 
 Not run
