@@ -67,7 +67,26 @@ puts [exec cat $reports/8_skew.rpt]
 # Report clock pins over the typical-corner slew limit of 150 ps at slow
 set_max_transition 0.15 -clock_path [all_clocks]
 report_check_types -max_slew -violators > $reports/8_clock_slew.rpt
-puts "clock pins over 150 ps at either corner: [regexp -all -line {^\S+.*VIOLATED} [exec cat $reports/8_clock_slew.rpt]]"
+# The report lists data pins over their own limits too (pads and scan enables
+# before repair); only pins on clock nets are counted here.
+set clock_slew_pins 0
+foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*VIOLATED} [exec cat $reports/8_clock_slew.rpt]] {
+  # The report prints bus indices bare; the database keeps them escaped
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+  if {$iterm eq "NULL"} {
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      fail "slew report names $pin, which is neither an instance pin nor a port"
+    }
+    set net [$bterm getNet]
+  } else {
+    set net [$iterm getNet]
+  }
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    incr clock_slew_pins
+  }
+}
+puts "clock pins over 150 ps at either corner: $clock_slew_pins"
 
 # Compare each macro clock with the clocks of its read registers
 # The macro's clock may arrive at most 0.9 ns after its read registers' clock,

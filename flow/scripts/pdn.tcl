@@ -67,7 +67,10 @@ connect_supplies
 # lies inside the cell's TopMetal2 obstruction. Without these joins the whole core
 # current runs along the pad ring rails to the joins at the west and east VSS pads,
 # and the drop triples. Each join runs on TopMetal2 from that pin to the ring, 5 um
-# clear of the VSS straps there.
+# clear of the VSS straps there. TopMetal2 wider than 30 um needs slits (Slt.c.TM2,
+# SG13G2 Layout Rules, section 5.25), so a join wider than 28 um is drawn as
+# strips of at most 28 um, 5 um apart: the spacing that wide TopMetal2 lines keep
+# (TM2.bR, the same section).
 proc pad_pin_box {inst mterm layer} {
   set master [$inst getMaster]
   set height [$master getHeight]
@@ -102,6 +105,8 @@ set vdd_net [$block findNet VDD]
 set vss_net [$block findNet VSS]
 set core [$block getCoreArea]
 set clearance 5000
+set strip_max 28000
+set strip_gap 5000
 set cut_size 900
 set cut_space 1060
 set enclosure 500
@@ -130,6 +135,42 @@ foreach wire [$vss_net getSWires] {
     if {![$box isVia] && [$box getTechLayer] eq $tm2} {
       lappend blockers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+  }
+}
+
+# Draw one join strip from the pin to the far edge of the ring side; on the west
+# and east sides drop it onto the TopMetal1 ring side through a TopVia2 array
+proc draw_join {joins side across low high ring_box} {
+  global block tm1 tm2 cut cut_size cut_space enclosure
+  if {$side in {west east}} {
+    odb::dbSBox_create $joins $tm2 [lindex $across 0] $low [lindex $across 1] $high STRIPE
+    set columns [expr {([$ring_box getDX] - 2 * $enclosure + $cut_space) / ($cut_size + $cut_space)}]
+    set rows [expr {($high - $low - 2 * $enclosure + $cut_space) / ($cut_size + $cut_space)}]
+    set via_name "pad_join_${columns}x${rows}"
+    set via [$block findVia $via_name]
+    if {$via eq "NULL"} {
+      set via [odb::dbVia_create $block $via_name]
+      set params [$via getViaParams]
+      set x_enclosure [expr {([$ring_box getDX] - $columns * $cut_size - ($columns - 1) * $cut_space) / 2}]
+      set y_enclosure [expr {($high - $low - $rows * $cut_size - ($rows - 1) * $cut_space) / 2}]
+      $params setBottomLayer $tm1
+      $params setCutLayer $cut
+      $params setTopLayer $tm2
+      $params setXCutSize $cut_size
+      $params setYCutSize $cut_size
+      $params setXCutSpacing $cut_space
+      $params setYCutSpacing $cut_space
+      $params setNumCutCols $columns
+      $params setNumCutRows $rows
+      $params setXBottomEnclosure $x_enclosure
+      $params setYBottomEnclosure $y_enclosure
+      $params setXTopEnclosure $x_enclosure
+      $params setYTopEnclosure $y_enclosure
+      $via setViaParams $params
+    }
+    odb::dbSBox_create $joins $via [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}] [expr {($low + $high) / 2}] STRIPE
+  } else {
+    odb::dbSBox_create $joins $tm2 $low [lindex $across 0] $high [lindex $across 1] STRIPE
   }
 }
 
@@ -200,38 +241,23 @@ foreach name $power_pads {
     fail "no room for a VDD join at pad $name"
   }
 
-  # Draw the join and drop it onto a TopMetal1 ring side
-  if {$side in {west east}} {
-    odb::dbSBox_create $joins $tm2 [lindex $across 0] $low [lindex $across 1] $high STRIPE
-    set columns [expr {([$ring_box getDX] - 2 * $enclosure + $cut_space) / ($cut_size + $cut_space)}]
-    set rows [expr {($high - $low - 2 * $enclosure + $cut_space) / ($cut_size + $cut_space)}]
-    set via_name "pad_join_${columns}x${rows}"
-    set via [$block findVia $via_name]
-    if {$via eq "NULL"} {
-      set via [odb::dbVia_create $block $via_name]
-      set params [$via getViaParams]
-      set x_enclosure [expr {([$ring_box getDX] - $columns * $cut_size - ($columns - 1) * $cut_space) / 2}]
-      set y_enclosure [expr {($high - $low - $rows * $cut_size - ($rows - 1) * $cut_space) / 2}]
-      $params setBottomLayer $tm1
-      $params setCutLayer $cut
-      $params setTopLayer $tm2
-      $params setXCutSize $cut_size
-      $params setYCutSize $cut_size
-      $params setXCutSpacing $cut_space
-      $params setYCutSpacing $cut_space
-      $params setNumCutCols $columns
-      $params setNumCutRows $rows
-      $params setXBottomEnclosure $x_enclosure
-      $params setYBottomEnclosure $y_enclosure
-      $params setXTopEnclosure $x_enclosure
-      $params setYTopEnclosure $y_enclosure
-      $via setViaParams $params
+  # Split the join into strips of at most strip_max, strip_gap apart, on a 10 nm grid
+  set count [expr {int(ceil(double($high - $low + $strip_gap) / ($strip_max + $strip_gap)))}]
+  set strip_width [expr {(($high - $low - ($count - 1) * $strip_gap) / $count) / 10 * 10}]
+  set strips {}
+  for {set i 0} {$i < $count} {incr i} {
+    set strip_low [expr {$low + $i * ($strip_width + $strip_gap)}]
+    set strip_high [expr {$i == $count - 1 ? $high : $strip_low + $strip_width}]
+    if {$strip_high - $strip_low > $strip_max} {
+      fail "join strip at pad $name is [expr {($strip_high - $strip_low) / 1000.0}] um wide, over [expr {$strip_max / 1000.0}] um"
     }
-    odb::dbSBox_create $joins $via [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}] [expr {($low + $high) / 2}] STRIPE
-  } else {
-    odb::dbSBox_create $joins $tm2 $low [lindex $across 0] $high [lindex $across 1] STRIPE
+    lappend strips [list $strip_low $strip_high]
   }
-  puts "joined $name on the $side side, [expr {($high - $low) / 1000.0}] um wide"
+  foreach strip $strips {
+    lassign $strip low high
+    draw_join $joins $side $across $low $high $ring_box
+  }
+  puts "joined $name on the $side side in [llength $strips] strip(s) of [join [lmap strip $strips {expr {([lindex $strip 1] - [lindex $strip 0]) / 1000.0}}] { and }] um"
 }
 
 # Fail on a supply pin left off its net
