@@ -81,7 +81,8 @@
       "+test=bist",
       "+test=outclk",
       "+test=ring",
-      "+test=stalls +seed=5"
+      "+test=stalls +seed=5",
+      "+test=fill"
     ]
   },
   "spec": "doc/specification.rst",

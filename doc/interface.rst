@@ -108,6 +108,16 @@ first ``in_clk`` edges after the release until both sides are running. It is
 also 0 while the FIFO is full, for example while the decoder waits for a free
 band half or while BIST runs.
 
+The input FIFO holds 16 words. At the start of every image the decoder pauses
+to clear its states (see :doc:`specification`), and a host that sends without
+gaps at 53 MHz fills the FIFO there. ``in_ready`` then first falls after
+exactly 25 words of the image. These are the 4 header words, 5 words held by
+the input register, the parser and the arithmetic decoder, and the 16 FIFO
+words. The count does not depend on the words that came before, provided that
+no earlier image is still being decoded when the header arrives and that the
+first ten bytes of stripe data hold no 0xFF. Stuffing bytes change what the
+parser holds.
+
 Output port
 -----------
 

@@ -218,6 +218,10 @@ coded.
 Rows above line 0 of an image read as white both in the context and as the
 source of a copy, whatever the band buffer holds there.
 
+The decoder clears its states through both ports of their SRAM, two words a
+cycle, so a clear takes 256 cycles. No pixel is decoded meanwhile, and the
+stripe data waits in the input FIFO (see :doc:`interface`).
+
 Arithmetic coder
 ----------------
 
@@ -621,9 +625,21 @@ edge before and stay low on the edge after, as the SRAM datasheet requires.
 Each SRAM wrapper checks this rule with an assertion.
 
 ``bist_done`` rises at the end of the run, and ``bist_fail`` with it if any
-read differed. Both hold until the next start or the chip reset. BIST leaves
-test patterns in every macro, so you must load the prediction table again
-afterwards.
+read differed. Both hold until the next start or the chip reset. A start also
+clears every macro's fail bit from the run before. BIST leaves test patterns in
+every macro, so you must load the prediction table again afterwards.
+
+You can check the fail path on good memories with ``test_mode``. It holds the
+BIST enables low as well as the functional ones, so while it is 1 the macros
+under test miss their accesses, and reads later in the run can differ.
+With four band-buffer macros the run has three groups of equal length. A
+``test_mode`` pulse of 1,000 cycles that starts 1,500 cycles into the run falls
+in the up {r0, w1} element of the first group, and the run then ends with
+``bist_fail`` and the fail bits of band-buffer macros 0 and 1 set. The next
+run without the pulse passes. While ``test_mode`` is 1 the BIST hold is masked
+and the ``in_clk`` and ``ring_clk`` domains run on ``clk`` (see Scan test), so
+``in_ready`` may rise. Send no input word and no ring request until
+``test_mode`` is 0 again.
 
 Scan test
 ---------
