@@ -11,7 +11,7 @@ power of the run, taken from the simulated activity of every cell pin.
 Netlist and models
 ------------------
 
-The runs below are on the final netlist of run 10, the release run, which
+The runs below are on the final netlist of run 11, the release run, which
 the flow writes from the routed, filled and extracted database, at
 ``BAND_LINES`` = 24 with four band-buffer macros. They ran as part of
 ``make signoff`` (``scripts/signoff_checks.sh``). The netlist holds the
@@ -26,13 +26,13 @@ the ``test_mode`` gates at each scan end.
    * - Item
      - Value
    * - Netlist
-     - ``build/flow/final.v`` of run 10, the release run (MD5
-       ``31dc968e1ca7e998b2d2e06ccd45dbfd``), 319,416 instances, 7,689 scan
+     - ``build/flow/final.v`` of run 11, the release run (MD5
+       ``be7ab7c30149653ea8439f4ae1d4b13d``), 319,394 instances, 7,689 scan
        flip-flops
    * - Database
-     - ``build/flow/final.odb`` of run 10 (MD5 ``1b16cb7e9741005fa078a938831888f6``)
+     - ``build/flow/final.odb`` of run 11 (MD5 ``19b80af850d5808e0c0748a06bccc367``)
    * - Parasitics
-     - ``build/flow/final.spef`` of run 10 (MD5 ``b7c127ae77916cbce5c4c46c491a11a0``)
+     - ``build/flow/final.spef`` of run 11 (MD5 ``c5ae48ff51e9d8587ff6acf145ecb73d``)
    * - Standard cells
      - functions from the PDK's typical Liberty, converted by
        ``tests/gates/make_netlist_models.sh``, zero delay
@@ -249,11 +249,9 @@ netlist differ in their instance count. It then reads ``power_mw`` and
 ``build/signoff/brc_chip/report.json``) and fails if the highest group draws
 more than the workload.
 
-Every window annotated 211,398 of 211,398 pins. Power is in mW, with the
-extracted parasitics of run 10's final layout, from the check that
-``make signoff`` ran; it was run once more alone with the same result, after
-a second copy of the check had been started beside it in the same build
-folder and stopped.
+Every window annotated 211,420 of 211,420 pins. Power is in mW, with the
+extracted parasitics of run 11's final layout, from the check that
+``make signoff`` ran.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +266,7 @@ folder and stopped.
      - SRAM share
    * - Group 1
      - 4.526
-     - 1.173
+     - 1.174
      - 9.286
      - 21.479
      - 6.585
@@ -280,12 +278,12 @@ folder and stopped.
      - 9.286
      - 21.479
      - 6.576
-     - 43.029
+     - 43.028
      - 49.9%
    * - Group 3
      - 4.564
-     - 1.156
-     - 9.581
+     - 1.157
+     - 9.580
      - 8.911
      - 6.576
      - 30.788
@@ -293,7 +291,7 @@ folder and stopped.
    * - Whole hold
      - 4.456
      - 1.165
-     - 9.388
+     - 9.387
      - 6.173
      - 6.579
      - 27.758
@@ -312,13 +310,13 @@ energy by the probability that MEN is high as well as by the clock's toggle
 rate, and over the whole hold both are about a third of their value within
 the macro's own group. Judge BIST power by the group windows.
 
-The comparison with the workload of run 10's whole sign-off run::
+The comparison with the workload of run 11's whole sign-off run::
 
-   bist_power: workload power 105.286 mW, of it SRAM macros 11.177 mW (from /work/main/build/signoff/brc_chip/report.json)
+   bist_power: workload power 105.285 mW, of it SRAM macros 11.176 mW (from build/signoff/brc_chip/report.json)
    bist_power: group1  43.049 mW, ratio 0.41 to the workload; SRAM macros 21.479 mW, ratio 1.92
-   bist_power: group2  43.029 mW, ratio 0.41 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group2  43.028 mW, ratio 0.41 to the workload; SRAM macros 21.479 mW, ratio 1.92
    bist_power: group3  30.788 mW, ratio 0.29 to the workload; SRAM macros 8.911 mW, ratio 0.80
-   bist_power: PASS, the highest group (band0+band1) draws 43.049 mW, 0.41 of the workload's 105.286 mW
+   bist_power: PASS, the highest group (band0+band1) draws 43.049 mW, 0.41 of the workload's 105.285 mW
 
 In run 7, before the clock gate, the same comparison failed on the figures::
 
@@ -361,7 +359,7 @@ Not shown
 ---------
 
 The runs check function without delays, so they say nothing about timing in
-the ``bist`` mode, which the sign-off run judges (setup +0.062 ns and hold
-+0.040 ns in run 10). The power is a zero-delay estimate without glitches, at
+the ``bist`` mode, which the sign-off run judges (setup +0.067 ns and hold
++0.041 ns in run 11). The power is a zero-delay estimate without glitches, at
 the typical corner, and it rests on the typical Liberty of the SRAMs, so it
 is an estimate.

@@ -173,9 +173,9 @@ at its cause.
      - high
      - Layer resistance and capacitance fitted to sign-off's extraction, with
        its corner scaling, in every stage; long nets buffered every 1,400 um.
-     - run 10: global routes -0.426 ns against the routed extraction's
-       -0.156 ns on the same netlist (0.27 ns, on the safe side); sign-off
-       setup +0.062 ns
+     - runs 10 and 11: global routes -0.426 ns against the routed
+       extraction's -0.156 ns on the same netlist (0.27 ns, on the safe
+       side); sign-off setup +0.062 ns (run 10), +0.067 ns (run 11)
    * - C2
      - Flat synthesis merged the BIST collars' registers, so one expect
        register drove the comparators of every macro across the die.
@@ -189,20 +189,22 @@ at its cause.
      - high
      - No buffer removal in the repairs on the routes; a hold check in each
        mode at each corner ends every repair stage; the ECO runs in shift too.
-     - run 10: hold met in every mode at every corner (worst +0.040 ns)
+     - runs 10 and 11: hold met in every mode at every corner (worst
+       +0.040 and +0.041 ns)
    * - C4
      - A clock register hung 590 um from its driver on a trunk net (165.79 ps
        at typical).
      - medium
      - Clock nets buffered every 200 um after the tree.
-     - run 10: clock-pin slew passes at sign-off
+     - runs 10 and 11: clock-pin slew passes at sign-off (run 11: worst
+       0.112 ns at slow)
    * - C5
      - pdngen joined no VDD pad to the core ring, so all core current ran
        along the pad ring to three joins (VDD drop 1.643%).
      - high
      - A TopMetal2 join from every VDD pad to the ring.
-     - run 10: VDD 0.56%, VSS 0.75% at sign-off; the 65 um joins need slits
-       (3 Slt.c.TM2 markers)
+     - run 10: VDD 0.56%, VSS 0.75% at sign-off; run 11, with the joins
+       split (C12): VDD 0.56%, VSS 0.75%
    * - C6
      - BIST kept the datapath's clock tree and flip-flops running in reset
        (107.53 mW against the workload's 96.751 mW).
@@ -246,4 +248,14 @@ at its cause.
      - An electrical ECO stage after the shift ECO repairs each pin that a
        fresh extraction reads over its limit: a buffer beside each SRAM
        output, the next stronger cell at each other driver.
-     - run 10e (sign-off electrical, slack and clocks pass); no whole run yet
+     - run 10e (sign-off electrical, slack and clocks pass); run 11, the
+       first whole run with the stage: electrical 28 of 28 at sign-off
+   * - C12
+     - The TopMetal2 joins from the north and south VDD pads to the core ring
+       were drawn 65 um wide, and TopMetal2 wider than 30 um needs slits
+       (run 10, 3 Slt.c.TM2 markers).
+     - high
+     - A join wider than 28 um is drawn as strips of at most 28 um, 5 um
+       apart; the power grid stage fails on a wider strip.
+     - run 11: DRC passes at sign-off with no marker outside the kit's pad
+       cells

@@ -309,43 +309,43 @@ specification's 2% at 1.25 times the peak load.
    * - Power, total
      - typical (1.20 V, 25 C), ``func``, workload window
      - 105.29 mW
-     - 10
+     - 11
    * - Power, clock tree
      - as above
      - 52.93 mW
-     - 10
+     - 11
    * - Power, sequential cells
      - as above
      - 30.79 mW
-     - 10
+     - 11
    * - Power, SRAM macros
      - as above
      - 11.18 mW
-     - 10
+     - 11
    * - Power, pads
      - as above
      - 7.20 mW
-     - 10
+     - 11
    * - Power, combinational cells
      - as above
      - 3.20 mW
-     - 10
+     - 11
    * - IR drop, VDD
      - typical, at the workload power, pad current left out
-     - 0.56% of 1.2 V (6.7 mV)
-     - 10
+     - 0.56% of 1.2 V (6.8 mV)
+     - 11
    * - IR drop, VSS
      - as above
      - 0.75% of 1.2 V (9.0 mV)
-     - 10
+     - 11
    * - BIST power, band-buffer group
      - typical (1.20 V, 25 C), ``bist``, first group window
      - 43.05 mW
-     - 10
+     - 11
 
 Every figure in the table is an estimate, because the power views of the SRAM
 macros are abstract. The BIST figure is also a zero-delay estimate without
-glitches. The table holds the figures of run 10, the release run, from its
+glitches. The table holds the figures of run 11, the release run, from its
 whole sign-off run and its BIST power check on the final netlist. The
 workload's clock-tree power rose from run 7's 44.95 mW, because the datapath
 clock gate hangs on the clock pad's net and the tree now spreads over 2.1 ns;
@@ -366,7 +366,7 @@ core reset is released. ``clk`` must keep running, and so must ``ring_clk``
 if you watch the result pads or read BIST during the run. The macros are
 tested in groups, the band-buffer macros two at a time and then the other four
 together. With four band-buffer macros the run takes 30,810 ``clk`` cycles
-(291 us), as simulated on the final netlist of run 10, the release run, in
+(291 us), as simulated on the final netlist of run 11, the release run, in
 :doc:`bist_record`.
 
 ``bist_done`` rises at the end of the run, and ``bist_fail`` rises with it if
@@ -421,17 +421,11 @@ after the rising edge of ``clk`` and sample ``scan_out`` with a budget of
 Open items
 ----------
 
-The chip is not signed off. Run 10, the release run, leaves the following
-open; ``signoff/pending`` holds each with its figure and cause.
+The chip is not signed off. Run 11, the release run, ends SIGNOFF OPEN and
+leaves the following open; ``signoff/pending`` holds each with its figure and
+cause.
 
-- DRC: 3 markers (Slt.c.TM2), at three 65 um wide TopMetal2 joins from VDD
-  pads to the core ring, which exceed the 30 um that TopMetal2 may be without
-  slits.
-- Electrical: 6 pins over their slew limit and 17 over their capacitance
-  limit at slow, 11 of them band and decoder SRAM outputs over the macro's
-  64 fF. An electrical ECO cleared all of them on run 10's routes (run 10e,
-  judged on timing only); it is not in the released layout.
-- The testbench catches 21 of 30 mutants (70%), against 85%.
+- The testbench catches 23 of 30 mutants (76.7%), against 85%.
 - The routing-layer check counts the bond-pad pins of the 58 signal ports on
   TopMetal2 as wiring above Metal5, although no routed signal wire lies above
   Metal5 (a fault of the check, listed as such).

@@ -10,7 +10,8 @@ of commit ``e3ea227``. From run 7 on, WNS, TNS and hold come from the sign-off
 command's own extraction and timing (TNS as the sum of the missing endpoints'
 slack), and the DRC column counts the kit deck's markers. Runs 9 and 9a stopped
 at global routing, so their figures are the flow's own, with the stage named.
-Run 10 is the release run of release 1.0.
+Run 10 was the first release candidate. Run 11, built from a clean checkout,
+is the release run of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +148,7 @@ Run 10 is the release run of release 1.0.
      - :doc:`r09_closure_inputs`
    * - 10
      - 24
-     - filled, sealed GDS; whole sign-off run with ``--record`` (release 1.0)
+     - filled, sealed GDS; whole sign-off run with ``--record`` (first release candidate)
      - +0.062
      - 0
      - +0.040
@@ -165,3 +166,23 @@ Run 10 is the release run of release 1.0.
      -
      -
      - :doc:`r10_wide_channels`
+   * - 11
+     - 24
+     - filled, sealed GDS from a clean checkout; whole sign-off run with ``--record`` (release 1.0)
+     - +0.067
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 1.084
+     - :doc:`r11_release_run`
+   * - 11t
+     - 24
+     - clock tree only, two variants on run 11's placement
+     - -0.713, -1.970 (tree)
+     -
+     - -1.855, -3.903 (tree)
+     -
+     -
+     -
+     - :doc:`r11_release_run`

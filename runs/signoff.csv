@@ -4,17 +4,17 @@ brc_chip,bench_busy_to_ns,3.51584e+06
 brc_chip,bench_copy_cycles_per_typical_line,88
 brc_chip,bench_cycles,739672
 brc_chip,bench_dense_pixels_per_kcycle,499.9
-brc_chip,cell_area_um2,1.08422e+06
+brc_chip,cell_area_um2,1.08443e+06
 brc_chip,core_area_um2,5.02923e+06
 brc_chip,die_area_um2,8.79766e+06
 brc_chip,excepted_endpoints,1456
 brc_chip,exceptions,21
-brc_chip,hold_slack_ns,0.040157
+brc_chip,hold_slack_ns,0.040678
 brc_chip,max_delays_ns,68.29
 brc_chip,multicycles,3
 brc_chip,period_ns,9.43
-brc_chip,power_mw,105.286
-brc_chip,setup_slack_ns,0.061929
+brc_chip,power_mw,105.285
+brc_chip,setup_slack_ns,0.067132
 brc_chip,synth_cells,57509
 brc_chip,timed_endpoints,53824
-brc_chip,wire_length_um,3.94362e+06
+brc_chip,wire_length_um,3.94415e+06
