@@ -8,7 +8,7 @@ The design is **not signed off**. Release 1.0 is run 11, one `make signoff THREA
 
 ## Release 1.0
 
-Release 1.0 is the commit that records run 11, whose message begins "Release 1.0". Its layout is run 11 (runs/r11_release_run.rst): RTL, flow and constraints of `77b5b7b`, built from a clean clone of that commit by `make signoff THREADS=12`, which ran the flow to the filled, sealed GDS, wrote the hand-off views, ran `signoff run signoff/brc_chip.toml -j 12 --record` (runs/signoff.csv) and `scripts/signoff_checks.sh`. The whole command took 3 hours 14 minutes here. Run 10 (commit `6ee2577`), built in a kept build folder, was the first release candidate; run 11 replaces it.
+Release 1.0 is commit `359a11c`, which records run 11. Its layout is run 11 (runs/r11_release_run.rst): RTL, flow and constraints of `77b5b7b`, built from a clean clone of that commit by `make signoff THREADS=12`, which ran the flow to the filled, sealed GDS, wrote the hand-off views, ran `signoff run signoff/brc_chip.toml -j 12 --record` (runs/signoff.csv) and `scripts/signoff_checks.sh`. The whole command took 3 hours 14 minutes here. Run 10 (commit `6ee2577`), built in a kept build folder, was the first release candidate; run 11 replaces it.
 
 Closed in run 11:
 
