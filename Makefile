@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/brc_chip.toml
 FLOW := $(MAKE) -f flow/Makefile BAND_LINES=$(BAND_LINES) THREADS=$(THREADS)
 
 .PHONY: ci model-test cases unit bench coverage mutants xcheck synth place check-floorplan early final views pinout \
-  check-pinout handoff picture signoff clean
+  check-pinout frozen-start handoff picture signoff clean
 
 # checks run on every landing
 ci: model-test unit bench coverage xcheck place check-floorplan early
@@ -71,6 +71,13 @@ pinout:
 
 check-pinout:
 	scripts/check_pinout.sh build/flow/final.odb
+
+# start file of the frozen check, from the floorplan stage
+FROZEN_ODB ?= build/flow/2_floorplan.odb
+FROZEN_DEF ?= signoff/frozen/brc_chip_release_1_0.def
+frozen-start:
+	mkdir -p $(dir $(FROZEN_DEF))
+	FROZEN_ODB=$(FROZEN_ODB) FROZEN_DEF=$(FROZEN_DEF) openroad -exit scripts/frozen_start.tcl
 
 # layout picture for the README from the final database
 picture:

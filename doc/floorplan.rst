@@ -140,3 +140,26 @@ hold is repaired a second time with the shift constraints alone
 
 The level is ``brc_chip``, one flat level, so there is no hierarchy to time
 across and no timing budget between levels.
+
+Frozen outline and pins
+-----------------------
+
+Releases after 1.0 rebuild the layout from synthesis on the outline and pads
+of release 1.0. The start file ``signoff/frozen/brc_chip_release_1_0.def``
+holds what must stay: the die area, the bottom and top rows, whose box is the
+core, and the 58 signal pins with their bond-pad shapes on TopMetal2. It also
+lists the eight SRAM macros, unplaced, because the sign-off reads the start
+file as a netlist and stops on one without cells. The supply pins are left
+out, since the check compares signal pins only.
+
+You regenerate the file with ``make frozen-start``, which runs
+``scripts/frozen_start.tcl`` on ``build/flow/2_floorplan.odb``. The pins and
+the outline do not change after the floorplan stage, so a floorplan built from
+the release's commit gives the committed file exactly, and any difference in
+``git diff`` means that the floorplan has moved.
+
+The ``[frozen]`` table in ``signoff/brc_chip.toml`` names the file and keeps
+``pins``, ``pin_order`` and ``outline``. The frozen check then compares the
+final layout's signal pin shapes, their order along each edge, and the die and
+core outlines with the start file. A failure names the pin with its old and
+new shape.

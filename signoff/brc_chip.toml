@@ -133,3 +133,9 @@ reason = "the 10 pF board load lies above the output pad's Liberty capacitance l
 workload = "test=workload"
 from_ns = "busy_from_ns"
 to_ns = "busy_to_ns"
+
+# pins and outline of release 1.0
+[frozen]
+start = "signoff/frozen/brc_chip_release_1_0.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the release rebuilds its layout from synthesis on the pins, pin order and outline of release 1.0"
