@@ -96,8 +96,8 @@ kit's ``sg13g2_slgcp_1`` cell. ``test_mode`` opens every gate.
    * - SRAM port clocks, 11 gates (one for each single-port macro, one for
        each port of the three two-port macros)
      - one macro port each
-     - for every functional or BIST access, and on the ``clk`` edges before
-       and after a change of the port's BIST_EN
+     - for every functional or BIST access, and on every ``clk`` edge from
+       the first after the port's BIST_EN rises to the first after it falls
 
 The input FIFO's read side, the output port, the register file and the BIST
 controller and collars run on ``clk`` itself.

@@ -319,3 +319,111 @@ The input port is cleared asynchronously, so ``in_ready`` can fall late in an
 ``in_clk`` cycle when a reset asserts, and a word offered in that cycle may be
 lost. After an input-port reset, send the next image from its header; the
 first word is taken on the first ``in_clk`` edge at which ``in_ready`` is 1.
+
+SRAM enables and clock gates
+----------------------------
+
+The SRAM enables and clock gates are inside the chip and cannot be seen at the
+pads. Their rules are given here because the testbench cannot observe them,
+and the RTL checks them with assertions (see the end of this section).
+
+Each macro port is driven by one unit through its wrapper. The wrapper passes
+the unit's MEN to the macro only while the SRAM block register is clear and
+``test_mode`` is 0. Every unit raises MEN in exactly the cycles in which it
+raises REN or WEN on that port, so MEN at the macro pin is asserted exactly in
+the cycles of a read or a write that the unit requests. The block register is
+set from one ``clk`` edge before the core reset asserts until one edge after
+its release (see Resets), so MEN stays low through every core reset and the
+whole BIST run.
+
+.. list-table:: MEN of each macro port
+   :header-rows: 1
+   :widths: 20 32 6 42
+
+   * - Macro
+     - Wrapper and instance
+     - Port
+     - MEN is asserted for
+   * - band buffer
+     - ``brc_sram_1p_1024x64``, ``u_core.g_band[m].u_sram``
+     - A
+     - the one access that the band buffer grants the macro in a cycle: a
+       decoder line write, a decoder context or copy read, or a transposer
+       read
+   * - decoder states
+     - ``brc_sram_2p_512x16``, ``u_core.u_decoder_sram``
+     - A
+     - decoder state reads, and writes while the states are cleared
+   * - decoder states
+     - ``brc_sram_2p_512x16``, ``u_core.u_decoder_sram``
+     - B
+     - decoder state writes, and writes while the states are cleared
+   * - base-layer states
+     - ``brc_sram_2p_512x16``, ``u_core.u_base_sram``
+     - A
+     - base encoder state reads
+   * - base-layer states
+     - ``brc_sram_2p_512x16``, ``u_core.u_base_sram``
+     - B
+     - base encoder state writes and the clear at the start of a band
+   * - differential-layer states
+     - ``brc_sram_2p_1024x32``, ``u_core.u_diff_sram``
+     - A
+     - differential encoder state reads (A_WEN is tied low)
+   * - differential-layer states
+     - ``brc_sram_2p_1024x32``, ``u_core.u_diff_sram``
+     - B
+     - differential encoder state writes and the clear at the start of a band
+   * - prediction table
+     - ``brc_sram_1p_512x32``, ``u_core.u_table_sram``
+     - A
+     - TABLE_DATA writes and the differential encoder's table reads
+
+Every clock gate is a latch gate, so the enable in a cycle decides whether the
+``clk`` edge that ends the cycle is passed. ``test_mode`` opens every gate.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Gate
+     - Instances
+     - Passes the ``clk`` edge at the end of a cycle in which
+   * - macro port clock, on the port's functional and BIST clock pins
+     - ``clock_gate`` of each single-port wrapper, ``a_clock_gate`` and
+       ``b_clock_gate`` of each two-port wrapper
+     - the port's MEN is asserted, its BIST_EN is 1, or its BIST_EN was 1 in
+       the cycle before
+   * - datapath clock, to the decoder, band buffer, transposer, filter, both
+       encoders and output merge
+     - ``u_core.u_datapath_clock_gate``
+     - ``datapath_clock_on`` of ``brc_reset_ctrl`` is 1
+
+BIST_EN comes from a register in the macro's BIST collar and changes only on a
+``clk`` edge. A port's gate therefore passes every edge from the first one
+after BIST_EN rises to the first one after it falls, and otherwise only the
+edges of the port's accesses. A port whose unit is idle, blocked or in reset
+sees neither MEN nor a clock edge outside BIST.
+
+``datapath_clock_on`` is 1 except while memory BIST holds the core in reset. It
+falls on the ``clk`` edge after both the core reset and the input-path reset
+have asserted under the BIST hold, which is the third edge at which the BIST
+hold is set. This is the last edge that reaches the datapath until the gate
+opens again. An input port that is already held in reset by CONTROL[1] does not
+move that edge, since the gate also waits for the core reset.
+``datapath_clock_on`` rises again on the first edge at which the hold is clear,
+three edges before the core reset is released (see Resets). It is 1 in every
+cycle that begins with the core reset released, and the chip reset and the soft
+resets leave it at 1.
+
+The wrappers, ``brc_reset_ctrl`` and ``brc_core`` check these rules with
+concurrent assertions in every Verilator simulation of the RTL that contains
+them, the sign-off's testbench runs included, and a broken rule stops the run
+with an error. They check that no MEN and no macro clock edge comes outside the
+cycles above, and when the datapath gate closes and opens. A missing enable or
+edge shows up in the data that the testbench checks. The sign-off's mutation
+check simulates a netlist written by Yosys, which leaves the assertions out,
+and the testbench sees only the pads. A mutant that only holds an SRAM enable
+or a clock gate on, or that closes the datapath gate before a core reset that
+then clears the datapath anyway, changes nothing at the pads. Such survivors
+stay listed in ``signoff/pending`` with that reason.

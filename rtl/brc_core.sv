@@ -1014,4 +1014,12 @@ module brc_core
     .bist_bm  (table_bist_bm)
   );
 
+  // Check that every unit raises MEN exactly with a read or a write
+  men_request: assert property (
+    @(posedge clk)
+    {band_men, decoder_a_men, decoder_b_men, base_a_men, base_b_men, diff_a_men, diff_b_men, table_men}
+      == ({band_ren, decoder_a_ren, decoder_b_ren, base_a_ren, base_b_ren, diff_a_ren, diff_b_ren, table_ren}
+        | {band_wen, decoder_a_wen, decoder_b_wen, base_a_wen, base_b_wen, diff_a_wen, diff_b_wen, table_wen})
+  ) else $error("brc_core: an SRAM MEN differs from its unit's read or write");
+
 endmodule

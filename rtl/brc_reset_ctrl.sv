@@ -111,4 +111,23 @@ module brc_reset_ctrl (
     .rst_out_n(in_clk_rst_n)
   );
 
+  // Check that the SRAM block covers the core reset
+  core_block_in_reset: assert property (
+    @(posedge clk) disable iff (!chip_rst_n || test_mode) core_rst_n || core_block
+  ) else $error("brc_reset_ctrl: core reset asserted without core_block");
+
+  // Check when the datapath clock gate closes and opens
+  datapath_clock_close: assert property (
+    @(posedge clk) disable iff (!chip_rst_n || test_mode)
+    !$fell(datapath_clock_on) || $past(bist_hold && !core_rst_n && !in_rst_n)
+  ) else $error("brc_reset_ctrl: datapath clock gate closed before both resets asserted");
+
+  datapath_clock_reopen: assert property (
+    @(posedge clk) disable iff (!chip_rst_n || test_mode) $past(bist_hold) || datapath_clock_on
+  ) else $error("brc_reset_ctrl: datapath clock gate closed after the BIST hold dropped");
+
+  datapath_clock_running: assert property (
+    @(posedge clk) disable iff (!chip_rst_n || test_mode) !$past(core_rst_n) || datapath_clock_on
+  ) else $error("brc_reset_ctrl: datapath clock gate closed in a cycle that began out of core reset");
+
 endmodule

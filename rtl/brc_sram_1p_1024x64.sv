@@ -30,7 +30,7 @@ module brc_sram_1p_1024x64 (
   assign men_pin = men & ~block & ~test_mode;
   assign bist_men_pin = bist_men & ~test_mode;
 
-  // Run the clock for every access and on both edges around a BIST_EN change
+  // Run the clock for every access and until the edge after BIST_EN falls
   always_ff @(posedge clk) begin
     bist_en_last <= bist_en;
   end
@@ -69,5 +69,16 @@ module brc_sram_1p_1024x64 (
   bist_en_switch: assert property (
     @(posedge clk) !$changed(bist_en) || (!(men_pin | bist_men_pin) && !$past(men_pin | bist_men_pin))
   ) else $error("brc_sram_1p_1024x64: BIST_EN changed next to an enabled cycle");
+
+  // Check that MEN comes only with a read or a write of an unblocked unit
+  men_access: assert property (
+    @(posedge clk) !men_pin || ((ren || wen) && !block && !test_mode)
+  ) else $error("brc_sram_1p_1024x64: MEN without a read or write, or while blocked");
+
+  // Check that the macro clock ticks only for an access or in the BIST_EN window
+  // The terms are sampled before the gated edge, so they are the values that the gate latched.
+  clock_open: assert property (
+    @(posedge macro_clk) men_pin || bist_en || bist_en_last || test_mode
+  ) else $error("brc_sram_1p_1024x64: macro clock edge without an access or BIST_EN");
 
 endmodule

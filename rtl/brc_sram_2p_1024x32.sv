@@ -51,7 +51,7 @@ module brc_sram_2p_1024x32 (
   assign b_men_pin = b_men & ~block & ~test_mode;
   assign b_bist_men_pin = b_bist_men & ~test_mode;
 
-  // Run each port clock for every access and on both edges around a BIST_EN change
+  // Run each port clock for every access and until the edge after BIST_EN falls
   always_ff @(posedge clk) begin
     a_bist_en_last <= a_bist_en;
     b_bist_en_last <= b_bist_en;
@@ -120,5 +120,24 @@ module brc_sram_2p_1024x32 (
   b_bist_en_switch: assert property (
     @(posedge clk) !$changed(b_bist_en) || (!(b_men_pin | b_bist_men_pin) && !$past(b_men_pin | b_bist_men_pin))
   ) else $error("brc_sram_2p_1024x32: port B BIST_EN changed next to an enabled cycle");
+
+  // Check that MEN comes only with a read or a write of an unblocked unit
+  a_men_access: assert property (
+    @(posedge clk) !a_men_pin || ((a_ren || a_wen) && !block && !test_mode)
+  ) else $error("brc_sram_2p_1024x32: port A MEN without a read or write, or while blocked");
+
+  b_men_access: assert property (
+    @(posedge clk) !b_men_pin || ((b_ren || b_wen) && !block && !test_mode)
+  ) else $error("brc_sram_2p_1024x32: port B MEN without a read or write, or while blocked");
+
+  // Check that each port clock ticks only for an access or in the BIST_EN window
+  // The terms are sampled before the gated edge, so they are the values that the gate latched.
+  a_clock_open: assert property (
+    @(posedge a_clk) a_men_pin || a_bist_en || a_bist_en_last || test_mode
+  ) else $error("brc_sram_2p_1024x32: port A clock edge without an access or BIST_EN");
+
+  b_clock_open: assert property (
+    @(posedge b_clk) b_men_pin || b_bist_en || b_bist_en_last || test_mode
+  ) else $error("brc_sram_2p_1024x32: port B clock edge without an access or BIST_EN");
 
 endmodule
