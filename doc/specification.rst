@@ -218,6 +218,36 @@ coded.
 Rows above line 0 of an image read as white both in the context and as the
 source of a copy, whatever the band buffer holds there.
 
+Line sequence
+~~~~~~~~~~~~~
+
+A coded line is decoded pixel by pixel, and its words are written to the band
+buffer as they complete. A typical line is copied one 64-bit word a cycle: word
+w of the line above is read, and three cycles later the same word is written to
+the new line.
+
+While line y is copied, S(y+1) is decoded, provided that line y+1 lies in the
+same band and stripe. Its context 0x195 does not depend on pixels, and a
+typical line codes no other symbol, so the arithmetic decoder is free for the
+whole copy. The decision is held until the line change. When line y+1 is
+typical, its reads start in the cycle after the last read of line y was
+issued. A read of word w of line y waits only until word w of line y has been
+written, which is at least four cycles after line y read that word. Lines of
+up to three words therefore take four cycles.
+
+A line counts as decoded once its last word has been written to the band
+buffer, and it is settled once the renormalization after its last symbol has
+had its bytes. For a copied line y, that is at the latest when S(y+1) has been
+decided, because the decision needs the renormalization done. A
+renormalization that still waits for bytes after S(y+1) belongs to line y+1. It
+is charged to line y+1 at its own end, so a host that stalls after the bytes
+of S(y+1) and then resets the input port during line y+1 keeps line y. An
+image end, an abort or an input-port reset keeps exactly the settled lines,
+as the reference decoder keeps them for the same cut stream. The stripe's last
+line keeps the arithmetic decoder until it is settled, so its renormalization
+takes the bytes before the marker, or 0x00 at the marker, even when the host
+pauses just before the marker.
+
 The decoder clears its states through both ports of their SRAM, two words a
 cycle, so a clear takes 256 cycles. No pixel is decoded meanwhile, and the
 stripe data waits in the input FIFO (see :doc:`interface`).
@@ -453,30 +483,45 @@ pixel of the first to the last pixel of the second, it reaches at least 499.5
 pixels per 1,000 cycles, which is 53 Mpixel/s at 106 MHz. A letter page at 600
 dpi (5,100 by 6,600 pixels) then takes 0.64 s.
 
-A typical line of width W takes exactly ceil(W/64) + 8 cycles from the start of
-one line to the start of the next, so a full-width line takes 88 cycles, 80 of
-them at 64 pixels a cycle. The eight cycles are spent as follows.
+A line starts in the cycle in which its first word is read (a typical line) or
+its first pixel is decided (a coded line). With N = ceil(W/64) words a line,
+consecutive typical lines in one band and stripe take exactly
 
-.. list-table:: Cycles of a typical line beyond the copy
+.. code-block:: text
+
+   max(N, 4) cycles, plus 1 where N >= 7 and N mod 4 = 3
+
+from the start of one line to the start of the next. A full-width line of 80
+words therefore takes 80 cycles, 64 pixels a cycle, whether the transposer is
+idle or reads the other half. Across the line change the read of word w and
+the write of word w - 3 keep their distance, so with four band-buffer macros
+no macro is asked for twice in one cycle. Where N mod 4 = 3, the first read of
+the next line meets the write of word N - 3 in macro 0 and waits one cycle.
+
+The other line changes keep an overhead. The table gives each as the time from
+the start of the typical line before the change to the start of the line
+after it, with the coder's bytes and the next half available.
+
+.. list-table:: Line changes with an overhead
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 40
 
-   * - Step
-     - Cycles
-   * - line change
-     - 1
-   * - typical-prediction symbol S(y) through the context loop
-     - 2
-   * - copy start, once the write queue is empty
-     - 1
-   * - band-buffer read latency of the last word (arbitration, macro read,
-       read register)
-     - 3
-   * - end of the line after its last write
-     - 1
+   * - Change after a typical line of N words
+     - Cycles to the next line's start
+   * - into a coded line
+     - N + 6
+   * - into the next band, the next half free
+     - N + 8
+   * - stripe end with SDNORM, the marker and the next stripe's first bytes
+       waiting in the input FIFO
+     - at most N + 18
+   * - stripe end with SDRST, as above
+     - at most N + 274
 
-This holds for consecutive typical lines while the transposer is idle. The
-first line of an image copies the white line -1 without reads and is shorter.
+A typical line after a coded line starts 3 cycles after the coded line's last
+pixel decision. An image starts with the 256-cycle clear of the states, and
+its first line, when typical, copies the white line -1 without reads in N
+cycles.
 
 The differential encoder codes one symbol per cycle, so a dense band of
 24 x 5,120 = 122,880 pixels takes about 125,000 cycles with its
@@ -544,7 +589,8 @@ port. It is held low in ``test_mode`` and while the ``clk`` register that
 blocks the SRAM enables is set (see Resets), which covers every core reset and
 the whole BIST run. The port's gate is open in a cycle in which ``MEN`` is asserted,
 in every cycle in which ``BIST_EN`` is 1, and in the cycle after ``BIST_EN``
-falls, so that the macro sees the edges on both sides of a ``BIST_EN`` change.
+falls, so that the macro sees every edge from the first one after ``BIST_EN``
+rises to the first one after it falls.
 A macro whose unit is idle, blocked or in reset therefore sees neither an
 enable nor a clock edge.
 

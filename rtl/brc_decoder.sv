@@ -94,8 +94,16 @@ module brc_decoder
     FETCH_TWO_WAIT
   } fetch_state_t;
 
+  typedef enum logic [1:0] {
+    AHEAD_IDLE,
+    AHEAD_READ,
+    AHEAD_DECIDE,
+    AHEAD_DONE
+  } ahead_state_t;
+
   decode_state_t state;
   fetch_state_t  fetch;
+  ahead_state_t  ahead;
   logic          finishing;
 
   // Parser connections
@@ -131,6 +139,7 @@ module brc_decoder
   logic        first_band;
   logic        band_lsb;
   logic        typical;
+  logic        line_known;
   logic [12:0] pixel_x;
   logic        kind_tp;
 
@@ -202,12 +211,29 @@ module brc_decoder
   logic          queue_store;
 
   // Line copy
-  logic [6:0]  copy_issue;
-  logic [6:0]  copy_done;
-  logic [2:0]  copy_pending;
-  logic        copy_go;
-  logic        copy_read;
-  logic        copy_take;
+  logic [6:0]    copy_issue;
+  logic [6:0]    copy_done;
+  logic [2:0]    copy_pending;
+  logic          copy_read;
+  logic          copy_take;
+  logic          copy_push;
+  logic          copy_last_read;
+  logic          rd_ahead;
+  logic [LW-1:0] copy_source;
+  logic          source_ok;
+  logic [LW-1:0] written_line;
+  logic [6:0]    written_word;
+
+  // Typical-prediction symbol of the next line, decoded during a copy
+  logic          ahead_start;
+  logic          ahead_decide;
+  logic          ahead_known;
+  logic          ahead_typical;
+  logic          next_typical;
+  logic          next_reads;
+  logic          reads_finished;
+  logic          last_read_line;
+  logic          over_after_next;
 
   // Addresses and decisions of this cycle
   logic          present;
@@ -324,10 +350,11 @@ module brc_decoder
   assign completed = line_word | (commit_pixel ? (64'h8000_0000_0000_0000 >> commit_bit) : 64'd0);
 
   // Decisions of this cycle
-  assign coder_decide = (state == DECIDE) && !finishing;
-  assign pixel_decision = coder_decide && !kind_tp;
+  assign ahead_decide = (state == COPY) && (ahead == AHEAD_DECIDE) && !finishing;
+  assign coder_decide = ((state == DECIDE) && !finishing) || ahead_decide;
+  assign pixel_decision = (state == DECIDE) && !finishing && !kind_tp;
   assign line_end = pixel_decision && last_pixel;
-  assign read_done = (state == COPY) && (copy_done > last_word) && !finishing;
+  assign read_done = copy_push && (copy_done == last_word);
   assign line_advance = line_end || read_done;
 
   // Pixel results reach the wide registers one cycle after the decision,
@@ -338,6 +365,8 @@ module brc_decoder
   assign queue_idle = (queue_count == 3'd0) && !commit_q;
   assign stripe_over = (stripe_count + 8'd1 == stripe_lines) || (line_y + 16'd1 == height);
   assign band_over = (band_count + 6'd1 == 6'(BAND_LINES));
+  assign over_after_next = (stripe_count + 8'd2 == stripe_lines) || (line_y + 16'd2 == height)
+                        || (band_count + 6'd2 == 6'(BAND_LINES));
   assign fast_tp = line_end && tp_enabled && !stripe_over && !band_over && !finishing;
 
   // Choose the next state address
@@ -375,11 +404,17 @@ module brc_decoder
         if (state_write) begin
           present_match = (present_addr == context_addr);
         end
+      end else if (ahead_start) begin
+        present = 1'b1;
+        present_tp = 1'b1;
+        present_addr = TP_ADDRESS;
+        present_byte = TP_BYTE;
+        present_match = bypass_valid && (TP_ADDRESS == bypass_addr);
       end else if (state == LINE && !commit_q && !close_now && (band_count != 6'd0 || half_free[half])
                    && band_count != 6'(BAND_LINES)) begin
         present = 1'b1;
-        present_tp = tp_enabled;
-        if (tp_enabled) begin
+        present_tp = tp_enabled && !line_known;
+        if (tp_enabled && !line_known) begin
           present_addr = TP_ADDRESS;
           present_byte = TP_BYTE;
           present_match = bypass_valid && (TP_ADDRESS == bypass_addr);
@@ -420,10 +455,14 @@ module brc_decoder
     end
   end
 
-  assign stripe_done = (state == STRIPE_END) && !finishing;
+  // The stripe's last line keeps the coder until its renormalization has had
+  // its bytes. The parser feeds 0x00 at a marker only until the stripe is
+  // done, so a host that pauses before the marker would otherwise lose the line.
+  assign stripe_done = (state == STRIPE_END) && !finishing && !unsettled;
   assign coder_start = event_ready && (event_kind == EVENT_HEADER || event_kind == EVENT_STRIPE);
   assign coder_enable = !finishing && (state == CLEAR || state == PRIME || state == LINE
-                                       || state == READ || state == DECIDE || state == COPY);
+                                       || state == READ || state == DECIDE || state == COPY
+                                       || (state == STRIPE_END && unsettled));
 
   // Main sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -444,6 +483,7 @@ module brc_decoder
       first_band <= 1'b0;
       band_lsb <= 1'b0;
       typical <= 1'b0;
+      line_known <= 1'b0;
       clear_count <= '0;
       band_close <= 1'b0;
       band_close_half <= 1'b0;
@@ -471,6 +511,7 @@ module brc_decoder
         first_band <= 1'b1;
         band_lsb <= 1'b0;
         typical <= 1'b0;
+        line_known <= 1'b0;
         clear_count <= '0;
         state <= CLEAR;
       end
@@ -510,6 +551,7 @@ module brc_decoder
           LINE: begin
             if (present) begin
               kind_tp <= present_tp;
+              line_known <= 1'b0;
               state <= READ;
             end
           end
@@ -541,9 +583,15 @@ module brc_decoder
             end
           end
 
+          // Stay in COPY while the next line is typical. A coded next line
+          // starts from LINE with its symbol already known.
           COPY: begin
-            if (read_done) begin
-              if (stripe_over) begin
+            if (read_done && !next_reads && !rd_ahead) begin
+              if (ahead_known && !next_typical) begin
+                typical <= 1'b0;
+                line_known <= 1'b1;
+                state <= LINE;
+              end else if (stripe_over) begin
                 state <= STRIPE_END;
               end else begin
                 state <= LINE;
@@ -570,11 +618,13 @@ module brc_decoder
         band_count <= '0;
       end
 
-      // Track the renormalization after a line's last symbol
+      // Track the renormalization after a line's last symbol. A copied line
+      // is settled once the next line's symbol has been decided, since that
+      // needs the renormalization done. A stall after it belongs to the next line.
       if (line_end) begin
         unsettled <= 1'b1;
       end else if (read_done) begin
-        unsettled <= coder_stalled;
+        unsettled <= coder_stalled && !ahead_known && !rd_ahead;
       end else if (!coder_stalled) begin
         unsettled <= 1'b0;
       end
@@ -589,6 +639,7 @@ module brc_decoder
       // Close the open band and report the end once all traffic has drained
       if (finish_now) begin
         finishing <= 1'b0;
+        line_known <= 1'b0;
         state <= IDLE;
         image_done <= 1'b1;
         if (settled_lines != 6'd0) begin
@@ -683,7 +734,7 @@ module brc_decoder
       // Start every line from the words of the line above. A decoded line
       // overwrites them as its first words complete, and a copied line keeps
       // them.
-      if (state == DECIDE && kind_tp && !finishing) begin
+      if ((state == DECIDE && kind_tp && !finishing) || (state == LINE && line_known && present)) begin
         line_word0 <= prev_word0;
         line_word1 <= prev_word1;
       end
@@ -806,11 +857,22 @@ module brc_decoder
     end
   end
 
-  // Read requests, fetches first. A read waits for an empty write queue,
+  // Read requests, fetches first. A fetch waits for an empty write queue,
   // so that it never overtakes a write of the line it reads.
-  assign copy_read = (state == COPY) && !finishing && above_valid && copy_go
-                  && (copy_issue <= last_word)
+  // A copy read of word w waits until word w of its source line has been
+  // written. Writes go straight to the macros, so a source word can still be
+  // in the read pipeline of the line before, and an empty queue proves nothing.
+  // Lines are written in order, each word by word, so the last write tells
+  // how far the source line has come. Once the copied line's own writes have
+  // begun, its source is complete.
+  assign copy_source = rd_ahead ? write_line : above_line;
+  assign source_ok = ((written_line == copy_source) && (written_word >= copy_issue))
+                  || (!rd_ahead && written_line == write_line);
+  assign copy_read = (state == COPY) && !finishing && (above_valid || rd_ahead)
+                  && (copy_issue <= last_word) && source_ok
                   && (3'(copy_pending) + queue_count < 3'(QUEUE_DEPTH));
+  assign copy_last_read = copy_read && dec_rd_ready && (copy_issue == last_word);
+  assign reads_finished = (copy_issue > last_word) && (above_valid || rd_ahead);
 
   always_comb begin
     dec_rd_valid = 1'b0;
@@ -825,6 +887,7 @@ module brc_decoder
       dec_rd_word = fetch_word;
     end else if (copy_read) begin
       dec_rd_valid = 1'b1;
+      dec_rd_line = copy_source;
     end
   end
 
@@ -836,24 +899,83 @@ module brc_decoder
       copy_issue <= '0;
       copy_done <= '0;
       copy_pending <= '0;
-      copy_go <= 1'b0;
+      rd_ahead <= 1'b0;
     end else begin
       if (state != COPY) begin
         copy_issue <= '0;
         copy_done <= '0;
-        copy_go <= 1'b0;
+        rd_ahead <= 1'b0;
       end else begin
-        if (queue_idle) begin
-          copy_go <= 1'b1;
-        end
-        if (copy_read && dec_rd_ready) begin
+        if (next_reads) begin
+          copy_issue <= '0;
+        end else if (copy_read && dec_rd_ready) begin
           copy_issue <= copy_issue + 7'd1;
         end
-        if (queue_push) begin
-          copy_done <= copy_done + 7'd1;
+        if (copy_push) begin
+          copy_done <= (copy_done == last_word) ? 7'd0 : copy_done + 7'd1;
+        end
+
+        // Reads run one line ahead of the writes until the written line ends
+        if (read_done) begin
+          rd_ahead <= 1'b0;
+        end else if (next_reads) begin
+          rd_ahead <= 1'b1;
         end
       end
       copy_pending <= copy_pending + ((copy_read && dec_rd_ready) ? 3'd1 : 3'd0) - (copy_take ? 3'd1 : 3'd0);
+    end
+  end
+
+  // Note the last word written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_line <= '0;
+      written_word <= '0;
+    end else if (dec_wr_valid && dec_wr_ready) begin
+      written_line <= dec_wr_line;
+      written_word <= dec_wr_word;
+    end
+  end
+
+  // Decode the next line's symbol S(y+1) while line y is copied. Its context
+  // does not depend on pixels and a typical line codes nothing else, so the
+  // coder is free. The decision takes effect when the reads of line y end.
+  assign last_read_line = rd_ahead ? over_after_next : (stripe_over || band_over);
+  assign ahead_start = (state == COPY) && !finishing && (ahead == AHEAD_IDLE) && tp_enabled && !last_read_line;
+  assign ahead_known = (ahead == AHEAD_DONE) || ahead_decide;
+  assign next_typical = (ahead == AHEAD_DONE) ? ahead_typical : (typical ^ pixel);
+  assign next_reads = (state == COPY) && !finishing && ahead_known && next_typical
+                   && (copy_last_read || reads_finished || (read_done && !above_valid && !rd_ahead));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead <= AHEAD_IDLE;
+      ahead_typical <= 1'b0;
+    end else begin
+      if (state != COPY || finishing || next_reads || (read_done && !rd_ahead)) begin
+        ahead <= AHEAD_IDLE;
+      end else begin
+        case (ahead)
+          AHEAD_IDLE: begin
+            if (ahead_start) begin
+              ahead <= AHEAD_READ;
+            end
+          end
+          AHEAD_READ: begin
+            if (coder_ready_next) begin
+              ahead <= AHEAD_DECIDE;
+            end
+          end
+          AHEAD_DECIDE: begin
+            ahead <= AHEAD_DONE;
+          end
+          default: begin
+          end
+        endcase
+      end
+      if (ahead_decide) begin
+        ahead_typical <= typical ^ pixel;
+      end
     end
   end
 
@@ -865,7 +987,7 @@ module brc_decoder
     push_line = commit_line;
     if (commit_q && commit_end) begin
       queue_push = 1'b1;
-    end else if (state == COPY && !finishing && copy_done <= last_word) begin
+    end else if (state == COPY && !finishing) begin
       push_word = copy_done;
       push_line = write_line;
       if (!above_valid) begin
@@ -877,6 +999,8 @@ module brc_decoder
       end
     end
   end
+
+  assign copy_push = queue_push && !(commit_q && commit_end) && (state == COPY) && !finishing;
 
   // Write a pushed word straight through when the queue is empty. A copy then
   // writes word w-3 while it reads word w, and three words apart never share a
@@ -997,5 +1121,8 @@ module brc_decoder
       b_bm = write_mask_q;
     end
   end
+
+  // Catch reads running two lines ahead of the writes
+  reads_two_ahead : assert property (@(posedge clk) disable iff (!rst_n) !(next_reads && rd_ahead && !read_done));
 
 endmodule
