@@ -6,7 +6,9 @@ later with fresh cases. Each row gives a case that failed on the plan as it
 stood, how serious it was, what changed, and the test or run that covers it
 now. Rows R1 to R12 come from the first reading and S1 to S5 from the second.
 Rows C1 to C9 come from the misses of run 7's whole sign-off run, each fixed
-at its cause.
+at its cause. Rows D1 to D4 come from a reading of the plan for the
+typical-line copy at 64 pixels a cycle, against the decoder and band buffer of
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +261,47 @@ at its cause.
        apart; the power grid stage fails on a wider strip.
      - run 11: DRC passes at sign-off with no marker outside the kit's pad
        cells
+   * - D1
+     - W = 64, line 0 coded, lines 1 to 3 typical. Line 2 reads word 0 of
+       line 1 in cycle 2, but line 1's copy writes it only in cycle 3: writes
+       go straight to the macros, so the source word is still in the read
+       pipeline and a check against the write queue sees nothing. At W = 128
+       both reads are stale.
+     - high
+     - A copy read of word w waits until word w of its source line has been
+       written, tracked from the line and word of the last write. Lines of
+       up to three words take four cycles.
+     - bench run ``copy`` (``measure_widths``: widths 64, 128 and 192 checked
+       against the model and held to four cycles a line)
+   * - D2
+     - Lines 10 and 11 typical, S(11) decided early in line 10's copy, its
+       renormalization waiting for a byte that the host has not sent. Line 10
+       counts as unsettled at the end of its copy, and an input-port reset in
+       line 11 closes the band with 10 lines where the reference decoder keeps
+       11.
+     - medium
+     - A copied line is settled once the next line's symbol is decided. A
+       later stall belongs to the next line and is charged at its end.
+     - bench run ``copy`` (``check_cut_stream``: the stream cut just after
+       the bytes of S(8), then an input-port reset, against the model; and
+       ``reset_trial`` at 12 consecutive offsets around a line change)
+   * - D3
+     - W = 5,056 (79 words). In cycle c + 79 the next line's read of word 0
+       meets the write of word 76 in macro 0 and waits, so the line takes 80
+       cycles, not ceil(W/64).
+     - low
+     - The stated interval is max(N, 4) cycles, plus one where N is at least
+       7 and N mod 4 = 3, which is still 80 at 5,120 pixels.
+     - bench run ``copy`` (``measure_widths``: N = 1 to 7, 11 and 79, each
+       value of N mod 4, held to the formula)
+   * - D4
+     - The coder is off at the stripe end, so when the host pauses just before
+       the end marker while the last symbol's renormalization still needs a
+       byte, the line never settles and the band closes one line short
+       (present in release 1.0).
+     - medium
+     - The stripe's last line keeps the coder until it is settled, so the
+       parser feeds it the bytes before the marker, or 0x00 at the marker,
+       before it acts on the marker.
+     - bench run ``copy`` (``check_marker_pause``: a pause before the end
+       marker, against the model)

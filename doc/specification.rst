@@ -511,7 +511,7 @@ after it, with the coder's bytes and the next half available.
    * - into a coded line
      - N + 6
    * - into the next band, the next half free
-     - N + 8
+     - N + 7
    * - stripe end with SDNORM, the marker and the next stripe's first bytes
        waiting in the input FIFO
      - at most N + 18

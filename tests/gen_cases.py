@@ -9,9 +9,10 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
 
 from model.brc_model import (Markers, bits_value, chip, decode_stream,  # noqa: E402
-                             dp_entries, dp_table, encode_base, encode_diff,
-                             encode_stream, encode_template_lines, line_words)
-from model.qm_coder import QmEncoder  # noqa: E402
+                             decode_template_lines, dp_entries, dp_table, encode_base,
+                             encode_diff, encode_image, encode_stream, encode_template_lines,
+                             line_words, next_marker)
+from model.qm_coder import ESC, ByteFeed, QmDecoder, QmEncoder  # noqa: E402
 
 GENERATOR = "tests/gen_cases.py"
 
@@ -322,6 +323,221 @@ def case_heights(band_lines):
     return [pages], []
 
 
+# Byte requests of the decoder
+
+class TracedFeed(ByteFeed):
+    """Byte feed that records the position of every byte the decoder asks for."""
+
+    def __init__(self, data, position):
+        super().__init__(data, position)
+        self.asked = []
+
+    def __call__(self):
+        self.asked.append(self.position)
+        return super().__call__()
+
+
+class TracedDecoder(QmDecoder):
+    """Decoder that records each symbol's line, context and the bytes it asked for."""
+
+    def __init__(self, states, feed, rows):
+        self.rows = rows
+        self.symbols = []
+        super().__init__(states, feed)
+
+    def decode(self, cx):
+        asked = len(self.feed.asked)
+        pix = super().decode(cx)
+        self.symbols.append((len(self.rows), cx, self.feed.asked[asked:]))
+        return pix
+
+
+def symbol_trace(item, stripes):
+    """Decode the first stripes of one image; returns its bytes and, per stripe,
+    the symbols with their byte requests and the position of the stripe's marker."""
+    data = encode_image(**item)
+    rows = []
+    states = bytearray(1024)
+    typical = 0
+    position = 8
+    trace = []
+    for _ in range(stripes):
+        feed = TracedFeed(data, position)
+        decoder = TracedDecoder(states, feed, rows)
+        first = len(rows)
+        last = min(first + item["stripe"], item["height"])
+        typical = decode_template_lines(decoder, rows, first, last, item["width"], item["tx"],
+                                        item["tpgdon"], typical)
+        _, position = next_marker(data, feed.position)
+        trace.append((decoder.symbols, position - 2))
+    return data, trace
+
+
+def typical_flags(pixels, width):
+    white = [0] * width
+    return [row == (pixels[y - 1] if y else white) for y, row in enumerate(pixels)]
+
+
+def image_notes(images, roles):
+    """Word range of each image in the stream, with the role the testbench gives it."""
+    notes = []
+    first = 0
+    for k, (item, role) in enumerate(zip(images, roles)):
+        count = len(encode_stream([item]))
+        notes.append(f"role {role} image {k} first_word {first} last_word {first + count - 1}")
+        first += count
+    return notes
+
+
+def striped_row(generator, width):
+    """Runs of 8 to 40 pixels of each colour in turn, which the layer encoders pass quickly
+    once the band is turned."""
+    row = []
+    colour = generator.randrange(2)
+    while len(row) < width:
+        row += [colour] * generator.randrange(8, 41)
+        colour ^= 1
+    return row[:width]
+
+
+def copied_image(width, lines, row, stripe=None):
+    """A first line and copies of it, ended by ABORT after the last stripe."""
+    pixels = [list(row) for _ in range(lines)]
+    stripe = stripe or lines
+    return image(pixels, width, lines + 1, stripe, 2 + lines % 14, True,
+                 Markers(abort_before=-(-lines // stripe)))
+
+
+# Widths with every value of N mod 4, lines of one to three words among them
+COPY_WIDTHS = (64, 128, 192, 256, 300, 384, 448, 700, 5000)
+CHANGE_WIDTH = 320
+
+
+def case_copy_lines(band_lines):
+    generator = random.Random(71)
+    images = []
+    roles = []
+
+    def add(role, item):
+        roles.append(role)
+        images.append(item)
+
+    # full width, one band and then lines of the next band while the transposer turns the first
+    row = striped_row(generator, 5120)
+    add("busy_short", copied_image(5120, band_lines + 2, row))
+    add("busy_long", copied_image(5120, 2 * band_lines - 1, row))
+
+    # pairs of images that differ only in their number of copied lines
+    for width in COPY_WIDTHS:
+        row = striped_row(generator, width)
+        add("width_short", copied_image(width, 2, row))
+        add("width_long", copied_image(width, band_lines - 1, row))
+
+    # a band change after a copied line, and stripe ends with SDNORM after white copied lines
+    row = striped_row(generator, CHANGE_WIDTH)
+    add("band_before", copied_image(CHANGE_WIDTH, band_lines - 1, row))
+    add("band_across", copied_image(CHANGE_WIDTH, band_lines + 1, row))
+    for width, lines in ((CHANGE_WIDTH, band_lines - 1), (5120, 6)):
+        add("stripe_one", copied_image(width, lines, [0] * width))
+        add("stripe_many", copied_image(width, lines, [0] * width, stripe=1))
+
+    notes = image_notes(images, roles)
+    return [images], notes
+
+
+def sweep_image():
+    """Pick a narrow image with a run of copied lines in which the renormalization after
+    S(y+1) asks for a byte that starts a word, so that a host can stop just before it."""
+    width = 128
+    height = 20
+    for seed in range(81, 400):
+        generator = random.Random(seed)
+        pixels = text_like(generator, width, height)
+        item = image(pixels, width, height + 1, height, 3, True, Markers(abort_before=1))
+        data, trace = symbol_trace(item, 1)
+        symbols, marker = trace[0]
+        typical = typical_flags(pixels, width)
+        for line, cx, asked in symbols:
+            y = line - 1
+            if cx != 0x195 or not asked or not 6 <= y <= 13 or not all(typical[y - 2:y + 4]):
+                continue
+            cut = asked[0]
+            if cut % 2 == 0 and cut < marker and data[cut - 1] != ESC:
+                return item, y, cut
+    raise RuntimeError("no image with a byte request after S(y+1) at a word boundary")
+
+
+def pause_image():
+    """Pick an image whose last symbol, S of its copied last line, renormalizes on the
+    0x00 fed at the end marker, which starts a word."""
+    width = 128
+    height = 12
+    for seed in range(91, 600):
+        generator = random.Random(seed)
+        pixels = text_like(generator, width, height)
+        item = image(pixels, width, height, height // 2, 4, True)
+        data, trace = symbol_trace(item, 2)
+        symbols, marker = trace[-1]
+        line, cx, asked = symbols[-1]
+        if (typical_flags(pixels, width)[-1] and cx == 0x195 and asked and asked[-1] == marker
+                and marker % 2 == 0):
+            return item, marker
+    raise RuntimeError("no image whose last renormalization reads the end marker")
+
+
+def case_copy_cut(band_lines):
+    generator = random.Random(73)
+    table = dp_table()
+    images = []
+    roles = []
+
+    def add(role, item):
+        roles.append(role)
+        images.append(item)
+
+    # the swept image, whole and with ABORT at the byte that S(y+1) waits for
+    item, line, cut = sweep_image()
+    add("sweep", item)
+    abort = dict(item, markers=Markers(abort_inside=(0, cut - 8)))
+    add("sweep_abort", abort)
+
+    # the bands that a cut can leave: the first n lines of the swept image
+    for lines in range(line - 2, line + 4):
+        add(f"lines_{lines}", image(item["pixels"][:lines], item["width"], lines + 1, lines,
+                                    item["tx"], True, Markers(abort_before=1)))
+
+    # a coded image after each trial, and a white one whose layers need no table after BIST
+    add("recovery", image(text_like(generator, 96, 7), 96, 8, 7, 6, True, Markers(abort_before=1)))
+    white = image([[0] * 128 for _ in range(4)], 128, 5, 4, 2, True, Markers(abort_before=1))
+    add("white", white)
+
+    # a host pause before the last end marker
+    pause, marker = pause_image()
+    add("pause", pause)
+
+    # The model keeps lines 0 to y of a stream cut before the byte after S(y+1)
+    words = encode_stream([item])
+    after = encode_stream([images[roles.index("recovery")]])
+    result = chip([words[:cut // 2], after], band_lines, table)
+    kept = chip([encode_stream([images[roles.index(f"lines_{line + 1}")]])], band_lines, table)
+    assert result.bands[0].lines == line + 1
+    assert (result.bands[0].base_packets, result.bands[0].diff_packets) == \
+        (kept.base_packets, kept.diff_packets)
+
+    # The white image's layers are the same with any prediction table
+    loaded = chip([encode_stream([white])], band_lines, table)
+    for other in ([0] * 512, [random.Random(75).getrandbits(32) for _ in range(512)]):
+        changed = chip([encode_stream([white])], band_lines, other)
+        assert changed.base_packets == loaded.base_packets
+        assert changed.diff_packets == loaded.diff_packets
+
+    notes = image_notes(images, roles)
+    coded = typical_flags(item["pixels"], item["width"])[:line + 1].count(False)
+    notes += [f"value sweep_line {line}", f"value sweep_coded_lines {coded}",
+              f"value cut_words {cut // 2}", f"value pause_word {marker // 2}"]
+    return [images], notes
+
+
 CASES = {
     "workload": case_workload,
     "copy": case_copy,
@@ -330,6 +546,8 @@ CASES = {
     "abort": case_abort,
     "typical": case_typical,
     "heights": case_heights,
+    "copy_lines": case_copy_lines,
+    "copy_cut": case_copy_cut,
 }
 
 
