@@ -36,6 +36,63 @@ eco_begin
 # master and place, so they are left out, and the cleared wires below then
 # cover every net that changed.
 global_route -start_incremental
+
+# Delay the clocks of registers that capture a late macro clock
+# A macro port's gated clock can reach the macro well after the registers that
+# capture its outputs (run 12: the differential-state SRAM's port B, 0.59 ns
+# after its BIST collar), and a data path of one or two gates leaves nothing
+# for repair_timing to gain. Each register whose setup slack from a macro
+# output is under the margin gets buffers on its clock pin, in clusters of at
+# most 8 registers on one clock net, about 0.12 ns each at slow, enough to
+# bring it 0.10 ns over. The hold repair below and in shift covers the paths
+# that the later clock makes shorter.
+if {$mode eq "func"} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set late {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max 0.05] {
+    set start_cell [get_cells -of_objects [get_property $path_end startpoint]]
+    if {![[[sta::sta_to_db_inst $start_cell] getMaster] isBlock]} continue
+    lappend late [list [get_cells -of_objects [get_property $path_end endpoint]] [expr {0.10 - [get_property $path_end slack]}]]
+  }
+  set clusters [dict create]
+  foreach item $late {
+    lassign $item cell need
+    set clock_pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+    dict lappend clusters [get_full_name [get_nets -of_objects $clock_pin]] [list $need $clock_pin [sta::sta_to_db_inst $cell]]
+  }
+  set skew_buffers 0
+  foreach clock_net [dict keys $clusters] {
+    set members [lsort -real -decreasing -index 0 [dict get $clusters $clock_net]]
+    for {set first 0} {$first < [llength $members]} {incr first 8} {
+      set cluster [lrange $members $first [expr {$first + 7}]]
+      set stages [expr {min(4, int(ceil([lindex $cluster 0 0] / 0.12)))}]
+      set pins {}
+      set x 0
+      set y 0
+      foreach member $cluster {
+        lassign $member need pin inst
+        lappend pins $pin
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+      }
+      set location [list [expr {$x / double([llength $cluster] * $dbu)}] [expr {$y / double([llength $cluster] * $dbu)}]]
+      set net [get_nets $clock_net]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $pins -location $location \
+          -buffer_name eco_skew_buf_$skew_buffers -net_name eco_skew_net_$skew_buffers
+        set net [get_nets -of_objects [lindex $pins 0]]
+        [sta::sta_to_db_net $net] setSigType CLOCK
+        incr skew_buffers
+      }
+      puts [format "delayed %d registers on %s by %d buffers, the worst %.3f ns short of a 0.10 ns slack" \
+        [llength $cluster] $clock_net $stages [lindex $cluster 0 0]]
+    }
+  }
+  puts "[llength $late] registers after macro outputs delayed with $skew_buffers buffers"
+}
+
 if {$mode eq "func"} {
   unset_case_analysis [get_ports test_mode]
   repair_design -max_wire_length $::max_wire_length
