@@ -538,6 +538,51 @@ def case_copy_cut(band_lines):
     return [images], notes
 
 
+def dot_rows(generator, width, height):
+    """Groups of a line whose first pixel is black, a white line and one to six white copies."""
+    rows = []
+    while len(rows) < height:
+        dot = [1] + [0] * (width - 1)
+        rows += [dot, [0] * width] + [[0] * width for _ in range(generator.randrange(1, 7))]
+    return rows[:height]
+
+
+def word_waits(item, band_lines):
+    """Count the lines y, coded after a copied line of the same band, whose S(y) renormalization
+    asks for a byte that starts a word. A slow host makes the decoder wait there during the copy,
+    and the first pixel of y then waits for the coder with its state word already read."""
+    data, trace = symbol_trace(item, 1)
+    symbols, _ = trace[0]
+    typical = typical_flags(item["pixels"], item["width"])
+    count = 0
+    for line, cx, asked in symbols:
+        if cx != 0x195 or not 0 < line < len(typical) or line % band_lines == 0:
+            continue
+        if typical[line] or not typical[line - 1] or not asked:
+            continue
+        if asked[0] % 2 == 0 and data[asked[0] - 1] != ESC:
+            count += 1
+    return count
+
+
+def case_dots(band_lines):
+    """White images with a black first pixel every few lines, for a slow host. One image has
+    TX = 3 and one TX = 8, each from the first seed that gives eight waits for a word after S(y)."""
+    width = 64
+    height = 240
+    pages = []
+    for tx in (3, 8):
+        for seed in range(101, 300):
+            pixels = dot_rows(random.Random(seed), width, height)
+            item = image(pixels, width, height, height, tx, True)
+            if word_waits(item, band_lines) >= 8:
+                pages.append(item)
+                break
+        else:
+            raise RuntimeError(f"no dot image with eight waits after S(y) for TX = {tx}")
+    return [pages], []
+
+
 CASES = {
     "workload": case_workload,
     "copy": case_copy,
@@ -548,6 +593,7 @@ CASES = {
     "heights": case_heights,
     "copy_lines": case_copy_lines,
     "copy_cut": case_copy_cut,
+    "dots": case_dots,
 }
 
 
