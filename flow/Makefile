@@ -128,13 +128,17 @@ $(FLOW_DIR)/12_decap.odb: $(FLOW_DIR)/11_groute.odb $(SUMS)/decap.sum
 $(FLOW_DIR)/13_droute.odb: $(FLOW_DIR)/12_decap.odb $(SUMS)/droute.sum
 	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/13_droute.log
 
-# timing ECO on the routes: func first, then hold in shift, each on a fresh
+# timing ECO on the routes: func twice, then hold in shift, each on a fresh
 # extraction of its input
 $(FLOW_DIR)/13_eco_func.odb: $(FLOW_DIR)/13_droute.odb $(SUMS)/eco.sum
 	ECO_MODE=func ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_func.log
 	ECO_MODE=func ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_func.log
 
-$(FLOW_DIR)/13_eco_shift.odb: $(FLOW_DIR)/13_eco_func.odb
+$(FLOW_DIR)/13_eco_func2.odb: $(FLOW_DIR)/13_eco_func.odb
+	ECO_MODE=func ECO_PASS=2 ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_func2.log
+	ECO_MODE=func ECO_PASS=2 ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_func2.log
+
+$(FLOW_DIR)/13_eco_shift.odb: $(FLOW_DIR)/13_eco_func2.odb
 	ECO_MODE=shift ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_shift.log
 	ECO_MODE=shift ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_shift.log
 

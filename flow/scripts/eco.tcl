@@ -5,6 +5,8 @@
 source flow/scripts/load.tcl
 source flow/scripts/eco_common.tcl
 set mode $::env(ECO_MODE)
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set stem 13_eco_${mode}[expr {$pass > 1 ? $pass : ""}]
 load_stage $::env(ECO_INPUT) 1 $mode
 set block [ord::get_db_block]
 set reports $flow_dir/reports
@@ -16,18 +18,18 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # they are once routed, so slew and setup are repaired again here, on the
 # extraction that eco_extract (eco_common.tcl) writes in a session of its own.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  eco_extract $flow_dir/13_eco_${mode}
+  eco_extract $flow_dir/$stem
   puts "wrote the parasitics of [file tail $::env(ECO_INPUT)]"
   exit
 }
-read_spef -corner slow $flow_dir/13_eco_${mode}_max.spef
-read_spef -corner fast $flow_dir/13_eco_${mode}_min.spef
+read_spef -corner slow $flow_dir/${stem}_max.spef
+read_spef -corner fast $flow_dir/${stem}_min.spef
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
-  > $reports/13_eco_${mode}_setup_before.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 > $reports/13_eco_${mode}_hold_before.rpt
+  > $reports/${stem}_setup_before.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 > $reports/${stem}_hold_before.rpt
 puts [format "routed worst setup slack %.3f ns, worst hold slack %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/13_eco_${mode}_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stem}_electrical_before.rpt
 
 eco_begin
 
@@ -46,7 +48,7 @@ global_route -start_incremental
 # most 8 registers on one clock net, about 0.12 ns each at slow, enough to
 # bring it 0.10 ns over. The hold repair below and in shift covers the paths
 # that the later clock makes shorter.
-if {$mode eq "func"} {
+if {$mode eq "func" && $pass == 1} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set late {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
@@ -93,18 +95,26 @@ if {$mode eq "func"} {
   puts "[llength $late] registers after macro outputs delayed with $skew_buffers buffers"
 }
 
+# Repair the design in the first func pass alone
+# repair_design times the nets that it builds on wire-load models (EST-0027),
+# so the first pass's own setup figure is optimistic (run 12: +0.045 ns in the
+# stage, -0.505 ns on its extracted routes, through buf_1 cells that it had put
+# on long nets). A second func pass repairs setup again on the extraction of
+# the first pass's routes.
 if {$mode eq "func"} {
-  unset_case_analysis [get_ports test_mode]
-  repair_design -max_wire_length $::max_wire_length
-  set_case_analysis 0 [get_ports test_mode]
+  if {$pass == 1} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -max_wire_length $::max_wire_length
+    set_case_analysis 0 [get_ports test_mode]
+  }
   repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # Legalize, route and put the decap back
-eco_end $reports 13_eco_${mode}
-eco_route $reports 13_eco_${mode}
+eco_end $reports $stem
+eco_route $reports $stem
 report_design_area
 
 write_db $::env(ECO_OUTPUT)
