@@ -429,6 +429,11 @@ cause.
 - The routing-layer check counts the bond-pad pins of the 58 signal ports on
   TopMetal2 as wiring above Metal5, although no routed signal wire lies above
   Metal5 (a fault of the check, listed as such).
-- A typical line takes 88 cycles, against the requirement's 80.
+- In release 1.0's netlist a full-width typical line takes 88 cycles,
+  against the requirement's 80. Release 1.1's RTL takes 80, as the
+  specification's formula states, but its layout (run 12) is not closed yet:
+  it misses setup, four SRAM output loads, three SRAM input slews and the
+  ``clk`` port-register skew (runs/r12_release_1_1.rst). The views of this
+  hand-off are release 1.0's.
 - The ``bist`` mode's SDC view is the same file as ``func``'s, since BIST
   runs on the functional clocks and pins; this is by design.

@@ -11,7 +11,8 @@ command's own extraction and timing (TNS as the sum of the missing endpoints'
 slack), and the DRC column counts the kit deck's markers. Runs 9 and 9a stopped
 at global routing, so their figures are the flow's own, with the stage named.
 Run 10 was the first release candidate. Run 11, built from a clean checkout,
-is the release run of release 1.0.
+is the release run of release 1.0. Runs 12, 12b and 12e are one build of
+release 1.1's RTL, continued after each of two changes to the timing ECO.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +187,33 @@ is the release run of release 1.0.
      -
      -
      - :doc:`r11_release_run`
+   * - 12
+     - 24
+     - release 1.1's RTL from a clean checkout to detailed routing; stopped in the func ECO
+     - -0.545 (routes)
+     -
+     - -0.012 (routes)
+     - 0
+     -
+     -
+     - :doc:`r12_release_1_1`
+   * - 12b
+     - 24
+     - run 12's build continued with the macro read-register clock delays; whole sign-off run with ``--record``
+     - -0.505
+     - -2.151
+     - +0.036
+     - 0
+     - 0
+     - 1.092
+     - :doc:`r12_release_1_1`
+   * - 12e
+     - 24
+     - run 12b's build with a second func ECO pass; sign-off slack, electrical and clocks only
+     - +0.028
+     - 0
+     - +0.036
+     - 0
+     -
+     -
+     - :doc:`r12_release_1_1`

@@ -4,33 +4,31 @@ The band rotation codec (BRC) decodes compressed portrait bands from a printer's
 
 ![Run 11's final database: SRAM macros in blue with their names, each unit's flip-flop region in its own colour, other logic in grey, pads in dark grey (make picture)](doc/layout.png)
 
-The design is **not signed off**. Release 1.0 is run 11, one `make signoff THREADS=12` from a clean checkout of commit `77b5b7b` with an empty build folder, which built every stage from synthesis to the filled, sealed GDS, wrote the hand-off views and ran the whole sign-off with `--record`. It ended SIGNOFF OPEN: 27 checks passed, and the two left open, mutants and the routing layer check's tool row, stand in `signoff/pending` with their figures and causes; `scripts/signoff_checks.sh` passed every check. Every figure below is run 11's unless a row names another run. Setup and hold in every mode at every corner, electrical limits, clock slew, IR drop, DRC, LVS and antenna pass; what is still open is listed under Release 1.0 and in `signoff/pending`, each with its figure and cause.
+The design is **not signed off**. Release 1.0 (commit `359a11c`, layout run 11) is the last layout whose timing, electrical and clock checks all passed; its figures stand in the table below. Release 1.1 changes the decoder so that consecutive typical lines are copied at 64 pixels a cycle, 80 cycles a full-width line, and rebuilds the layout on release 1.0's frozen pins and outline. Its layout, run 12, is not closed: the Release 1.1 section gives what passed, what missed and why.
+
+## Release 1.1
+
+What changed, against release 1.0:
+
+- The decoder decodes S(y+1) while it copies line y, starts the reads of a typical line y+1 in the cycle after line y's last read, and holds each copy read only until its source word has been written. A typical line takes max(N, 4) cycles, plus one where N is at least 7 and N mod 4 = 3, with N = ceil(W/64): 80 at 5,120 pixels (`doc/specification.rst`, Line sequence and Throughput; review rows D1 to D4 in `doc/design_review.rst`).
+- A copied line is settled once the next line's symbol is decided, and a stripe's last line keeps the coder until it is settled, so a host that pauses before the end marker no longer loses the line (D2, D4).
+- The bench holds the copy to the formula (full width with the transposer idle and busy, every N mod 4, lines of one to three words), times a band change and stripe ends, checks cut streams and a pause before the marker against the model, and sweeps an input-port reset, ABORT and BIST over a line change. A slow-host run catches a state-word bypass fault that no run saw before.
+- `doc/interface.rst` states when each SRAM port's MEN is asserted and when each clock gate is open, and RTL assertions check it in every simulation of the RTL.
+- The sign-off configuration has a `[frozen]` table that holds the pins, their order and the outline to release 1.0's (`signoff/frozen/`, `make frozen-start`).
+- The func ECO delays the clocks of registers that capture a late macro clock, and runs a second pass on the extraction of its own routes (runs/r12_release_1_1.rst).
+
+Run 12 (runs/r12_release_1_1.rst) built the new RTL from synthesis in a clean clone, was stopped in the func ECO, and was continued in the same build folder after each of the two ECO changes. It is not the single clean-checkout run that a release needs, and it is not closed:
+
+- Run 12b's whole sign-off run ended SIGNOFF FAIL: 25 checks passed, among them bench (16 of 16), gatesim, equivalence, frozen (the pins, their order and the outline are release 1.0's), IR drop (VDD 0.48%, VSS 0.87%), power (105.78 mW), DRC, LVS and antenna; slack, electrical and clocks failed. `scripts/signoff_checks.sh` failed on utilization (53.06%, above 53%) and on the `clk` port registers; spares, decap, TopMetal2 spacing, pinout, scan shift and BIST on the final netlist passed.
+- Open in run 12b: setup at slow in func and bist (-0.505 ns, from the func ECO's first pass; run 12e, with the second pass, meets setup and hold in every mode at every corner, +0.028 ns and +0.036 ns), four SRAM output loads and three SRAM input slews just over their limits (in run 12e too), the `clk` port registers 0.734 ns from the clock mean (limit 0.5 ns; 0.732 ns in run 12e), and utilization 0.06 point over its window. Each has its cause, as far as it was traced, in the record.
+- Mutants: 23 of 30 caught (76.7%, bar 85%); the seven survivors change nothing at the ports and are listed in `signoff/pending` with their reasons.
+- The routing layer check's tool row stays open, as in release 1.0.
+
+The hand-off views, `doc/handoff.rst`, `doc/pinout.rst` and `doc/bist_record.rst` still describe release 1.0's layout (run 11), because release 1.1 has no closed layout yet.
 
 ## Release 1.0
 
-Release 1.0 is commit `359a11c`, which records run 11. Its layout is run 11 (runs/r11_release_run.rst): RTL, flow and constraints of `77b5b7b`, built from a clean clone of that commit by `make signoff THREADS=12`, which ran the flow to the filled, sealed GDS, wrote the hand-off views, ran `signoff run signoff/brc_chip.toml -j 12 --record` (runs/signoff.csv) and `scripts/signoff_checks.sh`. The whole command took 3 hours 14 minutes here. Run 10 (commit `6ee2577`), built in a kept build folder, was the first release candidate; run 11 replaces it.
-
-Closed in run 11:
-
-- Setup and hold in func, shift and bist at the slow, typical and fast corners: worst setup +0.067 ns (func and bist, slow), worst hold +0.041 ns (func, typical). Run 7 missed setup by 2.492 ns and shift hold by 1.253 ns.
-- Electrical: every slew, capacitance and fanout item passes at every corner and mode (28 of 28), with the electrical ECO a stage of the flow (run 10: 6 slew and 17 capacitance pins over; run 7: 115 and 71).
-- DRC clean with no waiver (run 10: 3 Slt.c.TM2 markers at 65 um wide TopMetal2 pad joins, now drawn as strips of at most 28 um; run 7: 64,579 markers).
-- Clock trees: clock-pin slew at most 150 ps at typical passes; port registers within 0.246 ns of the clock mean at slow (limit 0.300).
-- IR drop: VDD 0.56% and VSS 0.75% against 1.6% (run 7: VDD 1.643%).
-- LVS and antenna clean; routing clean except the tool row below.
-- Utilization 52.91% of the frozen core (51 to 53%), spares 1.92% within 199.9 um, decap 74.5%.
-- Bench 16 of 16, coverage, gate-level simulation (22 of 22), equivalence, crossings, power, macros, grid, corners, parasitics, constraints and exceptions.
-- Scan shift on the final netlist (4 chains of 1,922 to 1,923 flip-flops) and memory BIST with and without a planted fault.
-- BIST power: 43.05 mW for the worst group, 0.41 of the workload (run 7, before the datapath clock gate: 107.53 mW, 1.11).
-
-Open in run 11:
-
-- Mutants: 23 of 30 caught (76.7%, bar 85%); the 7 survivors are listed in `signoff/pending` with why the bench cannot see them at the ports.
-- Routing layer check (a 'tool:' row): it counts the 58 signal bond pads' own TopMetal2 pins as wiring above Metal5, and did so again in run 11; `scripts/check_floorplan.tcl` holds the routed wiring to Metal2 to Metal5 in its place.
-- Typical-line copy: 88 cycles a line against the requirement's 80 (80 for the copy and 8 of per-line overhead that the specification states).
-- The `clk` tree spreads from 3.889 to 5.966 ns over its registers at slow (2.077 ns; run 7: 0.659 ns). Each of the gated and ungated subtrees spreads by about 1.5 ns and the gated one lands later; two variants of the tree stage (runs/r11_release_run.rst) did not narrow it. Timing is met across the spread, and the clock tree draws 52.9 mW of the 105.3 mW workload.
-
-What the integrator receives, and from which run, is listed in doc/handoff.rst (views and checksums), doc/pinout.rst (the pads, from run 11's database), doc/integration.rst (clocks, resets, board loads, port timing, power and IR drop as estimates, scan and BIST use, open items) and doc/bist_record.rst (BIST on run 11's final netlist).
+Release 1.0 is commit `359a11c`, whose layout is run 11 (runs/r11_release_run.rst): one `make signoff THREADS=12` from a clean clone of `77b5b7b` with an empty build folder, which ended SIGNOFF OPEN with mutants (23 of 30) and the routing layer check's tool row open, and passed `scripts/signoff_checks.sh`. Setup (+0.067 ns) and hold (+0.041 ns) in every mode at every corner, electrical limits, clock-pin slew, port-register skew, IR drop, utilization (52.91%), DRC, LVS and antenna passed. Its typical-line copy took 88 cycles a full-width line against the requirement's 80, which release 1.1 changes. The hand-off views, doc/handoff.rst, doc/pinout.rst, doc/integration.rst and doc/bist_record.rst describe this layout.
 
 ## RTL freeze
 
@@ -48,14 +46,16 @@ The core and die outline is frozen with it, sized so that run 7's routed cell an
 
 ## Targets and results
 
+The function rows are release 1.1's, from run 12b's sign-off run on the release's RTL and bench. The layout rows are release 1.0's (run 11), the last layout whose checks passed; run 12's layout figures are in its record.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decoder throughput, dense halftone | at least 499.5 pixels per 1000 cycles | 499.9 | bench `test=workload`, run 11's sign-off run |
-| Typical-line copy | 64 pixels a cycle (80 cycles a 5,120-pixel line) | 88 cycles a line in steady state: 80 for the copy and 8 of per-line overhead, which the specification states; the requirement's bare 80 is not met | bench `test=copy`, run 11's sign-off run |
-| Bench runs | all pass, on RTL and netlists | 16 of 16 on RTL; gatesim passes (22 of 22) on the synthesized and final netlists | run 11's sign-off run |
-| Coverage | 90% of lines and branches | passes (3 of 3) | run 11's sign-off run, and CI |
-| Mutants | 85% of 30, 70% of 20 in control | all: 23 of 30 (76.7%), 3 others proved equivalent; control passes | run 11's sign-off run |
-| Cells | about 32,000 (ceiling 64,000) | 57,509 cells after synthesis, 43,684 of them logic cells (the size check counts them against its ceiling and passes) | run 11's sign-off run |
+| Decoder throughput, dense halftone | at least 499.5 pixels per 1000 cycles | 499.9 | bench `test=workload`, run 12b's sign-off run |
+| Typical-line copy | 64 pixels a cycle (80 cycles a 5,120-pixel line) | 80.0 cycles a line in steady state, with the transposer idle (80.04 +- 0.25) and turning the other half (79.99 +- 0.25); every width held to max(N, 4), plus one where N >= 7 and N mod 4 = 3 (release 1.0: 88) | bench `test=copy`, run 12b's sign-off run |
+| Bench runs | all pass, on RTL and netlists | 16 of 16 on RTL; gatesim passes (22 of 22) on the synthesized and final netlists | run 12b's sign-off run |
+| Coverage | 90% of lines and branches | passes (3 of 3) | run 12b's sign-off run, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | all: 23 of 30 (76.7%); control passes | run 12b's sign-off run |
+| Cells | about 32,000 (ceiling 64,000) | 57,848 cells after synthesis, 44,012 of them logic cells (release 1.0: 57,509 and 43,684); the size check passes | run 12b's sign-off run |
 | Setup, slow, 1.08 V, 125 C, 5% OCV | met in func, shift and bist | +0.067 ns (func and bist); shift +10.834 ns | run 11's sign-off run |
 | Hold, every corner | met | +0.041 ns worst (func, typical); shift +0.042 ns at fast | run 11's sign-off run |
 | Clock-pin slew at typical | at most 150 ps | passes; worst 0.112 ns at slow | run 11's sign-off run, `scripts/check_clocks.tcl` |
@@ -99,6 +99,7 @@ It installs what it needs, then runs `make ci`: the reference model's tests, the
 | `make pinout` | writes `doc/pinout.rst` from the final database |
 | `make check-pinout` | fails where `doc/pinout.rst` differs from the final database |
 | `make handoff` | lists every hand-off view with its checksum in `doc/handoff.rst`, and fails on a missing one |
+| `make frozen-start` | writes the frozen check's start file (release 1.0's pins, pin order and outline) from a floorplan database, `build/flow/2_floorplan.odb` unless `FROZEN_ODB` names another |
 | `make picture` | draws `doc/layout.png` from the final database (`scripts/layout_picture.tcl` and `.py`) |
 | `make signoff` | everything from a clean checkout to the filled GDS and the views, the whole `signoff run signoff/brc_chip.toml -j THREADS --record`, then `scripts/signoff_checks.sh` (spares, decap, utilization, clocks at each corner, TopMetal2 spacing, pinout, scan shift, BIST and BIST power on the final netlist); fails where any of them fails |
 
