@@ -273,7 +273,8 @@ above the window of 51 to 53% (run 11: 52.91%). The cell area grew by
 delays, 22 electrical). The outline is frozen, so the next layout has to give
 the area back in cells. The other own checks of run 12b passed: spares
 (1.92%, 200.0 um), decap (74.4%), TopMetal2 spacing, pinout, scan shift and
-its cut-link check, and BIST on the final netlist.
+its cut-link check, BIST on the final netlist, and BIST power (43.51 mW for
+the worst group, 0.41 of the workload's 105.78 mW; run 11: 43.05 mW).
 
 IR drop. The worst VSS point moved, and VSS reads 0.87% (10.4 mV) against run
 11's 0.75%, still within 1.6%; VDD improved to 0.48%. The average drops are
@@ -345,6 +346,7 @@ Time
 On the same machine as run 11, at 10 threads: synthesis to global routing 26
 minutes, decap and detailed routing 35. Run 12b at 12 threads: func ECO 13
 minutes, shift ECO 14, electrical ECO 14, fill to GDS 7, the whole sign-off
-run 80 (DRC 79 of it), the project's own checks about 20. Run 12e ran on a
+run 80 (DRC 79 of it), the project's own checks about 20; the continued
+``make signoff`` took 146 minutes. Run 12e ran on a
 loaded machine at 6 threads: second func pass 11 minutes, shift 22,
 electrical 23.

@@ -19,7 +19,7 @@ What changed, against release 1.0:
 
 Run 12 (runs/r12_release_1_1.rst) built the new RTL from synthesis in a clean clone, was stopped in the func ECO, and was continued in the same build folder after each of the two ECO changes. It is not the single clean-checkout run that a release needs, and it is not closed:
 
-- Run 12b's whole sign-off run ended SIGNOFF FAIL: 25 checks passed, among them bench (16 of 16), gatesim, equivalence, frozen (the pins, their order and the outline are release 1.0's), IR drop (VDD 0.48%, VSS 0.87%), power (105.78 mW), DRC, LVS and antenna; slack, electrical and clocks failed. `scripts/signoff_checks.sh` failed on utilization (53.06%, above 53%) and on the `clk` port registers; spares, decap, TopMetal2 spacing, pinout, scan shift and BIST on the final netlist passed.
+- Run 12b's whole sign-off run ended SIGNOFF FAIL: 25 checks passed, among them bench (16 of 16), gatesim, equivalence, frozen (the pins, their order and the outline are release 1.0's), IR drop (VDD 0.48%, VSS 0.87%), power (105.78 mW), DRC, LVS and antenna; slack, electrical and clocks failed. `scripts/signoff_checks.sh` failed on utilization (53.06%, above 53%) and on the `clk` port registers; spares, decap, TopMetal2 spacing, pinout, scan shift, BIST on the final netlist and BIST power (43.51 mW, 0.41 of the workload) passed.
 - Open in run 12b: setup at slow in func and bist (-0.505 ns, from the func ECO's first pass; run 12e, with the second pass, meets setup and hold in every mode at every corner, +0.028 ns and +0.036 ns), four SRAM output loads and three SRAM input slews just over their limits (in run 12e too), the `clk` port registers 0.734 ns from the clock mean (limit 0.5 ns; 0.732 ns in run 12e), and utilization 0.06 point over its window. Each has its cause, as far as it was traced, in the record.
 - Mutants: 23 of 30 caught (76.7%, bar 85%); the seven survivors change nothing at the ports and are listed in `signoff/pending` with their reasons.
 - The routing layer check's tool row stays open, as in release 1.0.
