@@ -142,8 +142,10 @@ $(FLOW_DIR)/13_eco_shift.odb: $(FLOW_DIR)/13_eco_func2.odb
 	ECO_MODE=shift ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_shift.log
 	ECO_MODE=shift ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_shift.log
 
-# electrical ECO: each slew and capacitance miss of a fresh extraction,
-# repaired by hand (a buffer at an SRAM output, a stronger driver elsewhere)
+# electrical ECO: each slew and capacitance miss of a fresh extraction read
+# with a 15% capacitance margin, repaired by hand (a buffer on the free sites
+# nearest an SRAM output, a stronger driver elsewhere); then the tie cells
+# whose loads lie in one 20 um square are shared, up to 8 loads a tie
 $(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco_shift.odb $(SUMS)/eco_electrical.sum
 	ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco_electrical.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_electrical.log
 	ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco_electrical.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_electrical.log

@@ -93,6 +93,97 @@ if {$mode eq "func" && $pass == 1} {
     }
   }
   puts "[llength $late] registers after macro outputs delayed with $skew_buffers buffers"
+
+  # Bring the clk port registers to the clock's mean arrival
+  # Port budgets count from the mean arrival at the registers, and the clocks
+  # check holds each port register within 0.5 ns of it (scripts/check_clocks.tcl
+  # within 0.3 ns). The tree builder left the transmit port's registers early
+  # (run 12b: out_valid 0.73 ns before the mean of 4.61 ns at slow, 18 of 18
+  # over). Each port register more than 0.10 ns early gets buffers on its
+  # clock pin, in clusters of at most 8 on one clock net, one stage at a time
+  # until the cluster's earliest register is within 0.06 ns of the mean. The
+  # hold repair below and in shift covers the paths that the later clock makes
+  # shorter; the output budgets lose what the registers gain.
+  set skew_before $skew_buffers
+  set sums 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match *lgcp* [get_property $cell ref_name]]} continue
+    if {[llength [get_property $pin clocks]] != 1 || [get_full_name [get_property $pin clocks]] ne "clk"} continue
+    set sums [expr {$sums + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$sums / $count}]
+  set port_regs {}
+  # The port lists of scripts/check_clocks.tcl; registers of other clocks are
+  # left out below
+  set inputs [get_ports {in_valid in_data[*] out_ready ring_sync_in ring_data_in}]
+  set outputs [get_ports {in_ready out_valid out_data[*] ring_sync_out ring_data_out irq bist_done bist_fail}]
+  # Each search's path ends are read before the next search frees them
+  set points {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend points [get_full_name [get_property $path_end endpoint]]
+  }
+  foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 100] {
+    lappend points [get_full_name [get_property $path_end startpoint]]
+  }
+  foreach point [lsort -unique $points] {
+    if {[get_ports -quiet $point] ne ""} continue
+    set cell [get_cells -of_objects [get_pins $point]]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"]
+    if {$clock_pin eq "" || [llength [get_property $clock_pin clocks]] != 1} continue
+    if {[get_full_name [get_property $clock_pin clocks]] ne "clk"} continue
+    lappend port_regs [get_full_name $clock_pin]
+  }
+  set port_regs [lsort -unique $port_regs]
+  puts [format "clk mean arrival %.3f ns over %d registers; %d port registers" $mean $count [llength $port_regs]]
+  set clusters [dict create]
+  foreach name $port_regs {
+    set pin [get_pins $name]
+    set early [expr {$mean - [get_property $pin arrival_max_rise]}]
+    puts [format "  %s %+.3f ns from the mean" $name [expr {-$early}]]
+    if {$early <= 0.10} continue
+    dict lappend clusters [get_full_name [get_nets -of_objects $pin]] [list $early $pin]
+  }
+  foreach clock_net [dict keys $clusters] {
+    set members [lsort -real -decreasing -index 0 [dict get $clusters $clock_net]]
+    for {set first 0} {$first < [llength $members]} {incr first 8} {
+      set cluster [lrange $members $first [expr {$first + 7}]]
+      set pins {}
+      set x 0
+      set y 0
+      foreach member $cluster {
+        set pin [lindex $member 1]
+        lappend pins $pin
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+      }
+      set location [list [expr {$x / double([llength $cluster] * $dbu)}] [expr {$y / double([llength $cluster] * $dbu)}]]
+      set stages 0
+      while {$stages < 10} {
+        set earliest 1e9
+        foreach pin $pins {
+          set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+        }
+        if {$earliest >= $mean - 0.06} break
+        set net [get_nets -of_objects [lindex $pins 0]]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $pins -location $location \
+          -buffer_name eco_skew_buf_$skew_buffers -net_name eco_skew_net_$skew_buffers
+        [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
+        incr skew_buffers
+        incr stages
+      }
+      set earliest 1e9
+      foreach pin $pins {
+        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+      }
+      puts [format "delayed %d port registers on %s by %d buffers, the earliest now %+.3f ns from the mean" \
+        [llength $cluster] $clock_net $stages [expr {$earliest - $mean}]]
+    }
+  }
+  puts "port registers of clk delayed with [expr {$skew_buffers - $skew_before}] buffers"
 }
 
 # Repair the design in the first func pass alone

@@ -6,11 +6,18 @@
 # capacitance times 1.12 and the fast corner times 0.88, as sign-off does.
 # Extraction rewrites the routed wires, which the router then refuses, so a
 # stage extracts in a session of its own that writes only the parasitics.
-proc eco_extract {stem} {
+# With a margin, a third file ${stem}_margin.spef carries the slow corner's
+# capacitance times (1 + margin) more.
+proc eco_extract {stem {margin 0.0}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef ${stem}_max.spef
+  if {$margin > 0.0} {
+    adjust_rc -cc_factor [expr {1.0 + $margin}] -gndc_factor [expr {1.0 + $margin}]
+    write_spef ${stem}_margin.spef
+    adjust_rc -cc_factor [expr {1.0 / (1.0 + $margin)}] -gndc_factor [expr {1.0 / (1.0 + $margin)}]
+  }
   adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
   write_spef ${stem}_min.spef
 }

@@ -13,6 +13,14 @@
 #     stronger driver for that driver's own slowest input where that input's
 #     slew is over 1 ns.
 # Board-facing pad pins are left out, as sign-off leaves them out.
+# The pins are listed on an extraction whose capacitance is 15% over the slow
+# corner's, since this stage's own routes and the decap put back move the
+# figures (run 12b: SRAM outputs that the stage had read at 56.8 fF were
+# 60.8 fF at sign-off, against 64). Each SRAM output buffer is placed on the
+# free sites nearest its pin, outside the macro's keep-out, before
+# legalization (run 12b: one placed at the pin, inside the macro, was
+# legalized 300 um away and left the pin at 71.6 fF).
+# The stage also shares tie cells: see below.
 # Like eco.tcl, it runs twice: ECO_EXTRACT set writes the parasitics of
 # ECO_INPUT, then the repair reads them and writes ECO_OUTPUT. It runs after
 # the shift ECO, and the final hold checks in every mode follow it.
@@ -26,11 +34,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set stem $flow_dir/13_eco_electrical
 
 if {[info exists ::env(ECO_EXTRACT)]} {
-  eco_extract $stem
+  eco_extract $stem 0.15
   puts "wrote the parasitics of [file tail $::env(ECO_INPUT)]"
   exit
 }
-read_spef -corner slow ${stem}_max.spef
+read_spef -corner slow ${stem}_margin.spef
 read_spef -corner fast ${stem}_min.spef
 
 # List the pins over their limits at the slow corner
@@ -56,7 +64,7 @@ proc violators {file} {
   return [list $slew $cap]
 }
 lassign [violators $reports/13_eco_electrical_before.rpt] slew_pins cap_pins
-puts "before: [llength $slew_pins] slew and [llength $cap_pins] capacitance pins over at slow, pads left out"
+puts "before: [llength $slew_pins] slew and [llength $cap_pins] capacitance pins over at slow with a 15% margin, pads left out"
 if {[llength $slew_pins] + [llength $cap_pins] == 0} {
   puts "nothing to repair"
 }
@@ -83,6 +91,110 @@ proc stronger {master_name} {
 
 eco_begin
 
+# Row sites taken by cells, macros and hard keep-outs, with the decap out
+# ::taken maps a row's bottom to a list of {left right} spans in database
+# units; ::row_spans maps it to the row's own spans and orientation.
+proc map_sites {} {
+  set block [ord::get_db_block]
+  set ::taken [dict create]
+  set ::row_spans [dict create]
+  set ::row_height 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    set ::row_height [$box dy]
+    set ::site_width [[$row getSite] getWidth]
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || ![[$inst getMaster] isCore] && ![[$inst getMaster] isBlock]} continue
+    lappend boxes [$inst getBBox]
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  # The rows stand one row height apart from the lowest
+  set bottom [tcl::mathfunc::min {*}[dict keys $::row_spans]]
+  foreach box $boxes {
+    set first [expr {max(0, ([$box yMin] - $bottom + $::row_height - 1) / $::row_height)}]
+    for {set y [expr {$bottom + $first * $::row_height}]} {$y < [$box yMax]} {incr y $::row_height} {
+      if {[dict exists $::row_spans $y]} {
+        dict lappend ::taken $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# The free place for a cell of the given width nearest (x, y), within 150 um;
+# returns {x y orient} in database units, or {} where there is none
+proc free_place {x y width} {
+  set best {}
+  set best_distance 1e18
+  set reach 150000
+  foreach row_y [dict keys $::row_spans] {
+    set dy [expr {abs($row_y + $::row_height / 2 - $y)}]
+    if {$dy > $reach} continue
+    set spans [expr {[dict exists $::taken $row_y] ? [dict get $::taken $row_y] : {}}]
+    foreach row_span [dict get $::row_spans $row_y] {
+      lassign $row_span row_left row_right orient
+      # Free gaps of the row within reach of x
+      set left [expr {max($row_left, $x - $reach)}]
+      set right [expr {min($row_right, $x + $reach)}]
+      set cuts {}
+      foreach span $spans {
+        lassign $span a b
+        if {$b > $left && $a < $right} {
+          lappend cuts [list $a $b]
+        }
+      }
+      set cursor $left
+      foreach cut [concat [lsort -integer -index 0 $cuts] [list [list $right $right]]] {
+        lassign $cut a b
+        set gap_left [expr {$row_left + (($cursor - $row_left + $::site_width - 1) / $::site_width) * $::site_width}]
+        set gap_right [expr {min($a, $right)}]
+        if {$gap_right - $gap_left >= $width} {
+          # The site in the gap whose centre is nearest x
+          set want [expr {$x - $width / 2}]
+          set want [expr {max($gap_left, min($gap_right - $width, $want))}]
+          set place [expr {$row_left + (($want - $row_left) / $::site_width) * $::site_width}]
+          if {$place < $gap_left} {
+            set place [expr {$place + $::site_width}]
+          }
+          if {$place + $width <= $gap_right} {
+            set distance [expr {abs($place + $width / 2 - $x) + $dy}]
+            if {$distance < $best_distance} {
+              set best_distance $distance
+              set best [list $place $row_y $orient]
+            }
+          }
+        }
+        set cursor [expr {max($cursor, $b)}]
+      }
+    }
+  }
+  return $best
+}
+
+# Place an instance on the free place nearest (x, y) and take its sites
+proc place_near {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set place [free_place $x $y $width]
+  if {$place eq {}} {
+    puts "no free place within 150 um of ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for [$inst getName]; the legalizer places it"
+    return
+  }
+  lassign $place px py orient
+  $inst setOrient $orient
+  $inst setLocation $px $py
+  $inst setPlacementStatus PLACED
+  dict lappend ::taken $py [list $px [expr {$px + $width}]]
+  puts [format "placed %s at (%.2f, %.2f), %.1f um from (%.2f, %.2f)" [$inst getName] [expr {$px / 1000.0}] \
+    [expr {$py / 1000.0}] [expr {(abs($px + $width / 2 - $x) + abs($py - $y)) / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+map_sites
 global_route -start_incremental
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set upsized 0
@@ -121,6 +233,12 @@ proc upsize_or_buffer {driver_pin} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name
   puts "buffered $driver_pin at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) with $buffer_name"
+  # insert_buffer appends a number to the name: find the buffer on the pin's net
+  foreach load [[$iterm getNet] getITerms] {
+    if {[string match ${buffer_name}* [[$load getInst] getName]]} {
+      place_near [$load getInst] $x $y
+    }
+  }
   incr buffered
 }
 
@@ -146,6 +264,78 @@ foreach pin $slew_pins {
   }
 }
 puts "upsized $upsized cells, inserted $buffered buffers"
+
+# Share tie cells
+# The floorplan gives each tied pin a tie cell of its own (repair_tie_fanout),
+# 5,650 of them in run 12b, whose routed utilization came out at 53.06%
+# against the specification's 52% within one point. Ties whose only load lies
+# in one 20 um square of the core are merged, up to 8 loads to a tie (the
+# kit's fanout limit), into the tie nearest the group's centre, and a decap
+# cell of the same width takes each removed tie's place. The spare groups'
+# ties stay as they are. A constant net has no timing; each merged net is
+# routed again below, as its wires are cleared.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set decap_master [$db findMaster sg13g2_decap_4]
+set grid 20000
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name ni {sg13g2_tiehi sg13g2_tielo}} continue
+  if {[string match spare_* [$inst getName]]} continue
+  if {[[$inst getMaster] getWidth] != [$decap_master getWidth]} continue
+  set net [[$inst findITerm [expr {$master_name eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} continue
+  lassign [$inst getLocation] x y
+  dict lappend buckets "$master_name,[expr {$x / $grid}],[expr {$y / $grid}]" [list $x $y $inst $net [lindex $loads 0]]
+}
+set removed 0
+set merged_nets 0
+foreach key [dict keys $buckets] {
+  set members [lsort -integer -index 0 [lsort -integer -index 1 [dict get $buckets $key]]]
+  for {set first 0} {$first < [llength $members]} {incr first 8} {
+    set group [lrange $members $first [expr {$first + 7}]]
+    if {[llength $group] < 2} continue
+    set cx 0.0
+    set cy 0.0
+    foreach member $group {
+      set cx [expr {$cx + [lindex $member 0] / double([llength $group])}]
+      set cy [expr {$cy + [lindex $member 1] / double([llength $group])}]
+    }
+    set keeper [lindex [lsort -real -index 0 [lmap member $group {
+      list [expr {abs([lindex $member 0] - $cx) + abs([lindex $member 1] - $cy)}] $member}]] 0 1]
+    set keep_net [lindex $keeper 3]
+    if {[$keep_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$keep_net getWire]
+    }
+    foreach member $group {
+      if {$member eq $keeper} continue
+      lassign $member x y inst net load
+      set orient [$inst getOrient]
+      $load disconnect
+      $load connect $keep_net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set decap [odb::dbInst_create $block $decap_master eco_tie_decap_$removed]
+      $decap setOrient $orient
+      $decap setLocation $x $y
+      $decap setPlacementStatus PLACED
+      incr removed
+    }
+    incr merged_nets
+  }
+}
+puts "shared tie cells: removed $removed ties into $merged_nets nets, a decap cell in each one's place"
 
 # Legalize, route and put the decap back
 eco_end $reports 13_eco_electrical
