@@ -11,7 +11,8 @@ power of the run, taken from the simulated activity of every cell pin.
 Netlist and models
 ------------------
 
-The runs below are on the final netlist of run 11, the release run, which
+The runs below are on the final netlist of run 13, the release run of
+release 1.1, which
 the flow writes from the routed, filled and extracted database, at
 ``BAND_LINES`` = 24 with four band-buffer macros. They ran as part of
 ``make signoff`` (``scripts/signoff_checks.sh``). The netlist holds the
@@ -26,13 +27,13 @@ the ``test_mode`` gates at each scan end.
    * - Item
      - Value
    * - Netlist
-     - ``build/flow/final.v`` of run 11, the release run (MD5
-       ``be7ab7c30149653ea8439f4ae1d4b13d``), 319,394 instances, 7,689 scan
+     - ``build/flow/final.v`` of run 13, the release run of release 1.1 (MD5
+       ``cd0cf2a7927ad0f4425adeb2fb00a28e``), 319,879 instances, 7,708
        flip-flops
    * - Database
-     - ``build/flow/final.odb`` of run 11 (MD5 ``19b80af850d5808e0c0748a06bccc367``)
+     - ``build/flow/final.odb`` of run 13 (MD5 ``27601aa9cf531eeca28e84a856e3228b``)
    * - Parasitics
-     - ``build/flow/final.spef`` of run 11 (MD5 ``c5ae48ff51e9d8587ff6acf145ecb73d``)
+     - ``build/flow/final.spef`` of run 13 (MD5 ``31fdadc36d8f9ae8cf69ad23e441185b``)
    * - Standard cells
      - functions from the PDK's typical Liberty, converted by
        ``tests/gates/make_netlist_models.sh``, zero delay
@@ -249,8 +250,8 @@ netlist differ in their instance count. It then reads ``power_mw`` and
 ``build/signoff/brc_chip/report.json``) and fails if the highest group draws
 more than the workload.
 
-Every window annotated 211,420 of 211,420 pins. Power is in mW, with the
-extracted parasitics of run 11's final layout, from the check that
+Every window annotated 211,218 of 211,218 pins. Power is in mW, with the
+extracted parasitics of run 13's final layout, from the check that
 ``make signoff`` ran.
 
 .. list-table::
@@ -265,40 +266,41 @@ extracted parasitics of run 11's final layout, from the check that
      - Total
      - SRAM share
    * - Group 1
-     - 4.526
-     - 1.174
-     - 9.286
+     - 4.523
+     - 1.288
+     - 9.723
      - 21.479
-     - 6.585
-     - 43.049
-     - 49.9%
+     - 6.582
+     - 43.596
+     - 49.3%
    * - Group 2
      - 4.525
-     - 1.162
-     - 9.286
+     - 1.268
+     - 9.723
      - 21.479
-     - 6.576
-     - 43.028
-     - 49.9%
+     - 6.573
+     - 43.569
+     - 49.3%
    * - Group 3
-     - 4.564
-     - 1.157
-     - 9.580
+     - 4.566
+     - 1.266
+     - 10.020
      - 8.911
-     - 6.576
-     - 30.788
-     - 28.9%
+     - 6.573
+     - 31.337
+     - 28.4%
    * - Whole hold
      - 4.456
-     - 1.165
-     - 9.387
+     - 1.276
+     - 9.825
      - 6.173
-     - 6.579
-     - 27.758
-     - 22.2%
+     - 6.576
+     - 28.304
+     - 21.8%
 
 The datapath clock gate closes for the whole hold, so the clock tree draws
-9.3 mW where it drew 45 mW in run 7, and the flip-flops 4.5 mW where they drew
+9.7 mW where it drew 45 mW in run 7 (9.3 mW in run 11, whose tree had none of
+the func ECO's 49 clock-pin delay buffers), and the flip-flops 4.5 mW where they drew
 33 mW. The pads still draw 6.6 mW, mostly for ``out_clk``, which keeps
 running into its 10 pF load.
 
@@ -310,13 +312,13 @@ energy by the probability that MEN is high as well as by the clock's toggle
 rate, and over the whole hold both are about a third of their value within
 the macro's own group. Judge BIST power by the group windows.
 
-The comparison with the workload of run 11's whole sign-off run::
+The comparison with the workload of run 13's whole sign-off run::
 
-   bist_power: workload power 105.285 mW, of it SRAM macros 11.176 mW (from build/signoff/brc_chip/report.json)
-   bist_power: group1  43.049 mW, ratio 0.41 to the workload; SRAM macros 21.479 mW, ratio 1.92
-   bist_power: group2  43.028 mW, ratio 0.41 to the workload; SRAM macros 21.479 mW, ratio 1.92
-   bist_power: group3  30.788 mW, ratio 0.29 to the workload; SRAM macros 8.911 mW, ratio 0.80
-   bist_power: PASS, the highest group (band0+band1) draws 43.049 mW, 0.41 of the workload's 105.285 mW
+   bist_power: workload power 105.888 mW, of it SRAM macros 11.177 mW (from /work/rel3/build/signoff/brc_chip/report.json)
+   bist_power: group1  43.596 mW, ratio 0.41 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group2  43.569 mW, ratio 0.41 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group3  31.337 mW, ratio 0.30 to the workload; SRAM macros 8.911 mW, ratio 0.80
+   bist_power: PASS, the highest group (band0+band1) draws 43.596 mW, 0.41 of the workload's 105.888 mW
 
 In run 7, before the clock gate, the same comparison failed on the figures::
 
@@ -359,7 +361,7 @@ Not shown
 ---------
 
 The runs check function without delays, so they say nothing about timing in
-the ``bist`` mode, which the sign-off run judges (setup +0.067 ns and hold
-+0.041 ns in run 11). The power is a zero-delay estimate without glitches, at
+the ``bist`` mode, which the sign-off run judges (setup +0.043 ns and hold
++0.059 ns in run 13). The power is a zero-delay estimate without glitches, at
 the typical corner, and it rests on the typical Liberty of the SRAMs, so it
 is an estimate.

@@ -308,47 +308,48 @@ specification's 2% at 1.25 times the peak load.
      - Run
    * - Power, total
      - typical (1.20 V, 25 C), ``func``, workload window
-     - 105.29 mW
-     - 11
+     - 105.89 mW
+     - 13
    * - Power, clock tree
      - as above
-     - 52.93 mW
-     - 11
+     - 53.50 mW
+     - 13
    * - Power, sequential cells
      - as above
-     - 30.79 mW
-     - 11
+     - 30.85 mW
+     - 13
    * - Power, SRAM macros
      - as above
      - 11.18 mW
-     - 11
+     - 13
    * - Power, pads
      - as above
-     - 7.20 mW
-     - 11
+     - 7.19 mW
+     - 13
    * - Power, combinational cells
      - as above
-     - 3.20 mW
-     - 11
+     - 3.16 mW
+     - 13
    * - IR drop, VDD
      - typical, at the workload power, pad current left out
-     - 0.56% of 1.2 V (6.8 mV)
-     - 11
+     - 0.48% of 1.2 V (5.8 mV)
+     - 13
    * - IR drop, VSS
      - as above
-     - 0.75% of 1.2 V (9.0 mV)
-     - 11
+     - 0.87% of 1.2 V (10.4 mV)
+     - 13
    * - BIST power, band-buffer group
      - typical (1.20 V, 25 C), ``bist``, first group window
-     - 43.05 mW
-     - 11
+     - 43.60 mW
+     - 13
 
 Every figure in the table is an estimate, because the power views of the SRAM
 macros are abstract. The BIST figure is also a zero-delay estimate without
-glitches. The table holds the figures of run 11, the release run, from its
-whole sign-off run and its BIST power check on the final netlist. The
+glitches. The table holds the figures of run 13, the release run of release
+1.1, from its whole sign-off run and its BIST power check on the final
+netlist. The
 workload's clock-tree power rose from run 7's 44.95 mW, because the datapath
-clock gate hangs on the clock pad's net and the tree now spreads over 2.1 ns;
+clock gate hangs on the clock pad's net and the tree now spreads over 2.2 ns;
 BIST now stops the datapath clock and draws 0.41 of the workload.
 
 Memory BIST
@@ -366,7 +367,8 @@ core reset is released. ``clk`` must keep running, and so must ``ring_clk``
 if you watch the result pads or read BIST during the run. The macros are
 tested in groups, the band-buffer macros two at a time and then the other four
 together. With four band-buffer macros the run takes 30,810 ``clk`` cycles
-(291 us), as simulated on the final netlist of run 11, the release run, in
+(291 us), as simulated on the final netlist of run 13, the release run of
+release 1.1, in
 :doc:`bist_record`.
 
 ``bist_done`` rises at the end of the run, and ``bist_fail`` rises with it if
@@ -421,19 +423,19 @@ after the rising edge of ``clk`` and sample ``scan_out`` with a budget of
 Open items
 ----------
 
-The chip is not signed off. Run 11, the release run, ends SIGNOFF OPEN and
-leaves the following open; ``signoff/pending`` holds each with its figure and
-cause.
+The chip is not signed off. Run 13, the release run of release 1.1, ends
+SIGNOFF OPEN and leaves the following open; ``signoff/pending`` holds each
+with its figure and cause.
 
-- The testbench catches 23 of 30 mutants (76.7%), against 85%.
+- The testbench catches 23 of 30 mutants (76.7%), against 85%. The seven
+  survivors change nothing at the ports.
 - The routing-layer check counts the bond-pad pins of the 58 signal ports on
   TopMetal2 as wiring above Metal5, although no routed signal wire lies above
   Metal5 (a fault of the check, listed as such).
-- In release 1.0's netlist a full-width typical line takes 88 cycles,
-  against the requirement's 80. Release 1.1's RTL takes 80, as the
-  specification's formula states, but its layout (run 12) is not closed yet:
-  it misses setup, four SRAM output loads, three SRAM input slews and the
-  ``clk`` port-register skew (runs/r12_release_1_1.rst). The views of this
-  hand-off are release 1.0's.
 - The ``bist`` mode's SDC view is the same file as ``func``'s, since BIST
   runs on the functional clocks and pins; this is by design.
+
+Release 1.1 copies a full-width typical line in 80 cycles (release 1.0: 88),
+as the specification's formula states. Its pins, their order and the outline
+are release 1.0's, so a board or package laid out for release 1.0 takes it
+unchanged.

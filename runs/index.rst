@@ -13,6 +13,8 @@ at global routing, so their figures are the flow's own, with the stage named.
 Run 10 was the first release candidate. Run 11, built from a clean checkout,
 is the release run of release 1.0. Runs 12, 12b and 12e are one build of
 release 1.1's RTL, continued after each of two changes to the timing ECO.
+Run 13, built from empty in a fresh clone, is the release run of release
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +219,13 @@ release 1.1's RTL, continued after each of two changes to the timing ECO.
      -
      -
      - :doc:`r12_release_1_1`
+   * - 13
+     - 24
+     - filled, sealed GDS from a clean clone and an empty build folder; whole sign-off run with ``--record`` (release 1.1)
+     - +0.043
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 1.078
+     - :doc:`r13_release_1_1`

@@ -350,3 +350,7 @@ run 80 (DRC 79 of it), the project's own checks about 20; the continued
 ``make signoff`` took 146 minutes. Run 12e ran on a
 loaded machine at 6 threads: second func pass 11 minutes, shift 22,
 electrical 23.
+
+Run 13 (runs/r13_release_1_1.rst) is release 1.1's release run: it rebuilt
+these stages from empty, byte for byte the same to detailed routing, and
+closed the misses above with three changes to the routed ECO.
