@@ -15,7 +15,7 @@ main with an empty build folder, in two steps, both logged:
   ECO on ran, then the views, the whole sign-off run with ``--record`` and
   ``scripts/signoff_checks.sh``.
 
-The release commit is the commit after ``b731f5f`` that carries this record.
+The release commit is ``9033c92``, the commit after ``b731f5f`` that added this record.
 It changes no input of the flow; of the sign-off run's inputs it changes only
 the reason text of the routing row in ``signoff/pending`` (run 13 named
 there), and it adds run 13's figures to ``runs/signoff.csv``.

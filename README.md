@@ -4,7 +4,7 @@ The band rotation codec (BRC) decodes compressed portrait bands from a printer's
 
 ![Run 13's final database: SRAM macros in blue with their names, each unit's flip-flop region in its own colour, other logic in grey, pads in dark grey (make picture)](doc/layout.png)
 
-The design is **not signed off**. Release 1.1 is the commit that adds run 13's record (runs/r13_release_1_1.rst); its layout is run 13. Its `make signoff` ended SIGNOFF OPEN with two items open, both in `signoff/pending`: the mutation score (23 of 30, bar 85%) and the routing layer check's tool row; every other sign-off check passed, among them setup and hold in every mode at every corner, electrical, clocks, IR drop, DRC, LVS, antenna and the frozen pins and outline, and `scripts/signoff_checks.sh` passed. The hand-off views, `doc/handoff.rst`, `doc/pinout.rst`, `doc/bist_record.rst` and `doc/integration.rst` describe run 13's layout.
+The design is **not signed off**. Release 1.1 is commit `9033c92`, whose layout is run 13 (runs/r13_release_1_1.rst). Its `make signoff` ended SIGNOFF OPEN with two items open, both in `signoff/pending`: the mutation score (23 of 30, bar 85%) and the routing layer check's tool row; every other sign-off check passed, among them setup and hold in every mode at every corner, electrical, clocks, IR drop, DRC, LVS, antenna and the frozen pins and outline, and `scripts/signoff_checks.sh` passed. The hand-off views, `doc/handoff.rst`, `doc/pinout.rst`, `doc/bist_record.rst` and `doc/integration.rst` describe run 13's layout.
 
 ## Release 1.1
 
