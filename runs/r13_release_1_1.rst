@@ -98,7 +98,8 @@ are not layouts of their own and are not in the table of runs.
 
 * The electrical stage with the margin, the buffer placement (then within
   60 um) and the shared ties, on run 12e's shift-ECO database: 2,032 ties
-  removed into 1,509 nets, 27 SRAM and hold-buffer outputs buffered,
+  removed into 1,509 nets, 15 cells upsized and 28 SRAM and hold-buffer
+  outputs buffered,
   utilization 52.77% by ``scripts/check_final.tcl``; on a fresh extraction of
   its output no slew or capacitance pin over at slow (pads left out), and
   worst setup +0.04 ns (a short OpenSTA script, not kept).
