@@ -14,7 +14,8 @@ Run 10 was the first release candidate. Run 11, built from a clean checkout,
 is the release run of release 1.0. Runs 12, 12b and 12e are one build of
 release 1.1's RTL, continued after each of two changes to the timing ECO.
 Run 13, built from empty in a fresh clone, is the release run of release
-1.1.
+1.1. Run 14 continues a copy of run 13's build through a changed electrical
+ECO stage; it is a development run, not a release.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +230,13 @@ Run 13, built from empty in a fresh clone, is the release run of release
      - 0
      - 1.078
      - :doc:`r13_release_1_1`
+   * - 14
+     - 24
+     - copy of run 13's build, electrical ECO stage and later rerun with SRAM output buffers on free sites; whole sign-off run without ``--record``
+     - +0.042
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 1.078
+     - :doc:`r14_electrical_sites`

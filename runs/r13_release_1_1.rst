@@ -351,14 +351,31 @@ Known weaknesses
   covers only in part as free. Sixteen of its 28 buffers were first put in
   the row just below ``g_band[1]``'s keep-out, and the legalizer then moved
   them by up to 60.6 um; the SRAM output buffers of ``g_band[0]`` stand 47 to
-  96 um from their pins. Every pin is within its limit at sign-off, but the
-  next layout should count such rows as taken.
+  96 um from their pins. Every pin is within its limit at sign-off. The
+  stage was changed after the release: runs/r14_electrical_sites.rst.
 * The second func pass closes setup with few moves (three resizes in run
   13), and its own estimate ended below zero. A layout whose first pass
   leaves more behind would need another pass.
 * The shared tie nets are routed again in the electrical stage, so that stage
   now reroutes about 1,500 more nets than in run 12 (its detailed routing
   took about 6 minutes at 10 threads).
+
+After the release
+-----------------
+
+Two checks were run again on run 13's build after the release, with no change
+to the design or the flow:
+
+* The routing check alone (``signoff run signoff/brc_chip.toml --only
+  routing``, signoff 1.6d, 892 s) gave the same result: 5 of 6 items, and
+  ``top_layer`` counts the 58 signal ports' bond-pad pins on TopMetal2, with
+  ``wire_length_TopMetal1_um=0`` and ``wire_length_TopMetal2_um=0``.
+* The mutation check alone, from a scratch copy of the configuration with
+  ``patience = 4`` (not committed), gave the same 23 of 30 and 18 of 20. Its
+  proofs ran under the same CPU limits as before (``prlimit --cpu=20`` for the
+  equivalence proof, ``--cpu=21`` for the RAM-pin analysis), so the analysis
+  of survivors 13, 17 and 25 (an SRAM clock gate or enable held on) again did
+  not finish.
 
 Time
 ----

@@ -115,10 +115,14 @@ proc map_sites {} {
       lappend boxes [$blockage getBBox]
     }
   }
-  # The rows stand one row height apart from the lowest
+  # The rows stand one row height apart from the lowest. A box takes every
+  # row that it overlaps, from the one that holds its bottom edge: a keep-out
+  # that starts inside a row blocks that row's sites too (run 13 put 16
+  # buffers in the row below g_band[1]'s keep-out, and the legalizer moved
+  # them by up to 60.6 um).
   set bottom [tcl::mathfunc::min {*}[dict keys $::row_spans]]
   foreach box $boxes {
-    set first [expr {max(0, ([$box yMin] - $bottom + $::row_height - 1) / $::row_height)}]
+    set first [expr {max(0, ([$box yMin] - $bottom) / $::row_height)}]
     for {set y [expr {$bottom + $first * $::row_height}]} {$y < [$box yMax]} {incr y $::row_height} {
       if {[dict exists $::row_spans $y]} {
         dict lappend ::taken $y [list [$box xMin] [$box xMax]]
@@ -194,84 +198,16 @@ proc place_near {inst x y} {
     [expr {$py / 1000.0}] [expr {(abs($px + $width / 2 - $x) + abs($py - $y)) / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
-map_sites
 global_route -start_incremental
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set upsized 0
-set buffered 0
-set done [dict create]
-
-proc upsize_or_buffer {driver_pin} {
-  global upsized buffered done dbu
-  set inst [get_cells -of_objects [get_pins $driver_pin]]
-  set name [get_full_name $inst]
-  set db_inst [sta::sta_to_db_inst $inst]
-  set master [$db_inst getMaster]
-  # A cell is changed once; a macro's pins each get their own buffer
-  set key [expr {[$master isBlock] ? $driver_pin : $name}]
-  if {[dict exists $done $key]} return
-  dict set done $key 1
-  # Leave the clock tree and the tie cells as they are
-  if {[regexp {^sg13g2_tie} [$master getName]] || [[sta::sta_to_db_net [get_nets -of_objects [get_pins $driver_pin]]] getSigType] eq "CLOCK"} {
-    puts "left $driver_pin as it is: a clock net or a tie cell"
-    return
-  }
-  set net [get_nets -of_objects [get_pins $driver_pin]]
-  if {![$master isBlock]} {
-    set next [stronger [$master getName]]
-    if {$next ne ""} {
-      replace_cell $inst $next
-      puts "upsized $name from [$master getName] to $next"
-      incr upsized
-      return
-    }
-  }
-  # A buffer beside the driving pin takes over every load of the net
-  set iterm [sta::sta_to_db_pin [get_pins $driver_pin]]
-  lassign [$iterm getAvgXY] found x y
-  set buffer_name eco_elec_buf_$buffered
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name
-  puts "buffered $driver_pin at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) with $buffer_name"
-  # insert_buffer appends a number to the name: find the buffer on the pin's net
-  foreach load [[$iterm getNet] getITerms] {
-    if {[string match ${buffer_name}* [[$load getInst] getName]]} {
-      place_near [$load getInst] $x $y
-    }
-  }
-  incr buffered
-}
-
-foreach pin $cap_pins {
-  upsize_or_buffer $pin
-}
-foreach pin $slew_pins {
-  set net [get_nets -of_objects [get_pins $pin]]
-  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    set driver_inst [get_cells -of_objects $driver]
-    upsize_or_buffer [get_full_name $driver]
-    # The driver's own slowest input, where it is over 1 ns
-    foreach input [get_pins -of_objects $driver_inst -filter "direction == input"] {
-      set input_slew [get_property $input slew_max]
-      if {$input_slew > 1.0} {
-        set input_net [get_nets -quiet -of_objects $input]
-        if {$input_net eq ""} continue
-        foreach upstream [get_pins -of_objects $input_net -filter "direction == output"] {
-          upsize_or_buffer [get_full_name $upstream]
-        }
-      }
-    }
-  }
-}
-puts "upsized $upsized cells, inserted $buffered buffers"
-
 # Share tie cells
 # The floorplan gives each tied pin a tie cell of its own (repair_tie_fanout),
 # 5,650 of them in run 12b, whose routed utilization came out at 53.06%
 # against the specification's 52% within one point. Ties whose only load lies
 # in one 20 um square of the core are merged, up to 8 loads to a tie (the
-# kit's fanout limit), into the tie nearest the group's centre, and a decap
-# cell of the same width takes each removed tie's place. The spare groups'
+# kit's fanout limit), into the tie nearest the group's centre. The ties go
+# first, so that the buffers below can take their sites; a decap cell of the
+# same width takes each removed tie's place that is still free after
+# legalization, with the decap that eco_begin took out. The spare groups'
 # ties stay as they are. A constant net has no timing; each merged net is
 # routed again below, as its wires are cleared.
 set block [ord::get_db_block]
@@ -326,16 +262,87 @@ foreach key [dict keys $buckets] {
       }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
-      set decap [odb::dbInst_create $block $decap_master eco_tie_decap_$removed]
-      $decap setOrient $orient
-      $decap setLocation $x $y
-      $decap setPlacementStatus PLACED
+      lappend ::eco_decaps [list eco_tie_decap_$removed [$decap_master getName] $x $y $orient]
       incr removed
     }
     incr merged_nets
   }
 }
-puts "shared tie cells: removed $removed ties into $merged_nets nets, a decap cell in each one's place"
+puts "shared tie cells: removed $removed ties into $merged_nets nets, their places left for decap"
+
+map_sites
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set upsized 0
+set buffered 0
+set done [dict create]
+
+proc upsize_or_buffer {driver_pin} {
+  global upsized buffered done dbu
+  set inst [get_cells -of_objects [get_pins $driver_pin]]
+  set name [get_full_name $inst]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [$db_inst getMaster]
+  # A cell is changed once; a macro's pins each get their own buffer
+  set key [expr {[$master isBlock] ? $driver_pin : $name}]
+  if {[dict exists $done $key]} return
+  dict set done $key 1
+  # Leave the clock tree and the tie cells as they are
+  if {[regexp {^sg13g2_tie} [$master getName]] || [[sta::sta_to_db_net [get_nets -of_objects [get_pins $driver_pin]]] getSigType] eq "CLOCK"} {
+    puts "left $driver_pin as it is: a clock net or a tie cell"
+    return
+  }
+  set net [get_nets -of_objects [get_pins $driver_pin]]
+  if {![$master isBlock]} {
+    set next [stronger [$master getName]]
+    if {$next ne ""} {
+      replace_cell $inst $next
+      # The wider cell takes the sites beside it too
+      set box [$db_inst getBBox]
+      dict lappend ::taken [$box yMin] [list [$box xMin] [$box xMax]]
+      puts "upsized $name from [$master getName] to $next"
+      incr upsized
+      return
+    }
+  }
+  # A buffer beside the driving pin takes over every load of the net
+  set iterm [sta::sta_to_db_pin [get_pins $driver_pin]]
+  lassign [$iterm getAvgXY] found x y
+  set buffer_name eco_elec_buf_$buffered
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name
+  puts "buffered $driver_pin at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) with $buffer_name"
+  # insert_buffer appends a number to the name: find the buffer on the pin's net
+  foreach load [[$iterm getNet] getITerms] {
+    if {[string match ${buffer_name}* [[$load getInst] getName]]} {
+      place_near [$load getInst] $x $y
+    }
+  }
+  incr buffered
+}
+
+foreach pin $cap_pins {
+  upsize_or_buffer $pin
+}
+foreach pin $slew_pins {
+  set net [get_nets -of_objects [get_pins $pin]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set driver_inst [get_cells -of_objects $driver]
+    upsize_or_buffer [get_full_name $driver]
+    # The driver's own slowest input, where it is over 1 ns
+    foreach input [get_pins -of_objects $driver_inst -filter "direction == input"] {
+      set input_slew [get_property $input slew_max]
+      if {$input_slew > 1.0} {
+        set input_net [get_nets -quiet -of_objects $input]
+        if {$input_net eq ""} continue
+        foreach upstream [get_pins -of_objects $input_net -filter "direction == output"] {
+          upsize_or_buffer [get_full_name $upstream]
+        }
+      }
+    }
+  }
+}
+puts "upsized $upsized cells, inserted $buffered buffers"
+
 
 # Legalize, route and put the decap back
 eco_end $reports 13_eco_electrical

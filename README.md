@@ -27,7 +27,15 @@ Still open in release 1.1:
 
 - Mutants: 23 of 30 caught (76.7%, bar 85%); the seven survivors change nothing at the ports and are listed in `signoff/pending` with their reasons.
 - The routing layer check's tool row: it counts the 58 signal ports' bond-pad pins on TopMetal2 as routing above Metal5, as in release 1.0.
-- Weaknesses of the flow, in the record: the electrical ECO's free-site search counts a row that a keep-out covers in part as free (the legalizer then moved 16 buffers by up to 60.6 um), and the second func pass closed setup with three resizes, below zero on its own estimate.
+- Weaknesses of the flow, in the record: the electrical ECO's free-site search counted a row that a keep-out covers in part as free (the legalizer then moved 16 buffers by up to 60.6 um; changed after the release, below), and the second func pass closed setup with three resizes, below zero on its own estimate.
+
+## After release 1.1
+
+One flow change has landed since the release; release 1.1's layout, views and hand-off are still run 13's.
+
+- The electrical ECO shares the tie cells before it places the SRAM output buffers, so the sites of the ties that it removes count as free, counts a row as taken from the one that holds a keep-out's bottom edge, and puts decap on a removed tie's place only where it is still free after legalization (runs/r14_electrical_sites.rst).
+- Run 14, a copy of run 13's build rerun from that stage on, with a whole sign-off run (no `--record`) and `scripts/signoff_checks.sh`: the legalizer's largest move in the stage fell from 60.6 to 10.6 um, the buffered SRAM output nets' worst capacitance at slow from 31.5 to 20.5 fF, and every other figure stayed within noise of run 13's (setup +0.042 ns, hold +0.036 ns, utilization 52.79%). It ended SIGNOFF OPEN with the same two rows open, and the own checks passed.
+- Tried again on run 13's build with no change: the routing check alone gives the same tool row; the mutation check with `patience = 4` gives the same 23 of 30, since its proofs keep their 20 s CPU limits.
 
 ## Release 1.0
 
