@@ -9,8 +9,11 @@ then moved 16 of its 28 buffers by up to 60.6 um. Release 1.1 is still commit
 ``9033c92`` with run 13's layout and views; run 14 is not a release and wrote
 no views that the hand-off names.
 
-How it was made: a copy of run 13's build folder, in a checkout of the commit
-that brings this change, ``make final views THREADS=8``. The flow's checksums
+How it was made: a copy of run 13's build folder, in a checkout of
+``c6286bc`` with the working-tree change that commit ``910ac1f`` then brought
+(``flow/scripts/eco_electrical.tcl``, byte for byte the committed file; no
+other flow, RTL, constraint or sign-off input differed),
+``make final views THREADS=8``. The flow's checksums
 reran the electrical ECO stage alone (``inputs of eco_electrical changed``)
 and the stages after it: fill, the final hold checks, the sealed GDS and the
 views. Every database up to the shift ECO is run 13's. Then the whole sign-off
