@@ -25,7 +25,7 @@ INPUTS_scan = flow/scripts/scan_replace.tcl $(EARLY)
 INPUTS_pdn = flow/scripts/pdn.tcl $(EARLY)
 INPUTS_place = flow/scripts/global_place.tcl $(COMMON)
 INPUTS_detail = flow/scripts/detail_place.tcl $(COMMON)
-INPUTS_cts = flow/scripts/clock_tree.tcl flow/scripts/clock_arrival.tcl $(COMMON)
+INPUTS_cts = flow/scripts/clock_tree.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_regions.tcl $(COMMON)
 INPUTS_repair = flow/scripts/repair.tcl $(COMMON)
 INPUTS_shift = flow/scripts/repair_shift.tcl $(HOLD_INPUTS) $(COMMON)
 INPUTS_spares = flow/scripts/spares.tcl scripts/check_spares.tcl $(COMMON)

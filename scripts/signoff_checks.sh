@@ -31,9 +31,12 @@ check() {
 check spares env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_spares.tcl
 check decap env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_decap.tcl
 check utilization env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_final.tcl
-for corner in slow fast; do
-  check clocks_$corner env CORNER=$corner CHECK_ODB=$FLOW_DIR/final.odb CHECK_SPEF=$FLOW_DIR/final_$([ $corner = slow ] && echo max || echo min).spef \
-    openroad -threads 3 -exit scripts/check_clocks.tcl
+for mode in func shift; do
+  for corner in slow fast; do
+    check clocks_${corner}_$mode env CORNER=$corner MODE=$mode CHECK_ODB=$FLOW_DIR/final.odb \
+      CHECK_SPEF=$FLOW_DIR/final_$([ $corner = slow ] && echo max || echo min).spef SIGNOFF_REPORT=$SIGNOFF_OUT/report.json \
+      openroad -threads 3 -exit scripts/check_clocks.tcl
+  done
 done
 check tm2_spacing "$PYTHON_EXE" scripts/check_tm2_spacing.py "$FLOW_DIR/final.gds"
 check pinout scripts/check_pinout.sh "$FLOW_DIR/final.odb"

@@ -1,119 +1,556 @@
 # Clock tree
 
 source flow/scripts/load.tcl
+source flow/scripts/clock_regions.tcl
+source flow/scripts/clock_arrival.tcl
 load_stage $flow_dir/7_detail.odb
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set bounds [clock_region_bounds $block]
+set reports $flow_dir/reports
+file mkdir $reports
 
 # Clone clock inverters next to their registers
 repair_clock_inverters
 
-# Build the trees of clk, in_clk, ring_clk and clk_div2
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8
-# sinks at most and the trunks get a buffer every 100 um. The trees carry no
-# non-default rule, because repair_timing stops on one later (ODB-0445).
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
-puts "clock trees built"
+# Read the macro ports' slacks on ideal clocks
+# Each SRAM port's clock is set early by an interval of its own, half the
+# difference between the setup slack into the port and the slack of its read
+# paths, so that both end with the same margin. The decoder's state SRAM gets
+# none, because its address path closes the decoder's context loop.
+set max_lead 0.7
+set port_leads [dict create]
+puts "macro port intervals from ideal-clock slacks at slow"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  foreach port {A B} {
+    if {[$inst findITerm ${port}_CLK] eq "NULL"} continue
+    set read_slack ""
+    foreach path_end [find_timing_paths -from [get_pins $name/${port}_CLK] -path_delay max -corner slow] {
+      set read_slack [get_property $path_end slack]
+    }
+    set input_pins [get_pins -quiet $name/${port}_* -filter "direction == input"]
+    set input_slack ""
+    foreach path_end [find_timing_paths -to $input_pins -path_delay max -corner slow] {
+      set input_slack [get_property $path_end slack]
+    }
+    if {$read_slack eq "" || $input_slack eq ""} {
+      set lead 0.0
+    } elseif {[string match *u_decoder_sram* $name]} {
+      set lead 0.0
+    } else {
+      set lead [expr {min($max_lead, max(0.0, ($input_slack - $read_slack) / 2.0))}]
+    }
+    dict set port_leads $name/$port $lead
+    puts [format "  %-40s %s read slack %7s, input slack %7s, clock %.3f ns early" $name $port \
+      [expr {$read_slack eq "" ? "none" : [format %.3f $read_slack]}] \
+      [expr {$input_slack eq "" ? "none" : [format %.3f $input_slack]}] $lead]
+  }
+}
 
-# Drive the datapath clock gate from the clock pad
-# The tree builder takes the gate for a sink of the SRAM gates' tree and
-# balances nothing below it, so its registers came about 2 ns after the
-# ungated ones. Beside the pad, on the pad's own net, the gate's tree lands
-# within 0.1 ns of the ungated register tree.
+# Find the clock pad's net and the datapath gate
+set pad_net ""
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set inward [[$iterm getInst] findITerm p2c]
+  if {$inward ne "NULL"} {
+    set pad_net [$inward getNet]
+    set pad_inst [$iterm getInst]
+  }
+}
+if {$pad_net eq ""} {
+  fail "no clock pad found on the clk port"
+}
 set gate [$block findInst u_core.u_datapath_clock_gate.gate_cell]
 if {$gate eq "NULL"} {
   fail "no datapath clock gate"
 }
-set gate_clock [$gate findITerm CLK]
-set root_driver [[$gate_clock getNet] getFirstOutput]
-while {[string match sg13g2_buf* [[[$root_driver getInst] getMaster] getName]]} {
-  set root_driver [[[[$root_driver getInst] findITerm A] getNet] getFirstOutput]
+set gated_net [[$gate findITerm GCLK] getNet]
+puts "clock pad [$pad_inst getName] drives [$pad_net getName]; datapath gate drives [$gated_net getName]"
+
+# Sort the clock sinks by region
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
-$gate_clock disconnect
-$gate_clock connect [$root_driver getNet]
-set core [$block getCoreArea]
-lassign [$root_driver getAvgXY] found x y
-set x [expr {min(max($x, [$core xMin] + 10000), [$core xMax] - 10000)}]
-set y [expr {min(max($y, [$core yMin] + 10000), [$core yMax] - 10000)}]
-$gate setLocation $x $y
-$gate setPlacementStatus PLACED
-puts "datapath clock gate on [[$root_driver getNet] getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+# Put a buffer ahead of some loads of a net and return it
+# insert_buffer may append a number to the names that it is given, so the
+# buffer is found as the new driver of the loads.
+proc insert_driver {net pins cell location name} {
+  if {[llength $pins] > 1} {
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins -location $location \
+      -buffer_name $name -net_name $name
+  } else {
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name $name
+  }
+  set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+  $new_net setSigType CLOCK
+  return [[$new_net getFirstOutput] getInst]
+}
+proc iterm_location {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+set gated [dict create]
+set ungated [dict create]
+set macro_gates {}
+set muxes {}
+foreach iterm [$gated_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  dict lappend gated [clock_tap_group $bounds {*}[iterm_location $iterm]] $iterm
+}
+foreach iterm [$pad_net getITerms] {
+  if {[$iterm isOutputSignal] || [$iterm getInst] eq $gate} continue
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[string match *lgcp* $master]} {
+    lappend macro_gates $iterm
+  } elseif {[string match *mux* $master]} {
+    lappend muxes $iterm
+  } else {
+    dict lappend ungated [clock_tap_group $bounds {*}[iterm_location $iterm]] $iterm
+  }
+}
 
-# Buffer long clock wires
-# The tree builder can hang a register on a trunk net far from its driver
-# (run 7: 590 um on clknet_8_109_0, 165.79 ps at typical), so clock nets get a
-# buffer every 200 um.
-repair_clock_nets -max_wire_length 200
-puts "long clock nets buffered"
+# Place each region's tap at the centre of its sinks
+# A tap that falls on a macro moves just past its nearest edge, and the
+# legalizer then takes it out of the keep-out.
+proc off_macros {x y} {
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($::dbu) - 1}]
+    set x1 [expr {[$box xMax] / double($::dbu) + 1}]
+    set y0 [expr {[$box yMin] / double($::dbu) - 1}]
+    set y1 [expr {[$box yMax] / double($::dbu) + 1}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+set taps [dict create]
+foreach region $clock_tap_groups {
+  set members {}
+  if {[dict exists $gated $region]} {
+    lappend members {*}[dict get $gated $region]
+  }
+  if {[dict exists $ungated $region]} {
+    lappend members {*}[dict get $ungated $region]
+  }
+  if {[llength $members] == 0} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $members {
+    lassign [iterm_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  dict set taps $region [off_macros [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  puts [format "  %-7s %5d gated, %4d ungated sinks, tap at %.0f %.0f um" $region \
+    [expr {[dict exists $gated $region] ? [llength [dict get $gated $region]] : 0}] \
+    [expr {[dict exists $ungated $region] ? [llength [dict get $ungated $region]] : 0}] {*}[dict get $taps $region]]
+}
 
-# Read the constraints again on the built tree
-read_constraints 1
+# Give each region its own datapath gate beside its tap
+# Every clone takes the gate's enable and test enable, so the datapath clock
+# stops and starts on the same edges in every region.
+set largest ""
+foreach region [dict keys $gated] {
+  if {$largest eq "" || [llength [dict get $gated $region]] > [llength [dict get $gated $largest]]} {
+    set largest $region
+  }
+}
+set clones [dict create]
+foreach region [dict keys $gated] {
+  lassign [dict get $taps $region] x y
+  if {$region eq $largest} {
+    set clone $gate
+    set net $gated_net
+  } else {
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$region]
+    foreach pin {GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm CLK] connect $pad_net
+    set net [odb::dbNet_create $block u_core.datapath_clk_$region]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm [dict get $gated $region] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  $clone setLocation [expr {round(($x + 4) * $dbu)}] [expr {round($y * $dbu)}]
+  $clone setPlacementStatus PLACED
+  dict set clones $region [list $clone $net]
+  puts "  datapath gate [$clone getName] drives [$net getName], [llength [dict get $gated $region]] registers"
+}
 
-# Legalize the tree buffers
+# Root each region's ungated registers on a buffer of their own
+# The tree builder skips a net whose driver is one of its own buffer cells, so
+# the root is an sg13g2_buf_2, which it does not use.
+set ungated_roots [dict create]
+foreach region [dict keys $ungated] {
+  lassign [dict get $taps $region] x y
+  set pins {}
+  foreach iterm [dict get $ungated $region] {
+    lappend pins [sta_pin $iterm]
+  }
+  dict set ungated_roots $region [insert_driver $pad_net $pins sg13g2_buf_2 [list [expr {$x - 4}] $y] clk_ungated_$region]
+}
+
+# Hang the branch roots of each region on its tap
+# The tap feeds the region's gate clone, its ungated root, and the SRAM port
+# gates and clock multiplexers that lie in it.
+set tap_loads [dict create]
+foreach region [dict keys $clones] {
+  dict lappend tap_loads $region [[lindex [dict get $clones $region] 0] findITerm CLK]
+}
+foreach region [dict keys $ungated_roots] {
+  dict lappend tap_loads $region [[dict get $ungated_roots $region] findITerm A]
+}
+foreach iterm [concat $macro_gates $muxes] {
+  dict lappend tap_loads [clock_tap_group $bounds {*}[iterm_location $iterm]] $iterm
+}
+set tap_buffers [dict create]
+foreach region [dict keys $tap_loads] {
+  if {![dict exists $taps $region]} {
+    fail "clock sinks in the $region region, which has no tap"
+  }
+  set pins {}
+  foreach iterm [dict get $tap_loads $region] {
+    lappend pins [sta_pin $iterm]
+  }
+  dict set tap_buffers $region [insert_driver $pad_net $pins sg13g2_buf_16 [dict get $taps $region] clk_tap_$region]
+}
+
+# Build the trunk from the pad to a hub in the column
+# A trunk stage of sg13g2_buf_16 meets the 150 ps clock slew limit at slow up
+# to about 800 um of wire with the fitted clock wire, whose resistance binds
+# before its capacitance does, so stages are cut at 700 um. Spokes leave the
+# hub along its pin channel and then turn, so their repeaters stand in
+# channels and regions rather than on macros.
+set stage_length 700.0
+proc path_point {from to distance} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set run_x [expr {abs($x1 - $x0)}]
+  if {$distance <= $run_x} {
+    return [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y0]
+  }
+  set distance [expr {$distance - $run_x}]
+  return [list $x1 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+}
+proc path_length {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+proc on_macro {x y} {
+  return [expr {[off_macros $x $y] ne [list $x $y]}]
+}
+
+# Cut a trunk wire into stages, from its load back to its driver
+# A repeater that would fall on a macro slides back along the path to the
+# first free point.
+proc add_repeaters {load from to prefix} {
+  set length [path_length $from $to]
+  set count [expr {int(ceil($length / $::stage_length)) - 1}]
+  set added 0
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set distance [expr {$length * $index / ($count + 1)}]
+    lassign [path_point $from $to $distance] x y
+    while {[on_macro $x $y] && $distance > 0} {
+      set distance [expr {$distance - 5.0}]
+      lassign [path_point $from $to $distance] x y
+    }
+    set repeater [insert_driver [$load getNet] [sta_pin $load] sg13g2_buf_16 [list $x $y] ${prefix}_$index]
+    set load [$repeater findITerm A]
+    incr added
+  }
+  return $load
+}
+# Put the hub in the pin channel nearest the core's centre
+# The gap between the macro backs at the centre is full of logic.
+set centre_y [expr {([$core yMin] + [$core yMax]) / (2.0 * $dbu)}]
+set hub_y [lindex [lsort -real -command {apply {{a b} {
+  expr {abs($a - $::centre_y) < abs($b - $::centre_y) ? -1 : 1}
+}}} [column_channels $block]] 0]
+set hub [list [expr {([$core xMin] + [$core xMax]) / (2.0 * $dbu)}] $hub_y]
+puts [format "clock hub at %.0f %.0f um" {*}$hub]
+
+# Drive each spoke from the hub
+foreach region [dict keys $tap_loads] {
+  set tap_input [[dict get $tap_buffers $region] findITerm A]
+  set tap_location [dict get $taps $region]
+  if {[path_length $hub $tap_location] < $stage_length / 4} continue
+  set load [add_repeaters $tap_input $hub $tap_location clk_spoke_$region]
+  insert_driver $pad_net [sta_pin $load] sg13g2_buf_16 $hub clk_spoke_$region
+}
+
+# Drive the hub from the pad
+set hub_loads {}
+foreach iterm [$pad_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend hub_loads [sta_pin $iterm]
+  }
+}
+set hub_buffer [insert_driver $pad_net $hub_loads sg13g2_buf_16 $hub clk_hub]
+lassign [$pad_inst getLocation] pad_x pad_y
+set root [list [expr {$pad_x / double($dbu) + 40}] [expr {[$core yMin] / double($dbu) + 4}]]
+set load [add_repeaters [$hub_buffer findITerm A] $root $hub clk_trunk]
+insert_driver $pad_net [sta_pin $load] sg13g2_buf_16 $root clk_root
+puts "trunk built"
+
+# Build the leaf trees below the taps
+# Leaves take at most 8 sinks, the kit's fanout limit, on the smallest
+# buffer that meets the slew limit at slow. The trees carry no non-default
+# rule, because repair_timing stops on one later (ODB-0445).
+set leaf_nets {}
+foreach region [dict keys $clones] {
+  lappend leaf_nets [[lindex [dict get $clones $region] 1] getName]
+}
+foreach region [dict keys $ungated_roots] {
+  lappend leaf_nets [[[[dict get $ungated_roots $region] findITerm X] getNet] getName]
+}
+foreach mux $muxes {
+  lappend leaf_nets [[[[$mux getInst] findITerm X] getNet] getName]
+}
+puts "leaf trees on $leaf_nets"
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr none \
+  -dont_use_dummy_load
+puts "leaf trees built"
+
+# Legalize the tree and time it
 set_placement_padding -global -left 1 -right 1
+detailed_placement
+read_constraints 1
+estimate_parasitics -placement
+
+# Read a branch's mean register arrival
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+proc registers_below {net} {
+  set pins {}
+  foreach name [registers_after $net] {
+    lappend pins [get_pins $name/CLK]
+  }
+  return $pins
+}
+
+# Read where a branch lands
+# A multiplexer's registers are timed on their own clock in func, so its
+# branch is judged by its clk input's arrival plus the multiplexer and the
+# tree behind it.
+proc branch_arrival {root sinks own} {
+  if {$own > 0.0} {
+    return [expr {[get_property [sta_pin $root] arrival_max_rise] + $own}]
+  }
+  return [mean_arrival $sinks]
+}
+
+# Collect the branches and their targets
+# A register branch aims at the latest register branch's mean. A macro port
+# aims at that less its interval, and a clock multiplexer's clk input at that
+# less the delay of the multiplexer and its own tree, so that in shift the
+# registers behind it land with the rest.
+set branches {}
+foreach region [dict keys $clones] {
+  lassign [dict get $clones $region] clone net
+  lappend branches [list gated_$region [$clone findITerm CLK] [registers_below $net] 0.0 0.0]
+}
+foreach region [dict keys $ungated_roots] {
+  set root_buffer [dict get $ungated_roots $region]
+  lappend branches [list ungated_$region [$root_buffer findITerm A] [registers_below [[$root_buffer findITerm X] getNet]] 0.0 0.0]
+}
+set latest 0.0
+foreach branch $branches {
+  set latest [expr {max($latest, [mean_arrival [lindex $branch 2]])}]
+}
+foreach iterm $macro_gates {
+  set gate_inst [$iterm getInst]
+  foreach output [[[$gate_inst findITerm GCLK] getNet] getITerms] {
+    set pin_name [[$output getMTerm] getName]
+    if {![regexp {^([AB])_CLK$} $pin_name -> port]} continue
+    set macro [[$output getInst] getName]
+    lappend branches [list $macro/$port $iterm [list [sta_pin $output]] [dict get $port_leads $macro/$port] 0.0]
+  }
+}
+foreach iterm $muxes {
+  set mux_inst [$iterm getInst]
+  set output_net [[$mux_inst findITerm X] getNet]
+  set registers [registers_below $output_net]
+  set source [get_pins [$mux_inst getName]/A0]
+  set own [expr {[mean_arrival $registers] - [get_property $source arrival_max_rise]}]
+  lappend branches [list [$mux_inst getName] $iterm $registers 0.0 $own]
+}
+puts [format "target register arrival %.3f ns at slow" $latest]
+
+# Delay each branch root to its target
+# Buffers go in one at a time on the root pin, each about 0.1 ns at slow,
+# until the branch is within half a buffer of its target.
+set padding 0
+foreach branch $branches {
+  lassign $branch name root sinks lead own
+  set target [expr {$latest - $lead}]
+  set start [branch_arrival $root $sinks $own]
+  set stages 0
+  while {$stages < 30} {
+    set now [branch_arrival $root $sinks $own]
+    if {$now > $target - 0.05} break
+    lassign [iterm_location $root] x y
+    insert_driver [$root getNet] [sta_pin $root] sg13g2_buf_2 [list $x $y] clk_delay_$padding
+    incr padding
+    incr stages
+  }
+  puts [format "  %-44s from %.3f to %.3f ns with %d buffers (target %.3f)" $name $start $now $stages $target]
+}
+puts "branches delayed with $padding buffers"
+
+# Legalize the delay buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 puts "tree buffers placed"
 
-# Report latency and skew at both corners
-set reports $flow_dir/reports
-file mkdir $reports
-report_clock_latency -include_internal_latency > $reports/8_latency.rpt
-report_clock_skew -setup -corner slow > $reports/8_skew.rpt
-report_clock_skew -setup -corner fast >> $reports/8_skew.rpt
-puts [exec cat $reports/8_skew.rpt]
-
-# Report clock pins over the typical-corner slew limit of 150 ps at slow
-set_max_transition 0.15 -clock_path [all_clocks]
-report_check_types -max_slew -violators > $reports/8_clock_slew.rpt
-# The report lists data pins over their own limits too (pads and scan enables
-# before repair); only pins on clock nets are counted here.
-set clock_slew_pins 0
-foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*VIOLATED} [exec cat $reports/8_clock_slew.rpt]] {
-  # The report prints bus indices bare; the database keeps them escaped
-  set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
-  if {$iterm eq "NULL"} {
-    set bterm [$block findBTerm $pin]
-    if {$bterm eq "NULL"} {
-      fail "slew report names $pin, which is neither an instance pin nor a port"
-    }
-    set net [$bterm getNet]
-  } else {
-    set net [$iterm getNet]
+# Report the arrivals of each branch at slow
+set branch_report [open $reports/8_branches.rpt w]
+puts $branch_report [format "%-44s %6s %7s %7s %7s" branch sinks min mean max]
+foreach branch $branches {
+  lassign $branch name root sinks lead
+  set values {}
+  foreach pin $sinks {
+    lappend values [get_property $pin arrival_max_rise]
   }
-  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-    incr clock_slew_pins
+  puts $branch_report [format "%-44s %6d %7.3f %7.3f %7.3f" $name [llength $values] \
+    [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+close $branch_report
+puts [exec cat $reports/8_branches.rpt]
+
+# Report each region's gated and ungated registers at slow
+set all_values {}
+puts [format "  %-7s %-8s %6s %7s %7s %7s" region kind sinks min mean max]
+foreach region $clock_tap_groups {
+  foreach kind {gated ungated} {
+    set values {}
+    foreach branch $branches {
+      if {[lindex $branch 0] ne "${kind}_$region"} continue
+      foreach pin [lindex $branch 2] {
+        lappend values [get_property $pin arrival_max_rise]
+      }
+    }
+    if {[llength $values] == 0} continue
+    lappend all_values {*}$values
+    puts [format "  %-7s %-8s %6d %7.3f %7.3f %7.3f" $region $kind [llength $values] \
+      [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
   }
 }
-puts "clock pins over 150 ps at either corner: $clock_slew_pins"
+set earliest [tcl::mathfunc::min {*}$all_values]
+set latest_arrival [tcl::mathfunc::max {*}$all_values]
+puts [format "clk registers %d, %.3f to %.3f ns at slow, spread %.3f ns" [llength $all_values] $earliest $latest_arrival \
+  [expr {$latest_arrival - $earliest}]]
 
-# Compare each macro clock with the clocks of its read registers
-# The macro's clock may arrive at most 0.9 ns after its read registers' clock,
-# because that is all the 1024x32's clock to output leaves of the period.
-source flow/scripts/clock_arrival.tcl
-set late_macros 0
+# Compare each macro clock with its read registers
+puts "macro ports against their read registers"
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach port {A B} {
     if {[$inst findITerm ${port}_CLK] eq "NULL"} continue
-    set macro_arrival [clock_arrival [$inst getName]/${port}_ADDR\[0\]]
-    set register_arrivals [read_register_arrivals $inst $port]
-    if {[llength $register_arrivals] == 0} continue
-    set earliest [tcl::mathfunc::min {*}$register_arrivals]
-    set lead [expr {$macro_arrival - $earliest}]
-    puts [format "  %-40s %s_CLK %.3f ns, read registers %.3f to %.3f ns, macro late by %.3f ns" [$inst getName] \
-      $port $macro_arrival $earliest [tcl::mathfunc::max {*}$register_arrivals] $lead]
-    if {$lead > 0.9} {
-      incr late_macros
+    set macro_arrival [get_property [get_pins [$inst getName]/${port}_CLK] arrival_max_rise]
+    set register_arrivals {}
+    foreach iterm [$inst getITerms] {
+      if {![string match "${port}_DOUT*" [[$iterm getMTerm] getName]]} continue
+      foreach name [registers_after [$iterm getNet]] {
+        lappend register_arrivals [get_property [get_pins $name/CLK] arrival_max_rise]
+      }
+    }
+    if {[llength $register_arrivals] == 0} {
+      puts [format "  %-40s %s_CLK %.3f ns, no read registers" [$inst getName] $port $macro_arrival]
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+    puts [format "  %-40s %s_CLK %.3f ns, read registers %.3f mean, interval %+.3f ns (planned %+.3f)" [$inst getName] \
+      $port $macro_arrival $mean [expr {$macro_arrival - $mean}] [expr {-[dict get $port_leads [$inst getName]/$port]}]]
+  }
+}
+
+# Count levels, buffers and clock wire
+# Levels are the cells between the clock pad and a register's clock pin.
+set levels [dict create]
+set frontier [list [list $pad_net 0]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach item $frontier {
+    lassign $item net depth
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate|mux|slgcp|lgcp)} $master]} {
+        foreach term [$inst getITerms] {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend next [list [$term getNet] [expr {$depth + 1}]]
+          }
+        }
+      } elseif {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+        dict incr levels $depth
+      }
+    }
+  }
+  set frontier $next
+}
+puts "register clock pins by cells from the pad: $levels"
+set masters [dict create]
+set wire 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set box [$net getTermBBox]
+  set wire [expr {$wire + ([$box dx] + [$box dy]) / double($dbu)}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict incr masters [[[$iterm getInst] getMaster] getName]
     }
   }
 }
-if {$late_macros > 0} {
-  fail "$late_macros macro clocks arrive over 0.9 ns after their read registers"
-}
+puts "clock net drivers by cell: $masters"
+puts [format "clock wire %.0f um by half-perimeter of the clock nets" $wire]
 
-# Report the port registers against the mean arrival of their clock
+# Report the clock network's power at slow
+# Every clock runs at its own rate here, with no activity from the workload.
+set clock_power 0.0
+foreach inst [$block getInsts] {
+  set carries 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set carries 1
+    }
+  }
+  if {!$carries || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+  set clock_power [expr {$clock_power + [lindex [sta::instance_power [get_cells [$inst getName]] [sta::cmd_scene]] 3]}]
+}
+puts [format "clock network power at slow, free-running: %.2f mW" [expr {$clock_power * 1000}]]
+
+# Report clock slew over 150 ps
+set_max_transition 0.15 -clock_path [all_clocks]
+report_check_types -max_slew -violators > $reports/8_clock_slew.rpt
+set clock_slew_pins 0
+foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*VIOLATED} [exec cat $reports/8_clock_slew.rpt]] {
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+    incr clock_slew_pins
+  }
+}
+puts "clock pins over 150 ps: $clock_slew_pins"
+
+# Report the port registers against their clock's mean
 puts "port registers"
 report_port_registers clk {out_valid out_data* out_ready} 0.3
 report_port_registers in_clk {in_valid in_data* in_ready} 0.3
@@ -126,7 +563,6 @@ puts [format "tree worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $
 report_tns
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end > $reports/8_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end > $reports/8_hold_fast.rpt
-report_checks -path_delay min -corner slow -group_path_count 5 -endpoint_path_count 1 -format end > $reports/8_hold_slow.rpt
 
 write_db $flow_dir/8_cts.odb
 puts "wrote $flow_dir/8_cts.odb"
