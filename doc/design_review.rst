@@ -8,7 +8,8 @@ now. Rows R1 to R12 come from the first reading and S1 to S5 from the second.
 Rows C1 to C9 come from the misses of run 7's whole sign-off run, each fixed
 at its cause. Rows D1 to D4 come from a reading of the plan for the
 typical-line copy at 64 pixels a cycle, against the decoder and band buffer of
-release 1.0.
+release 1.0. Rows E1 to E5 come from a reading of the planned clock tree of
+release 1.2 against run 13's tree and database.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +306,52 @@ release 1.0.
        before it acts on the marker.
      - bench run ``copy`` (``check_marker_pause``: a pause before the end
        marker, against the model)
+   * - E1
+     - An sg13g2_buf_16 stage that gives 150 ps with about 0.55 pF at the
+       typical corner gives 0.231 ns at slow with the same load, so a trunk
+       spaced at typical is over the clock slew limit at every stage at slow.
+     - high
+     - Trunk stages and leaf drivers are sized at slow. A trunk stage is cut
+       at 700 um, since the clock wire's resistance binds before its
+       capacitance (about 0.33 pF a stage) does.
+     - the clock-pin slew of every pin of the tree, at slow and fast, in func
+       and shift (``scripts/check_clocks.tcl``) on the release run's layout
+   * - E2
+     - The decoder selects the next state address at the end of its second
+       loop cycle and the state SRAM reads it on the next edge, so an early
+       clock on that SRAM shortens the loop's path by the whole interval,
+       while its read path already has about 2 ns of slack.
+     - high
+     - Each port's interval comes from its own read and input slacks. The
+       decoder's state SRAM gets none.
+     - the macro intervals of the tree stage and of the clocks check, and the
+       setup slack of the decoder's address path at slow in the release run
+   * - E3
+     - BIST clocks the macros while the datapath gate is stopped, so the SRAM
+       port gates hang on the ungated clock and every macro path runs between
+       the trees. With the gate at the root about 3.2 ns of latency a side is
+       unshared, 2 x 5% x 3.2 = 0.32 ns of OCV, against 0.12 ns with a gate
+       beside each region's tap.
+     - medium
+     - The datapath gate is cloned at each region's tap, and each clone's
+       tree is balanced against its region's ungated tree.
+     - the gated and ungated arrivals of each region at the tree stage and in
+       the clocks check; the worst macro paths at slow in the release run;
+       equivalence on the final netlist with the clones
+   * - E4
+     - Each mW saved in the tree removes about 2,200 um2 of buffers, so
+       21.5 mW is up to 0.9 point of the core, and less SRAM hold padding
+       removes more, which could take run 13's 52.79% under 51%.
+     - medium
+     - The tree's area is projected from run 13's database before the release
+       run. No cell is added to hold the figure.
+     - the routed utilization check of the release run
+   * - E5
+     - With the multiplexer's ``clk`` input at the registers' latency, the
+       registers behind it clock about 0.3 ns late at fast, against about
+       0.17 ns that a chain link into them tolerates.
+     - low
+     - The ``clk`` tree feeds each clock multiplexer early by the delay of the
+       multiplexer and its own tree, and the spread in ``shift`` is reported.
+     - hold in ``shift`` at fast in the release run; the shift simulation on
+       the final netlist

@@ -69,13 +69,20 @@ if {$gate eq "NULL"} {
 set gated_net [[$gate findITerm GCLK] getNet]
 puts "clock pad [$pad_inst getName] drives [$pad_net getName]; datapath gate drives [$gated_net getName]"
 
-# Sort the clock sinks by region
+# Look up a database pin's timer pin and place
 proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
+proc iterm_location {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
 # Put a buffer ahead of some loads of a net and return it
 # insert_buffer may append a number to the names that it is given, so the
-# buffer is found as the new driver of the loads.
+# buffer is found as the new driver of the loads. With several loads it puts
+# the buffer among them whatever location it is given, so the buffer is moved
+# to its location afterwards.
 proc insert_driver {net pins cell location name} {
   if {[llength $pins] > 1} {
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins -location $location \
@@ -85,12 +92,14 @@ proc insert_driver {net pins cell location name} {
   }
   set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
   $new_net setSigType CLOCK
-  return [[$new_net getFirstOutput] getInst]
+  set buffer [[$new_net getFirstOutput] getInst]
+  lassign $location x y
+  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
-proc iterm_location {iterm} {
-  lassign [[$iterm getInst] getLocation] x y
-  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-}
+
+# Sort the clock sinks by region
 set gated [dict create]
 set ungated [dict create]
 set macro_gates {}
@@ -111,9 +120,7 @@ foreach iterm [$pad_net getITerms] {
   }
 }
 
-# Place each region's tap at the centre of its sinks
-# A tap that falls on a macro moves just past its nearest edge, and the
-# legalizer then takes it out of the keep-out.
+# Find the nearest point off the macros
 proc off_macros {x y} {
   foreach inst [$::block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -129,6 +136,49 @@ proc off_macros {x y} {
   }
   return [list $x $y]
 }
+
+# Put each SRAM port gate beside its macro's clock pin
+# The gate is an sg13g2_slgcp_1, and 60 um of wire to the macro's two clock
+# pins took its slew to 0.18 ns at slow.
+foreach iterm $macro_gates {
+  set gate_inst [$iterm getInst]
+  foreach output [[[$gate_inst findITerm GCLK] getNet] getITerms] {
+    if {![regexp {^[AB]_CLK$} [[$output getMTerm] getName]]} continue
+    set box [$output getBBox]
+    lassign [off_macros [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]] x y
+    $gate_inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate_inst setPlacementStatus PLACED
+  }
+}
+
+# Move each clock multiplexer to the centre of its registers
+# The placer leaves the ring clock's multiplexer 750 um from its registers.
+# At their centre its own tree stays short, and the long wires before it get
+# trunk stages below.
+proc load_centre {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [iterm_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+foreach iterm $muxes {
+  set mux_inst [$iterm getInst]
+  lassign [off_macros {*}[load_centre [[$mux_inst findITerm X] getNet]]] x y
+  $mux_inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $mux_inst setPlacementStatus PLACED
+  puts [format "  %s moved to %.0f %.0f um" [$mux_inst getName] $x $y]
+}
+
+# Place each region's tap at the centre of its sinks
+# A tap that falls on a macro moves just past its nearest edge, and the
+# legalizer then takes it out of the keep-out.
 set taps [dict create]
 foreach region $clock_tap_groups {
   set members {}
@@ -154,7 +204,9 @@ foreach region $clock_tap_groups {
 
 # Give each region its own datapath gate beside its tap
 # Every clone takes the gate's enable and test enable, so the datapath clock
-# stops and starts on the same edges in every region.
+# stops and starts on the same edges in every region. An sg13g2_buf_4 after
+# each clone drives the root of the region's gated tree, because the gate's
+# own output is too weak for an sg13g2_buf_16 within the slew limit.
 set largest ""
 foreach region [dict keys $gated] {
   if {$largest eq "" || [llength [dict get $gated $region]] > [llength [dict get $gated $largest]]} {
@@ -162,6 +214,7 @@ foreach region [dict keys $gated] {
   }
 }
 set clones [dict create]
+set pairs {}
 foreach region [dict keys $gated] {
   lassign [dict get $taps $region] x y
   if {$region eq $largest} {
@@ -183,13 +236,24 @@ foreach region [dict keys $gated] {
   }
   $clone setLocation [expr {round(($x + 4) * $dbu)}] [expr {round($y * $dbu)}]
   $clone setPlacementStatus PLACED
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sta_pin $iterm]
+    }
+  }
+  set root_buffer [insert_driver $net $pins sg13g2_buf_4 [list [expr {$x + 8}] $y] clk_gated_$region]
+  lappend pairs [list $clone $root_buffer]
+  set net [[$root_buffer findITerm X] getNet]
   dict set clones $region [list $clone $net]
   puts "  datapath gate [$clone getName] drives [$net getName], [llength [dict get $gated $region]] registers"
 }
 
 # Root each region's ungated registers on a buffer of their own
 # The tree builder skips a net whose driver is one of its own buffer cells, so
-# the root is an sg13g2_buf_2, which it does not use.
+# this root and the one after each gate clone are sg13g2_buf_4, which it does
+# not use. A clock multiplexer's root is an sg13g2_buf_2, the lighter load for
+# the multiplexer's output.
 set ungated_roots [dict create]
 foreach region [dict keys $ungated] {
   lassign [dict get $taps $region] x y
@@ -197,7 +261,7 @@ foreach region [dict keys $ungated] {
   foreach iterm [dict get $ungated $region] {
     lappend pins [sta_pin $iterm]
   }
-  dict set ungated_roots $region [insert_driver $pad_net $pins sg13g2_buf_2 [list [expr {$x - 4}] $y] clk_ungated_$region]
+  dict set ungated_roots $region [insert_driver $pad_net $pins sg13g2_buf_4 [list [expr {$x - 4}] $y] clk_ungated_$region]
 }
 
 # Hang the branch roots of each region on its tap
@@ -226,9 +290,9 @@ foreach region [dict keys $tap_loads] {
 }
 
 # Build the trunk from the pad to a hub in the column
-# A trunk stage of sg13g2_buf_16 meets the 150 ps clock slew limit at slow up
-# to about 800 um of wire with the fitted clock wire, whose resistance binds
-# before its capacitance does, so stages are cut at 700 um. Spokes leave the
+# A 760 um stage of sg13g2_buf_16 reads 0.124 ns at slow on the fitted clock
+# wire, whose resistance binds before its capacitance does, so stages are cut
+# at 700 um to stay under the 150 ps clock slew limit. Spokes leave the
 # hub along its pin channel and then turn, so their repeaters stand in
 # channels and regions rather than on macros.
 set stage_length 700.0
@@ -290,6 +354,7 @@ foreach region [dict keys $tap_loads] {
 }
 
 # Drive the hub from the pad
+# The pad's output is weak, so an sg13g2_buf_2 beside the root takes it.
 set hub_loads {}
 foreach iterm [$pad_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -300,13 +365,55 @@ set hub_buffer [insert_driver $pad_net $hub_loads sg13g2_buf_16 $hub clk_hub]
 lassign [$pad_inst getLocation] pad_x pad_y
 set root [list [expr {$pad_x / double($dbu) + 40}] [expr {[$core yMin] / double($dbu) + 4}]]
 set load [add_repeaters [$hub_buffer findITerm A] $root $hub clk_trunk]
-insert_driver $pad_net [sta_pin $load] sg13g2_buf_16 $root clk_root
-puts "trunk built"
+set root_buffer [insert_driver $pad_net [sta_pin $load] sg13g2_buf_16 $root clk_root]
+set pad_buffer [insert_driver $pad_net [sta_pin [$root_buffer findITerm A]] sg13g2_buf_2 $root clk_pad]
+lappend pairs [list $pad_buffer $root_buffer]
+
+# Feed far branch roots through trunk stages of their own
+# The SRAM port gates and the ring clock multiplexer stand beside their
+# macros, up to 900 um from the east tap. Each root over a quarter stage from
+# its tap gets a driver at the tap and repeaters on the way, so that the tap
+# drives only short wires.
+set feeds 0
+foreach region [dict keys $tap_loads] {
+  set tap_location [dict get $taps $region]
+  set tap_net [[[dict get $tap_buffers $region] findITerm X] getNet]
+  foreach iterm [dict get $tap_loads $region] {
+    set location [iterm_location $iterm]
+    if {[path_length $tap_location $location] < $stage_length / 4} continue
+    set load [add_repeaters $iterm $tap_location $location clk_feed_$feeds]
+    insert_driver $tap_net [sta_pin $load] sg13g2_buf_16 $tap_location clk_feed_$feeds
+    incr feeds
+  }
+}
+puts "trunk built, $feeds far branch roots fed from their taps"
+
+# Build trunks from the in_clk and ring_clk pads to their multiplexers
+# Each starts on the core's edge in front of its pad and ends on an
+# sg13g2_buf_4 beside its multiplexer, whose output slew follows its input's.
+foreach iterm $muxes {
+  set input [[$iterm getInst] findITerm A0]
+  set pad_output [[$input getNet] getFirstOutput]
+  set pad_box [[$pad_output getInst] getBBox]
+  set start [list \
+    [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2.0, [$core xMin] + 4000), [$core xMax] - 4000) / $dbu}] \
+    [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2.0, [$core yMin] + 4000), [$core yMax] - 4000) / $dbu}]]
+  set name [regsub {^u_pad_[a-z]+_} [[$pad_output getInst] getName] {}]
+  set mux_buffer [insert_driver [$input getNet] [sta_pin $input] sg13g2_buf_4 [iterm_location $input] clk_${name}_mux]
+  set load [add_repeaters [$mux_buffer findITerm A] $start [iterm_location $input] clk_${name}_trunk]
+  set root_buffer [insert_driver [$input getNet] [sta_pin $load] sg13g2_buf_16 $start clk_${name}_root]
+  set pad_buffer [insert_driver [$input getNet] [sta_pin [$root_buffer findITerm A]] sg13g2_buf_2 $start clk_${name}_pad]
+  lappend pairs [list $pad_buffer $root_buffer]
+  puts [format "  %s trunk from %.0f %.0f um" $name {*}$start]
+}
 
 # Build the leaf trees below the taps
-# Leaves take at most 8 sinks, the kit's fanout limit, on the smallest
-# buffer that meets the slew limit at slow. The trees carry no non-default
-# rule, because repair_timing stops on one later (ODB-0445).
+# Leaves take at most 8 sinks, the kit's fanout limit, on sg13g2_buf_8, the
+# smallest buffer that the tree builder finds within the slew limit at slow
+# for a cluster 60 um across. The levels above them span up to 900 um in the
+# east region and take sg13g2_buf_16, since sg13g2_buf_8 left nets of 500 to
+# 960 um at 0.15 to 0.21 ns. The trees carry no non-default rule, because
+# repair_timing stops on one later (ODB-0445).
 set leaf_nets {}
 foreach region [dict keys $clones] {
   lappend leaf_nets [[lindex [dict get $clones $region] 1] getName]
@@ -315,13 +422,66 @@ foreach region [dict keys $ungated_roots] {
   lappend leaf_nets [[[[dict get $ungated_roots $region] findITerm X] getNet] getName]
 }
 foreach mux $muxes {
-  lappend leaf_nets [[[[$mux getInst] findITerm X] getNet] getName]
+  set output_net [[[$mux getInst] findITerm X] getNet]
+  set pins {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sta_pin $iterm]
+    }
+  }
+  set root_buffer [insert_driver $output_net $pins sg13g2_buf_2 [iterm_location $mux] clk_[[[$mux getInst] getMaster] getName]_root]
+  lappend pairs [list [$mux getInst] $root_buffer]
+  lappend leaf_nets [[[$root_buffer findITerm X] getNet] getName]
 }
 puts "leaf trees on $leaf_nets"
-clock_tree_synthesis -clk_nets $leaf_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr none \
   -dont_use_dummy_load
 puts "leaf trees built"
+
+# Put each weak driver's buffer back beside it
+# The tree builder moves the buffer that drives a tree's net to the tree's
+# root, up to 180 um from a gate clone, whose output then missed the slew
+# limit. Each buffer goes back to its driver and the legalizer puts it on the
+# nearest free site.
+foreach pair $pairs {
+  lassign $pair driver buffer
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# Split tree nets over the kit's fanout limit
+# The tree builder drives up to 16 leaf clusters from the root of a small
+# tree. Their loads go to buffers of at most 8 each, in order along x.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [iterm_location $iterm] 0] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -real -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item [lrange $loads $first [expr {$first + $size - 1}]] {
+      set iterm [lindex $item 1]
+      lappend pins [sta_pin $iterm]
+      lassign [iterm_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    insert_driver $net $pins sg13g2_buf_16 [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] clk_split_$split
+    incr split
+  }
+}
+puts "tree nets split with $split buffers"
 
 # Legalize the tree and time it
 set_placement_padding -global -left 1 -right 1
@@ -413,6 +573,32 @@ foreach branch $branches {
   puts [format "  %-44s from %.3f to %.3f ns with %d buffers (target %.3f)" $name $start $now $stages $target]
 }
 puts "branches delayed with $padding buffers"
+
+# Mark every net of the tree as a clock net
+# The router and the checks find the tree by this type, and the nets from the
+# pad and into the SRAM port gates' macros were left as signals.
+set frontier [list $pad_net]
+set marked 0
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr marked
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^sg13g2_(buf|inv|dlygate|mux|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier [lsort -unique $next]
+}
+puts "$marked more nets marked as clock nets"
 
 # Legalize the delay buffers
 detailed_placement
@@ -538,17 +724,21 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock network power at slow, free-running: %.2f mW" [expr {$clock_power * 1000}]]
 
-# Report clock slew over 150 ps
-set_max_transition 0.15 -clock_path [all_clocks]
-report_check_types -max_slew -violators > $reports/8_clock_slew.rpt
+# Count clock pins over 150 ps at either corner
 set clock_slew_pins 0
-foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*VIOLATED} [exec cat $reports/8_clock_slew.rpt]] {
-  set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-    incr clock_slew_pins
+set worst_slew 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [sta_pin $iterm] slew_max]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$slew > 0.15} {
+      incr clock_slew_pins
+    }
   }
 }
-puts "clock pins over 150 ps: $clock_slew_pins"
+puts [format "clock pins over 150 ps: %d, worst %.3f ns" $clock_slew_pins $worst_slew]
 
 # Report the port registers against their clock's mean
 puts "port registers"
