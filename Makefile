@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/brc_chip.toml
 FLOW := $(MAKE) -f flow/Makefile BAND_LINES=$(BAND_LINES) THREADS=$(THREADS)
 
 .PHONY: ci model-test cases unit bench coverage mutants xcheck synth place check-floorplan early final views pinout \
-  check-pinout frozen-start handoff picture signoff clean
+  check-pinout frozen-start handoff picture clock-picture clock-inventory signoff clean
 
 # checks run on every landing
 ci: model-test unit bench coverage xcheck place check-floorplan early
@@ -84,6 +84,19 @@ picture:
 	mkdir -p build/picture
 	CHECK_ODB=build/flow/final.odb PICTURE_DUMP=build/picture/dump.txt openroad -exit scripts/layout_picture.tcl
 	PICTURE_DUMP=build/picture/dump.txt PICTURE_OUTPUT=doc/layout.png "$$PYTHON_EXE" scripts/layout_picture.py
+
+# clock tree picture from the final database
+clock-picture:
+	mkdir -p build/picture
+	CHECK_ODB=build/flow/final.odb PICTURE_DUMP=build/picture/clock_dump.txt openroad -exit scripts/clock_picture.tcl
+	PICTURE_DUMP=build/picture/clock_dump.txt PICTURE_OUTPUT=doc/clock_tree.png "$$PYTHON_EXE" scripts/clock_picture.py
+
+# clock tree levels, cells and wire of the final database
+# A crash while reading the database ends openroad without a FAIL line, so one
+# is added on any failure.
+clock-inventory:
+	CHECK_ODB=build/flow/final.odb openroad -exit scripts/clock_inventory.tcl || \
+	  { status=$$?; echo "FAIL clock_inventory: openroad ended with status $$status"; exit 1; }
 
 handoff: views
 	HANDOFF_RUN="$(RUN_NAME)" scripts/handoff.sh build/flow

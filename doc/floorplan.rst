@@ -95,19 +95,307 @@ cells at the four corners and a 70 um bond pad in front of each pad.
 Clocks
 ------
 
-``clk`` enters at the south pad and its tree is built from the south, around
-the band-buffer column. The tree clusters at most eight sinks on a leaf,
-because the kit's fanout limit of 8 applies to clock nets too. Each macro's
-clock may arrive at most about 0.9 ns after its read register's clock,
-because the 1024x32 macro's 7.48 ns clock-to-output, 5% OCV, 0.3 ns of
-uncertainty and a scan flip-flop's setup leave that much of the 9.43 ns
-period; the tree places every macro clock 0.3 to 0.7 ns ahead of its read
-registers instead (run 3). ``in_clk`` and ``ring_clk`` have trees of their
-own, and the registers at every port lie within 35 ps of their clock's mean
-arrival. ``clk_div2`` is defined on the divider's clock buffer and
-``out_clk`` on its pad. The output data leave through matched pads, so hold
-at the fast corner needs about 0.7 ns of delay on the data side; three delay
+``clk`` enters at the south pad. ``in_clk`` and ``ring_clk`` have trees of
+their own behind their clock multiplexers, which ``test_mode`` switches to
+``clk`` in ``shift``. ``clk_div2`` is defined on the divider's clock buffer and
+``out_clk`` on its pad. The output data leave through matched pads, so hold at
+the fast corner needs about 0.7 ns of delay on the data side, and three delay
 cells stand ahead of each output pad.
+
+Clock tree
+----------
+
+The ``clk`` tree is a trunk from the pad to one tap in each region, a clone of
+the datapath clock gate beside each tap, and leaf trees below the taps.
+``flow/scripts/clock_tree.tcl`` builds it on the placed database and finds
+every object by query. The tree builder only builds the leaf trees; the trunk,
+the clones and the branch delays are placed by the script. The figures in this
+section are the tree stage's own, on placement estimates at slow, from run 15
+(the release run of release 1.2), whose placement is run 13's. Figures of the
+routed tree are in the run's record.
+
+Regions and taps
+~~~~~~~~~~~~~~~~
+
+The band-buffer column splits the core. Its x extent, and the bottom and top
+of its lowest and highest macro, give five regions (``clock_regions.tcl``).
+The column's registers lie in its two pin channels, so the column has a tap in
+each. A tap stands at the centre of its region's sinks, moved off a macro
+where the centre falls on one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Region
+     - Gated registers
+     - Ungated registers
+     - Tap (um)
+   * - west
+     - west of the column
+     - 2,232
+     - 119
+     - 874, 1485
+   * - column_south
+     - column, channel of macros 0 and 1
+     - 245
+     - 119
+     - 1536, 1031
+   * - column_north
+     - column, channel of macros 2 and 3
+     - 201
+     - 134
+     - 1533, 1848
+   * - east
+     - east of the column
+     - 3,016
+     - 414
+     - 2267, 1556
+   * - north
+     - above the column
+     - 309
+     - 0
+     - 1784, 2359
+   * - south
+     - below the column
+     - 511
+     - 0
+     - 1408, 532
+
+Trunk
+~~~~~
+
+The trunk is a fishbone of ``sg13g2_buf_16``. A root on the core's south edge
+in front of the pad drives a hub in the column's south pin channel (the
+channel nearest the core's centre, since the gap between the macro backs at
+the centre is full of logic), and the hub drives one spoke to each tap. A
+spoke runs along the channel first and then turns, so that its repeaters
+stand in channels and regions rather than on macros. The pad's output is
+weak, so an ``sg13g2_buf_2`` beside the root takes it.
+
+A stage is cut at 700 um. The clock slew limit of 150 ps must hold at slow,
+where the fitted clock wire has 0.884 ohm and 0.178 fF a micron
+(``layer_rc.tcl``). On that wire a 700 um stage holds 0.125 pF, well under
+the 0.33 pF at which an ``sg13g2_buf_16`` reaches 150 ps at slow, so the
+wire's resistance binds first: its Elmore delay grows with the square of the
+length. The stages of run 15 read, at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Length (um)
+     - Slew at its load (ns)
+   * - root to hub
+     - 673
+     - 0.106
+   * - hub to the column_north tap (one stage, its repeater moved into the
+       north channel by the legalizer)
+     - 777
+     - 0.126
+   * - spokes to the west, east, north and south taps, 2 or 3 stages each
+     - 311 to 756
+     - 0.054 to 0.123
+
+The trunk is routed like every other clock net, on Metal2 to Metal5. It
+carries no non-default rule, because the later timing repair stops on a net
+that has one (ODB-0445).
+
+Each SRAM port gate and clock multiplexer that lies over a quarter stage from
+its tap gets a trunk stage of its own from the tap (seven in run 15), so that
+a tap drives only short wires. ``in_clk`` and ``ring_clk`` get trunks of the
+same kind from their pads to their multiplexers.
+
+Leaf trees
+~~~~~~~~~~
+
+Below each tap the tree builder clusters at most 8 sinks, the kit's fanout
+limit, within 60 um, on ``sg13g2_buf_8``. The levels above the clusters span
+up to 900 um in the east region and use ``sg13g2_buf_16``: with
+``sg13g2_buf_8`` there, nets of 500 to 960 um read 0.15 to 0.21 ns at slow.
+Where the builder drives more than 8 clusters from one root, the stage splits
+the net (4 buffers in run 15). A clone's and a multiplexer's output is too
+weak for an ``sg13g2_buf_16``, so each drives its tree through an
+``sg13g2_buf_4`` (``sg13g2_buf_2`` after a multiplexer) kept beside it.
+
+Run 15's tree has 1,008 ``sg13g2_buf_8``, 437 ``sg13g2_buf_16``, 115
+``sg13g2_buf_2`` delay buffers and 12 ``sg13g2_buf_4``, and its registers lie
+12 to 19 cells from the pad.
+
+Datapath gate clones
+~~~~~~~~~~~~~~~~~~~~
+
+BIST clocks the macros while the datapath gate is stopped, so the SRAM port
+gates and collars hang on the ungated clock and every macro path runs between
+the gated and the ungated tree. The datapath gate is therefore cloned once for
+each tap, beside it, and each clone takes the gate's enable and test enable,
+so the datapath clock stops and starts on the same edges everywhere. The
+region with the most gated registers (east) keeps the gate itself
+(``u_core.u_datapath_clock_gate.gate_cell``); the others get
+``u_core.u_datapath_clock_gate.gate_cell_<tap>``. Only the depth below a tap
+is then unshared between a gated and an ungated register.
+
+Branch delays
+~~~~~~~~~~~~~
+
+Each tap feeds its branch roots: the clone, the root of the ungated
+registers, and the SRAM port gates and clock multiplexers of its region. Once
+the leaf trees are built, the stage reads the mean register arrival of every
+branch at slow and delays each root with ``sg13g2_buf_2`` stages, one at a
+time, until the branch lands within 0.05 ns of its target. A register branch
+aims at the latest register branch's mean (2.791 ns in run 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Mean before delays (ns)
+     - Delay buffers
+     - Min, mean, max after (ns)
+   * - gated west
+     - 2,232
+     - 2.697
+     - 1
+     - 2.666, 2.808, 2.863
+   * - gated east
+     - 3,016
+     - 2.791
+     - 0
+     - 2.632, 2.787, 2.837
+   * - gated column_south, column_north
+     - 245, 201
+     - 1.884, 2.217
+     - 9, 6
+     - 2.862 to 2.966
+   * - gated north, south
+     - 309, 511
+     - 2.487, 2.230
+     - 3, 6
+     - 2.771 to 2.884
+   * - ungated east, west
+     - 414, 119
+     - 2.394, 2.150
+     - 4, 6
+     - 2.648 to 2.876
+   * - ungated column_south, column_north
+     - 119, 134
+     - 1.791, 2.045
+     - 10, 8
+     - 2.867 to 2.939
+
+The 7,300 ``clk`` registers lie between 2.632 and 2.966 ns at slow, a spread
+of 0.334 ns, and the 17 ``clk`` port registers within 0.012 ns of the mean.
+
+SRAM port intervals
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM port's clock is set early against the mean of its read registers by
+an interval of its own. An early clock gives the read path time and shortens
+the hold fixing on the SRAM inputs, and it takes the same time from the paths
+into the SRAM. The stage reads, on ideal clocks before the tree, each port's
+worst read slack and worst input setup slack at slow, and sets the interval
+to half their difference, so that both end with the same margin, at most
+0.7 ns. The cap keeps each port's feed on its region's tap: the tap leads the
+registers by about the depth of a leaf tree, and 0.7 ns already gives every
+read path 1.5 ns or more. The decoder's state SRAM gets no interval, because
+the decoder selects the next state address at the end of its second loop
+cycle and the SRAM reads it on the next edge, so an early clock would shorten
+the context loop's path by the whole interval.
+
+The kit's SRAM Liberty gives, at a 0.06 ns clock slew and a 10 fF load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock to output, slow / fast (ns)
+     - Worst address hold, slow / fast (ns)
+   * - 1024x64 (band buffer)
+     - 7.33 / 2.69
+     - 1.38 / 0.64
+   * - 2P 512x16 (decoder and base states)
+     - 6.40 / 2.34
+     - 1.38 / 0.64
+   * - 2P 1024x32 (differential states)
+     - 7.46 / 2.74
+     - 1.38 / 0.64
+   * - 512x32 (prediction table)
+     - 6.43 / 2.36
+     - 1.38 / 0.64
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Read slack (ns)
+     - Input slack (ns)
+     - Planned interval (ns)
+     - Interval at the tree stage (ns)
+   * - band buffer 0 to 3, A
+     - 0.846 to 0.972
+     - 7.530 to 7.639
+     - -0.700
+     - -0.695 to -0.760
+   * - base state A
+     - 1.983
+     - 7.348
+     - -0.700
+     - -0.631
+   * - base state B (write)
+     - 1.945
+     - 7.660
+     - -0.700
+     - no read registers
+   * - differential state A
+     - 0.885
+     - 6.869
+     - -0.700
+     - -0.634
+   * - differential state B (write)
+     - 0.843
+     - 7.756
+     - -0.700
+     - no read registers
+   * - prediction table A
+     - 1.905
+     - 6.777
+     - -0.700
+     - -0.680
+   * - decoder state A and B
+     - 1.511, 1.944
+     - 4.428, 7.064
+     - 0
+     - at the registers' mean (2.825 and 2.933 ns)
+
+A read register is one that an output pin reaches through buffers alone; the
+decoder's outputs and the write ports' outputs reach none.
+
+Port registers and clock multiplexers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port registers are leaves of their region's tree, so the balanced tree
+holds them at their clock's mean, and the timing ECO adds no clock-pin delay
+buffer for them unless one of them lies over 0.10 ns early on the routes.
+
+Each clock multiplexer is moved to the centre of its registers (the placer
+left the ring clock's 750 um from them). Its ``clk`` input is fed early by the
+delay of the multiplexer and its own tree, read from its own clock's arrival
+in ``func``, so that in ``shift`` the registers behind it land with the other
+``clk`` registers: 2.783 ns (ring) and 2.758 ns (input port) against the
+2.791 ns target in run 15.
+
+Area and power
+~~~~~~~~~~~~~~
+
+The tree's area was projected from run 13's database before the release run.
+Run 13's final layout has 2,375 clock repeaters of 99,921 um2. Run 15's tree
+stage has 1,572 of 44,816 um2, so the tree gives back 55,105 um2, 1.10 points
+of the 5.029 mm2 core, which projects run 13's 52.79% to 51.69% before any
+change in hold buffers. That is within one point of 52%, so the release went
+on; no cell is added to hold the figure. On placement estimates at slow, with
+every clock free-running, the clock network draws 20.28 mW at run 15's tree
+stage against 37.92 mW at run 13's.
 
 Power
 -----
