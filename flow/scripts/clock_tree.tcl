@@ -429,7 +429,7 @@ foreach mux $muxes {
       lappend pins [sta_pin $iterm]
     }
   }
-  set root_buffer [insert_driver $output_net $pins sg13g2_buf_2 [iterm_location $mux] clk_[[[$mux getInst] getMaster] getName]_root]
+  set root_buffer [insert_driver $output_net $pins sg13g2_buf_2 [iterm_location $mux] clk_[string map {. _} [$output_net getName]]]
   lappend pairs [list [$mux getInst] $root_buffer]
   lappend leaf_nets [[[$root_buffer findITerm X] getNet] getName]
 }
