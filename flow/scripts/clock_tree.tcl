@@ -121,14 +121,16 @@ foreach iterm [$pad_net getITerms] {
 }
 
 # Find the nearest point off the macros
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - 1}] [expr {[$box yMin] / double($dbu) - 1}] \
+    [expr {[$box xMax] / double($dbu) + 1}] [expr {[$box yMax] / double($dbu) + 1}]]
+}
 proc off_macros {x y} {
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] / double($::dbu) - 1}]
-    set x1 [expr {[$box xMax] / double($::dbu) + 1}]
-    set y0 [expr {[$box yMin] / double($::dbu) - 1}]
-    set y1 [expr {[$box yMax] / double($::dbu) + 1}]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
     if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
     set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
       [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
@@ -289,67 +291,107 @@ foreach region [dict keys $tap_loads] {
   dict set tap_buffers $region [insert_driver $pad_net $pins sg13g2_buf_16 [dict get $taps $region] clk_tap_$region]
 }
 
-# Build the trunk from the pad to a hub in the column
+# Build the trunk from the pad to a hub below the column
 # A 760 um stage of sg13g2_buf_16 reads 0.124 ns at slow on the fitted clock
 # wire, whose resistance binds before its capacitance does, so stages are cut
-# at 700 um to stay under the 150 ps clock slew limit. Spokes leave the
-# hub along its pin channel and then turn, so their repeaters stand in
-# channels and regions rather than on macros.
+# at 700 um to stay under the 150 ps clock slew limit.
 set stage_length 700.0
-proc path_point {from to distance} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set run_x [expr {abs($x1 - $x0)}]
-  if {$distance <= $run_x} {
-    return [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y0]
+
+# Measure and walk a path of corner points
+proc path_length {points} {
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
   }
-  set distance [expr {$distance - $run_x}]
-  return [list $x1 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+  return $length
 }
-proc path_length {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+proc path_point {points distance} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $run && $run > 0} {
+      set part [expr {$distance / $run}]
+      return [list [expr {$x0 + ($x1 - $x0) * $part}] [expr {$y0 + ($y1 - $y0) * $part}]]
+    }
+    set distance [expr {$distance - $run}]
+  }
+  return [lindex $points end]
 }
 proc on_macro {x y} {
   return [expr {[off_macros $x $y] ne [list $x $y]}]
+}
+proc over_macros {points} {
+  set over 0.0
+  set length [path_length $points]
+  for {set distance 0.0} {$distance <= $length} {set distance [expr {$distance + 5.0}]} {
+    if {[on_macro {*}[path_point $points $distance]]} {
+      set over [expr {$over + 5.0}]
+    }
+  }
+  return $over
+}
+
+# Choose each path round the macros
+# The macros take every layer but Metal5, which runs east to west, so a wire
+# laid north to south over the column is routed round it: run 15's first
+# start had its trunk cross the column and read up to 0.33 ns there at slow.
+# A path is the shortest of an L either way and a detour through a corridor
+# 40 um beside the column that crosses the least macro.
+set west_corridor [expr {[dict get $bounds column_west] - 40}]
+set east_corridor [expr {[dict get $bounds column_east] + 40}]
+proc choose_path {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set candidates [list [list $from [list $x1 $y0] $to] [list $from [list $x0 $y1] $to]]
+  foreach x [list $::west_corridor $::east_corridor] {
+    lappend candidates [list $from [list $x $y0] [list $x $y1] $to]
+  }
+  set best {}
+  foreach path $candidates {
+    set score [list [over_macros $path] [path_length $path]]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
+        ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+      set best [list {*}$score $path]
+    }
+  }
+  return [lindex $best 2]
 }
 
 # Cut a trunk wire into stages, from its load back to its driver
 # A repeater that would fall on a macro slides back along the path to the
 # first free point.
-proc add_repeaters {load from to prefix} {
-  set length [path_length $from $to]
+proc add_repeaters {load points prefix} {
+  set length [path_length $points]
   set count [expr {int(ceil($length / $::stage_length)) - 1}]
-  set added 0
   for {set index $count} {$index >= 1} {incr index -1} {
     set distance [expr {$length * $index / ($count + 1)}]
-    lassign [path_point $from $to $distance] x y
+    lassign [path_point $points $distance] x y
     while {[on_macro $x $y] && $distance > 0} {
       set distance [expr {$distance - 5.0}]
-      lassign [path_point $from $to $distance] x y
+      lassign [path_point $points $distance] x y
     }
     set repeater [insert_driver [$load getNet] [sta_pin $load] sg13g2_buf_16 [list $x $y] ${prefix}_$index]
     set load [$repeater findITerm A]
-    incr added
   }
   return $load
 }
-# Put the hub in the pin channel nearest the core's centre
-# The gap between the macro backs at the centre is full of logic.
-set centre_y [expr {([$core yMin] + [$core yMax]) / (2.0 * $dbu)}]
-set hub_y [lindex [lsort -real -command {apply {{a b} {
-  expr {abs($a - $::centre_y) < abs($b - $::centre_y) ? -1 : 1}
-}}} [column_channels $block]] 0]
-set hub [list [expr {([$core xMin] + [$core xMax]) / (2.0 * $dbu)}] $hub_y]
+
+# Put the hub in the south strip, below the column
+set hub [list [expr {([$core xMin] + [$core xMax]) / (2.0 * $dbu)}] \
+  [expr {([$core yMin] / double($dbu) + [dict get $bounds south_edge]) / 2.0}]]
 puts [format "clock hub at %.0f %.0f um" {*}$hub]
 
 # Drive each spoke from the hub
 foreach region [dict keys $tap_loads] {
   set tap_input [[dict get $tap_buffers $region] findITerm A]
   set tap_location [dict get $taps $region]
-  if {[path_length $hub $tap_location] < $stage_length / 4} continue
-  set load [add_repeaters $tap_input $hub $tap_location clk_spoke_$region]
+  if {[path_length [list $hub $tap_location]] < $stage_length / 4} continue
+  set path [choose_path $hub $tap_location]
+  puts [format "  spoke to %s: %.0f um, %.0f um over macros" $region [path_length $path] [over_macros $path]]
+  set load [add_repeaters $tap_input $path clk_spoke_$region]
   insert_driver $pad_net [sta_pin $load] sg13g2_buf_16 $hub clk_spoke_$region
 }
 
@@ -364,7 +406,7 @@ foreach iterm [$pad_net getITerms] {
 set hub_buffer [insert_driver $pad_net $hub_loads sg13g2_buf_16 $hub clk_hub]
 lassign [$pad_inst getLocation] pad_x pad_y
 set root [list [expr {$pad_x / double($dbu) + 40}] [expr {[$core yMin] / double($dbu) + 4}]]
-set load [add_repeaters [$hub_buffer findITerm A] $root $hub clk_trunk]
+set load [add_repeaters [$hub_buffer findITerm A] [choose_path $root $hub] clk_trunk]
 set root_buffer [insert_driver $pad_net [sta_pin $load] sg13g2_buf_16 $root clk_root]
 set pad_buffer [insert_driver $pad_net [sta_pin [$root_buffer findITerm A]] sg13g2_buf_2 $root clk_pad]
 lappend pairs [list $pad_buffer $root_buffer]
@@ -380,8 +422,8 @@ foreach region [dict keys $tap_loads] {
   set tap_net [[[dict get $tap_buffers $region] findITerm X] getNet]
   foreach iterm [dict get $tap_loads $region] {
     set location [iterm_location $iterm]
-    if {[path_length $tap_location $location] < $stage_length / 4} continue
-    set load [add_repeaters $iterm $tap_location $location clk_feed_$feeds]
+    if {[path_length [list $tap_location $location]] < $stage_length / 4} continue
+    set load [add_repeaters $iterm [choose_path $tap_location $location] clk_feed_$feeds]
     insert_driver $tap_net [sta_pin $load] sg13g2_buf_16 $tap_location clk_feed_$feeds
     incr feeds
   }
@@ -400,11 +442,13 @@ foreach iterm $muxes {
     [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2.0, [$core yMin] + 4000), [$core yMax] - 4000) / $dbu}]]
   set name [regsub {^u_pad_[a-z]+_} [[$pad_output getInst] getName] {}]
   set mux_buffer [insert_driver [$input getNet] [sta_pin $input] sg13g2_buf_4 [iterm_location $input] clk_${name}_mux]
-  set load [add_repeaters [$mux_buffer findITerm A] $start [iterm_location $input] clk_${name}_trunk]
+  set path [choose_path $start [iterm_location $input]]
+  set load [add_repeaters [$mux_buffer findITerm A] $path clk_${name}_trunk]
   set root_buffer [insert_driver [$input getNet] [sta_pin $load] sg13g2_buf_16 $start clk_${name}_root]
   set pad_buffer [insert_driver [$input getNet] [sta_pin [$root_buffer findITerm A]] sg13g2_buf_2 $start clk_${name}_pad]
   lappend pairs [list $pad_buffer $root_buffer]
-  puts [format "  %s trunk from %.0f %.0f um" $name {*}$start]
+  puts [format "  %s trunk from %.0f %.0f um, %.0f um, %.0f um over macros" $name {*}$start [path_length $path] \
+    [over_macros $path]]
 }
 
 # Build the leaf trees below the taps
