@@ -136,7 +136,10 @@ set clk_registers [dict get $members clk,register]
 # Mark the clk registers behind a datapath clock gate
 # The network is followed forward from each gate's output to the clock pins.
 set gates [get_cells -quiet -hierarchical *u_datapath_clock_gate.gate_cell*]
-puts "datapath clock gates: [lsort [get_full_name $gates]]"
+if {[llength $gates] == 0} {
+  stop "no datapath clock gate found"
+}
+puts "datapath clock gates: [lsort [lmap gate $gates {get_full_name $gate}]]"
 set queue {}
 foreach gate $gates {
   foreach pin [get_pins -of_objects $gate -filter "direction == output"] {
