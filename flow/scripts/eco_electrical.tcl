@@ -343,6 +343,60 @@ foreach pin $slew_pins {
 }
 puts "upsized $upsized cells, inserted $buffered buffers"
 
+# Split the clock nets that read over 150 ps at slow
+# The tree stage meets the clock slew limit on placement estimates, but on
+# run 15's routes an upper net of the east region's gated tree, routed round
+# an SRAM, and a stage of the ring clock's trunk read 0.151 to 0.161 ns at
+# slow. Each clock net with a load over the limit on this stage's extraction
+# gets an sg13g2_buf_16 that takes every load. On a trunk stage, with one
+# load, it stands halfway along, so that each wire is half as long; on a tree
+# net it stands at the centre of the loads, so that the driver sees one light
+# load at the end of its long wire (the east tree's net runs round an SRAM,
+# whose middle is no place for a buffer). Nets driven by a pad are left to
+# the tree stage.
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
+  set loads {}
+  set worst 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lappend loads $pin
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {$worst <= 0.15 || [llength $loads] == 0} continue
+  set x [expr {round($sum_x / [llength $loads])}]
+  set y [expr {round($sum_y / [llength $loads])}]
+  if {[llength $loads] == 1} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {round(($driver_x + $x) / 2)}]
+    set y [expr {round(($driver_y + $y) / 2)}]
+  }
+  set buffer_name eco_clock_buf_$clock_buffers
+  if {[llength $loads] > 1} {
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name
+  }
+  set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+  $new_net setSigType CLOCK
+  set buffer [[$new_net getFirstOutput] getInst]
+  puts [format "split clock net %s, %d loads, worst %.3f ns, with %s" [$net getName] [llength $loads] $worst [$buffer getName]]
+  place_near $buffer $x $y
+  incr clock_buffers
+}
+puts "split $clock_buffers clock nets"
+
 
 # Legalize, route and put the decap back
 eco_end $reports 13_eco_electrical
