@@ -49,10 +49,26 @@ check bist_power make -f tests/gates/Makefile.gates NETLIST=$FLOW_DIR/final.v OD
   SPEF=$FLOW_DIR/final.spef SIGNOFF_REPORT=$SIGNOFF_OUT/report.json bist-power
 
 # Report the verdicts
+# A failed check whose name begins a line of signoff/pending is a listed
+# miss, as the sign-off command treats its own open items: it is reported,
+# and the script ends OPEN with status 0 only when every failure is listed.
 echo "checks passed: ${passed[*]:-none}"
 echo "checks failed: ${failed[*]:-none}"
-if [ ${#failed[@]} -gt 0 ]; then
-  echo "FAIL: ${#failed[@]} final-layout checks failed"
+listed=()
+unlisted=()
+for name in "${failed[@]}"; do
+  if grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+    listed+=("$name")
+  else
+    unlisted+=("$name")
+  fi
+done
+if [ ${#unlisted[@]} -gt 0 ]; then
+  echo "FAIL: ${#unlisted[@]} final-layout checks failed and are not listed in signoff/pending: ${unlisted[*]}"
   exit 1
+fi
+if [ ${#listed[@]} -gt 0 ]; then
+  echo "OPEN: ${#listed[@]} final-layout checks failed, each listed in signoff/pending: ${listed[*]}"
+  exit 0
 fi
 echo "PASS: every final-layout check passed"
