@@ -11,8 +11,8 @@ power of the run, taken from the simulated activity of every cell pin.
 Netlist and models
 ------------------
 
-The runs below are on the final netlist of run 13, the release run of
-release 1.1, which
+The runs below are on the final netlist of run 15, the release run of
+release 1.2, which
 the flow writes from the routed, filled and extracted database, at
 ``BAND_LINES`` = 24 with four band-buffer macros. They ran as part of
 ``make signoff`` (``scripts/signoff_checks.sh``). The netlist holds the
@@ -27,13 +27,12 @@ the ``test_mode`` gates at each scan end.
    * - Item
      - Value
    * - Netlist
-     - ``build/flow/final.v`` of run 13, the release run of release 1.1 (MD5
-       ``cd0cf2a7927ad0f4425adeb2fb00a28e``), 319,879 instances, 7,708
-       flip-flops
+     - ``build/flow/final.v`` of run 15, the release run of release 1.2 (MD5
+       ``773ac8b35586841980f777e602ce9448``), 7,708 flip-flops
    * - Database
-     - ``build/flow/final.odb`` of run 13 (MD5 ``27601aa9cf531eeca28e84a856e3228b``)
+     - ``build/flow/final.odb`` of run 15 (MD5 ``31f6c1522db7c57d4ad51b7478ba7cd5``)
    * - Parasitics
-     - ``build/flow/final.spef`` of run 13 (MD5 ``31fdadc36d8f9ae8cf69ad23e441185b``)
+     - ``build/flow/final.spef`` of run 15 (MD5 ``ce62ffa24742c917b4ff81e180c2df7f``)
    * - Standard cells
      - functions from the PDK's typical Liberty, converted by
        ``tests/gates/make_netlist_models.sh``, zero delay
@@ -250,8 +249,8 @@ netlist differ in their instance count. It then reads ``power_mw`` and
 ``build/signoff/brc_chip/report.json``) and fails if the highest group draws
 more than the workload.
 
-Every window annotated 211,218 of 211,218 pins. Power is in mW, with the
-extracted parasitics of run 13's final layout, from the check that
+Every window annotated 204,779 of 204,779 pins. Power is in mW, with the
+extracted parasitics of run 15's final layout, from the check that
 ``make signoff`` ran.
 
 .. list-table::
@@ -266,42 +265,42 @@ extracted parasitics of run 13's final layout, from the check that
      - Total
      - SRAM share
    * - Group 1
-     - 4.523
-     - 1.288
-     - 9.723
+     - 4.545
+     - 1.072
+     - 6.761
      - 21.479
-     - 6.582
-     - 43.596
-     - 49.3%
+     - 6.579
+     - 40.435
+     - 53.1%
    * - Group 2
-     - 4.525
-     - 1.268
-     - 9.723
+     - 4.544
+     - 1.073
+     - 6.761
      - 21.479
-     - 6.573
-     - 43.569
-     - 49.3%
+     - 6.570
+     - 40.427
+     - 53.1%
    * - Group 3
-     - 4.566
-     - 1.266
-     - 10.020
+     - 4.588
+     - 1.053
+     - 6.778
      - 8.911
-     - 6.573
-     - 31.337
-     - 28.4%
+     - 6.570
+     - 27.900
+     - 31.9%
    * - Whole hold
-     - 4.456
-     - 1.276
-     - 9.825
+     - 4.477
+     - 1.067
+     - 6.768
      - 6.173
-     - 6.576
-     - 28.304
-     - 21.8%
+     - 6.573
+     - 25.056
+     - 24.6%
 
-The datapath clock gate closes for the whole hold, so the clock tree draws
-9.7 mW where it drew 45 mW in run 7 (9.3 mW in run 11, whose tree had none of
-the func ECO's 49 clock-pin delay buffers), and the flip-flops 4.5 mW where they drew
-33 mW. The pads still draw 6.6 mW, mostly for ``out_clk``, which keeps
+The datapath clock gates close for the whole hold, so the clock tree draws
+6.8 mW where it drew 45 mW in run 7 (9.7 mW in run 13, whose default tree
+had 2,389 clock cells against run 15's 1,582), and the flip-flops 4.5 mW
+where they drew 33 mW. The pads still draw 6.6 mW, mostly for ``out_clk``, which keeps
 running into its 10 pF load.
 
 The SRAM figures are the same as in run 7: a band-buffer macro in BIST draws
@@ -312,13 +311,16 @@ energy by the probability that MEN is high as well as by the clock's toggle
 rate, and over the whole hold both are about a third of their value within
 the macro's own group. Judge BIST power by the group windows.
 
-The comparison with the workload of run 13's whole sign-off run::
+The comparison with the workload of run 15's whole sign-off run::
 
-   bist_power: workload power 105.888 mW, of it SRAM macros 11.177 mW (from /work/rel3/build/signoff/brc_chip/report.json)
-   bist_power: group1  43.596 mW, ratio 0.41 to the workload; SRAM macros 21.479 mW, ratio 1.92
-   bist_power: group2  43.569 mW, ratio 0.41 to the workload; SRAM macros 21.479 mW, ratio 1.92
-   bist_power: group3  31.337 mW, ratio 0.30 to the workload; SRAM macros 8.911 mW, ratio 0.80
-   bist_power: PASS, the highest group (band0+band1) draws 43.596 mW, 0.41 of the workload's 105.888 mW
+   bist_power: workload power 77.831 mW, of it SRAM macros 11.175 mW (from /work/rel5/build/signoff/brc_chip/report.json)
+   bist_power: group1  40.435 mW, ratio 0.52 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group2  40.427 mW, ratio 0.52 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group3  27.900 mW, ratio 0.36 to the workload; SRAM macros 8.911 mW, ratio 0.80
+   bist_power: PASS, the highest group (band0+band1) draws 40.435 mW, 0.52 of the workload's 77.831 mW
+
+The ratio rose from run 13's 0.41 because the planned tree took 28 mW out of
+the workload's clock power and only 3 mW out of BIST's.
 
 In run 7, before the clock gate, the same comparison failed on the figures::
 
@@ -361,7 +363,7 @@ Not shown
 ---------
 
 The runs check function without delays, so they say nothing about timing in
-the ``bist`` mode, which the sign-off run judges (setup +0.043 ns and hold
-+0.059 ns in run 13). The power is a zero-delay estimate without glitches, at
+the ``bist`` mode, which the sign-off run judges (setup +0.060 ns and hold
++0.052 ns in run 15). The power is a zero-delay estimate without glitches, at
 the typical corner, and it rests on the typical Liberty of the SRAMs, so it
 is an estimate.

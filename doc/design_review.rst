@@ -344,8 +344,10 @@ release 1.2 against run 13's tree and database.
        removes more, which could take run 13's 52.79% under 51%.
      - medium
      - The tree's area is projected from run 13's database before the release
-       run. No cell is added to hold the figure.
-     - the routed utilization check of the release run
+       run (51.70%, the tree alone). No cell is added to hold the figure.
+     - the routed utilization check of the release run: run 15 reads 50.94%,
+       since the hold buffers fell by a further 0.43 point, and the miss is
+       listed in ``signoff/pending``
    * - E5
      - With the multiplexer's ``clk`` input at the registers' latency, the
        registers behind it clock about 0.3 ns late at fast, against about

@@ -166,12 +166,21 @@ Trunk
 ~~~~~
 
 The trunk is a fishbone of ``sg13g2_buf_16``. A root on the core's south edge
-in front of the pad drives a hub in the column's south pin channel (the
-channel nearest the core's centre, since the gap between the macro backs at
-the centre is full of logic), and the hub drives one spoke to each tap. A
-spoke runs along the channel first and then turns, so that its repeaters
-stand in channels and regions rather than on macros. The pad's output is
-weak, so an ``sg13g2_buf_2`` beside the root takes it.
+in front of the pad drives a hub in the south strip, below the column, and the
+hub drives one spoke to each tap (the south tap, 157 um away, hangs on the
+hub's own net). The pad's output is weak, so an ``sg13g2_buf_2`` beside the
+root takes it.
+
+No trunk wire crosses the column from south to north. The SRAMs take every
+layer up to Metal4, and Metal5 above them runs east to west, so a wire laid
+north to south over the column is routed round it. A first start of run 15
+had its trunk cross the column that way, from a hub in the pin channel, and
+its routed stages read up to 0.331 ns at slow. Each path of the trunk is
+therefore chosen as the shortest of an L either way and a detour through a
+corridor 40 um west or east of the column, among those that cross the least
+macro area; every path of run 15 crosses none. The column's taps are reached
+through the east corridor and along their pin channels, and the north tap
+through the same corridor.
 
 A stage is cut at 700 um. The clock slew limit of 150 ps must hold at slow,
 where the fitted clock wire has 0.884 ohm and 0.178 fF a micron
@@ -183,19 +192,34 @@ length. The stages of run 15 read, at slow:
 .. list-table::
    :header-rows: 1
 
-   * - Stage
+   * - Path
      - Length (um)
-     - Slew at its load (ns)
+     - Stages
+     - Slew at each stage's load (ns)
    * - root to hub
-     - 673
-     - 0.106
-   * - hub to the column_north tap (one stage, its repeater moved into the
-       north channel by the legalizer)
-     - 777
-     - 0.126
-   * - spokes to the west, east, north and south taps, 2 or 3 stages each
-     - 311 to 756
-     - 0.054 to 0.123
+     - 132
+     - 1
+     - 0.039
+   * - hub to the west tap
+     - 1,643
+     - 3
+     - 0.083 to 0.085
+   * - hub to the east tap
+     - 1,794
+     - 3
+     - 0.092 to 0.095
+   * - hub to the column_south tap
+     - 1,393
+     - 2
+     - 0.109 to 0.113
+   * - hub to the column_north tap
+     - 2,213
+     - 4
+     - 0.085 to 0.086
+   * - hub to the north tap
+     - 2,473
+     - 4
+     - 0.094 to 0.097
 
 The trunk is routed like every other clock net, on Metal2 to Metal5. It
 carries no non-default rule, because the later timing repair stops on a net
@@ -204,7 +228,8 @@ that has one (ODB-0445).
 Each SRAM port gate and clock multiplexer that lies over a quarter stage from
 its tap gets a trunk stage of its own from the tap (seven in run 15), so that
 a tap drives only short wires. ``in_clk`` and ``ring_clk`` get trunks of the
-same kind from their pads to their multiplexers.
+same kind from their pads to their multiplexers (478 and 3,157 um), which end
+on an ``sg13g2_buf_4`` beside the multiplexer.
 
 Leaf trees
 ~~~~~~~~~~
@@ -218,9 +243,9 @@ the net (4 buffers in run 15). A clone's and a multiplexer's output is too
 weak for an ``sg13g2_buf_16``, so each drives its tree through an
 ``sg13g2_buf_4`` (``sg13g2_buf_2`` after a multiplexer) kept beside it.
 
-Run 15's tree has 1,008 ``sg13g2_buf_8``, 437 ``sg13g2_buf_16``, 115
+Run 15's tree has 1,008 ``sg13g2_buf_8``, 443 ``sg13g2_buf_16``, 97
 ``sg13g2_buf_2`` delay buffers and 12 ``sg13g2_buf_4``, and its registers lie
-12 to 19 cells from the pad.
+13 to 19 cells from the pad.
 
 Datapath gate clones
 ~~~~~~~~~~~~~~~~~~~~
@@ -243,7 +268,7 @@ registers, and the SRAM port gates and clock multiplexers of its region. Once
 the leaf trees are built, the stage reads the mean register arrival of every
 branch at slow and delays each root with ``sg13g2_buf_2`` stages, one at a
 time, until the branch lands within 0.05 ns of its target. A register branch
-aims at the latest register branch's mean (2.791 ns in run 15).
+aims at the latest register branch's mean (2.888 ns in run 15).
 
 .. list-table::
    :header-rows: 1
@@ -255,37 +280,37 @@ aims at the latest register branch's mean (2.791 ns in run 15).
      - Min, mean, max after (ns)
    * - gated west
      - 2,232
-     - 2.697
+     - 2.797
      - 1
-     - 2.666, 2.808, 2.863
+     - 2.766, 2.908, 2.963
    * - gated east
      - 3,016
-     - 2.791
+     - 2.888
      - 0
-     - 2.632, 2.787, 2.837
+     - 2.729, 2.884, 2.934
    * - gated column_south, column_north
      - 245, 201
-     - 1.884, 2.217
-     - 9, 6
-     - 2.862 to 2.966
+     - 2.240, 2.535
+     - 6, 3
+     - 2.751 to 2.929
    * - gated north, south
      - 309, 511
-     - 2.487, 2.230
-     - 3, 6
-     - 2.771 to 2.884
+     - 2.646, 1.950
+     - 2, 9
+     - 2.823 to 2.926
    * - ungated east, west
      - 414, 119
-     - 2.394, 2.150
+     - 2.491, 2.250
      - 4, 6
-     - 2.648 to 2.876
+     - 2.745 to 2.973
    * - ungated column_south, column_north
      - 119, 134
-     - 1.791, 2.045
-     - 10, 8
-     - 2.867 to 2.939
+     - 2.142, 2.363
+     - 8, 5
+     - 2.894 to 3.001
 
-The 7,300 ``clk`` registers lie between 2.632 and 2.966 ns at slow, a spread
-of 0.334 ns, and the 17 ``clk`` port registers within 0.012 ns of the mean.
+The 7,300 ``clk`` registers lie between 2.729 and 3.001 ns at slow, a spread
+of 0.272 ns, and the 17 ``clk`` port registers within 0.019 ns of the mean.
 
 SRAM port intervals
 ~~~~~~~~~~~~~~~~~~~
@@ -336,7 +361,7 @@ The kit's SRAM Liberty gives, at a 0.06 ns clock slew and a 10 fF load:
      - 0.846 to 0.972
      - 7.530 to 7.639
      - -0.700
-     - -0.695 to -0.760
+     - -0.644 to -0.664
    * - base state A
      - 1.983
      - 7.348
@@ -351,7 +376,7 @@ The kit's SRAM Liberty gives, at a 0.06 ns clock slew and a 10 fF load:
      - 0.885
      - 6.869
      - -0.700
-     - -0.634
+     - -0.636
    * - differential state B (write)
      - 0.843
      - 7.756
@@ -361,12 +386,12 @@ The kit's SRAM Liberty gives, at a 0.06 ns clock slew and a 10 fF load:
      - 1.905
      - 6.777
      - -0.700
-     - -0.680
+     - -0.681
    * - decoder state A and B
      - 1.511, 1.944
      - 4.428, 7.064
      - 0
-     - at the registers' mean (2.825 and 2.933 ns)
+     - on the register target (2.925 and 2.922 ns)
 
 A read register is one that an output pin reaches through buffers alone; the
 decoder's outputs and the write ports' outputs reach none.
@@ -382,19 +407,19 @@ Each clock multiplexer is moved to the centre of its registers (the placer
 left the ring clock's 750 um from them). Its ``clk`` input is fed early by the
 delay of the multiplexer and its own tree, read from its own clock's arrival
 in ``func``, so that in ``shift`` the registers behind it land with the other
-``clk`` registers: 2.783 ns (ring) and 2.758 ns (input port) against the
-2.791 ns target in run 15.
+``clk`` registers: 2.880 ns (ring) and 2.858 ns (input port) against the
+2.888 ns target in run 15.
 
 Area and power
 ~~~~~~~~~~~~~~
 
 The tree's area was projected from run 13's database before the release run.
 Run 13's final layout has 2,375 clock repeaters of 99,921 um2. Run 15's tree
-stage has 1,572 of 44,816 um2, so the tree gives back 55,105 um2, 1.10 points
-of the 5.029 mm2 core, which projects run 13's 52.79% to 51.69% before any
+stage has 1,560 of 44,925 um2, so the tree gives back 54,996 um2, 1.09 points
+of the 5.029 mm2 core, which projects run 13's 52.79% to 51.70% before any
 change in hold buffers. That is within one point of 52%, so the release went
 on; no cell is added to hold the figure. On placement estimates at slow, with
-every clock free-running, the clock network draws 20.28 mW at run 15's tree
+every clock free-running, the clock network draws 20.41 mW at run 15's tree
 stage against 37.92 mW at run 13's.
 
 Power

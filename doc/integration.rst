@@ -88,7 +88,8 @@ kit's ``sg13g2_slgcp_1`` cell. ``test_mode`` opens every gate.
    * - Gated clock
      - Logic
      - Gate open
-   * - datapath clock (``u_datapath_clock_gate``)
+   * - datapath clock (``u_datapath_clock_gate``, six gate cells with one
+       enable, one beside each tap of the clock tree)
      - parser and decoder, band-buffer control, transposer, filter, both
        encoders, output merge
      - at all times except while memory BIST holds the core and the input
@@ -101,6 +102,16 @@ kit's ``sg13g2_slgcp_1`` cell. ``test_mode`` opens every gate.
 
 The input FIFO's read side, the output port, the register file and the BIST
 controller and collars run on ``clk`` itself.
+
+The ``clk`` tree is a planned trunk from the pad to six region taps, with a
+datapath gate beside each tap and leaf trees below them (``doc/floorplan.rst``,
+Clock tree). On run 15's final layout the ``clk`` registers see the clock at
+2.654 to 3.042 ns after the pad at slow (mean 2.826 ns) and 1.114 to 1.299 ns
+at fast (mean 1.204 ns), in ``func`` and ``shift`` alike. Each SRAM port's
+clock leads its read registers by about 0.6 to 0.7 ns at slow, except the
+decoder's state SRAM, whose clock lands with the registers. The hand-off
+Liberty views are written from the layout with propagated clocks, so their
+port arcs include this latency.
 
 Board connection and port timing
 --------------------------------
@@ -308,49 +319,48 @@ specification's 2% at 1.25 times the peak load.
      - Run
    * - Power, total
      - typical (1.20 V, 25 C), ``func``, workload window
-     - 105.89 mW
-     - 13
+     - 77.83 mW
+     - 15
    * - Power, clock tree
      - as above
-     - 53.50 mW
-     - 13
+     - 25.61 mW
+     - 15
    * - Power, sequential cells
      - as above
-     - 30.85 mW
-     - 13
+     - 30.77 mW
+     - 15
    * - Power, SRAM macros
      - as above
-     - 11.18 mW
-     - 13
+     - 11.17 mW
+     - 15
    * - Power, pads
      - as above
      - 7.19 mW
-     - 13
+     - 15
    * - Power, combinational cells
      - as above
-     - 3.16 mW
-     - 13
+     - 3.09 mW
+     - 15
    * - IR drop, VDD
      - typical, at the workload power, pad current left out
-     - 0.48% of 1.2 V (5.8 mV)
-     - 13
+     - 0.46% of 1.2 V (5.5 mV)
+     - 15
    * - IR drop, VSS
      - as above
-     - 0.87% of 1.2 V (10.4 mV)
-     - 13
+     - 0.52% of 1.2 V (6.2 mV)
+     - 15
    * - BIST power, band-buffer group
      - typical (1.20 V, 25 C), ``bist``, first group window
-     - 43.60 mW
-     - 13
+     - 40.44 mW
+     - 15
 
 Every figure in the table is an estimate, because the power views of the SRAM
 macros are abstract. The BIST figure is also a zero-delay estimate without
-glitches. The table holds the figures of run 13, the release run of release
-1.1, from its whole sign-off run and its BIST power check on the final
-netlist. The
-workload's clock-tree power rose from run 7's 44.95 mW, because the datapath
-clock gate hangs on the clock pad's net and the tree now spreads over 2.2 ns;
-BIST now stops the datapath clock and draws 0.41 of the workload.
+glitches. The table holds the figures of run 15, the release run of release
+1.2, from its whole sign-off run and its BIST power check on the final
+netlist. The workload's clock-tree power fell from run 13's 53.50 mW to
+25.61 mW with the planned tree of release 1.2, which has 1,582 clock cells
+where run 13's default tree had 2,389, most of them ``sg13g2_buf_16``.
 
 Memory BIST
 -----------

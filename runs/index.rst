@@ -15,7 +15,9 @@ is the release run of release 1.0. Runs 12, 12b and 12e are one build of
 release 1.1's RTL, continued after each of two changes to the timing ECO.
 Run 13, built from empty in a fresh clone, is the release run of release
 1.1. Run 14 continues a copy of run 13's build through a changed electrical
-ECO stage; it is a development run, not a release.
+ECO stage; it is a development run, not a release. Run 15, built from empty
+in a fresh clone, is the release run of release 1.2; three earlier starts of
+it, stopped at the faults that their trees showed, are in its record.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +242,13 @@ ECO stage; it is a development run, not a release.
      - 0
      - 1.078
      - :doc:`r14_electrical_sites`
+   * - 15
+     - 24
+     - release run of release 1.2, the planned clock tree, from a clean clone; whole sign-off run with ``--record``
+     - +0.060
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 0.985
+     - :doc:`r15_release_1_2`
