@@ -42,7 +42,8 @@ clone, so nothing of them is in run 15:
   of 0.617 ns and trunk stages up to 0.331 ns at slow, because the trunk
   crossed the column (below).
 
-The release commit is the commit after ``4b6f27d`` that adds this record. It
+The release commit is ``8024cd5``, the commit after ``4b6f27d`` that added this
+record. It
 changes no input of the flow. Of the sign-off run's inputs it changes only the
 reason text of the routing row in ``signoff/pending`` (run 15 named there),
 and it adds run 15's figures to ``runs/signoff.csv``, which the run wrote.
