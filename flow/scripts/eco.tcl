@@ -192,13 +192,17 @@ if {$mode eq "func" && $pass == 1} {
 # stage, -0.505 ns on its extracted routes, through buf_1 cells that it had put
 # on long nets). A second func pass repairs setup again on the extraction of
 # the first pass's routes.
+# Setup is repaired to 0.2 ns, not 0.05, because a margin of 0.05 left the
+# transposer's bit_index select chain on buf_1 cells at +0.060 ns in sign-off
+# (run 15), and the passes after this one lose up to 0.02 ns.
+set setup_margin 0.2
 if {$mode eq "func"} {
   if {$pass == 1} {
     unset_case_analysis [get_ports test_mode]
     repair_design -max_wire_length $::max_wire_length
     set_case_analysis 0 [get_ports test_mode]
   }
-  repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning \
+  repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
