@@ -65,7 +65,7 @@ views:
 
 # pinout page and hand-off list from the final database
 # RUN_NAME names the run in the pinout and hand-off pages
-RUN_NAME ?= run 15, the release run of release 1.2
+RUN_NAME ?= run 16, the release run of release 1.2
 pinout:
 	CHECK_ODB=build/flow/final.odb PINOUT_RUN="$(RUN_NAME)" openroad -exit scripts/pinout.tcl
 

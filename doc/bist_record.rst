@@ -11,7 +11,7 @@ power of the run, taken from the simulated activity of every cell pin.
 Netlist and models
 ------------------
 
-The runs below are on the final netlist of run 15, the release run of
+The runs below are on the final netlist of run 16, the release run of
 release 1.2, which
 the flow writes from the routed, filled and extracted database, at
 ``BAND_LINES`` = 24 with four band-buffer macros. They ran as part of
@@ -27,12 +27,12 @@ the ``test_mode`` gates at each scan end.
    * - Item
      - Value
    * - Netlist
-     - ``build/flow/final.v`` of run 15, the release run of release 1.2 (MD5
-       ``773ac8b35586841980f777e602ce9448``), 7,708 flip-flops
+     - ``build/flow/final.v`` of run 16, the release run of release 1.2 (MD5
+       ``1bdcc1992ea2390607b227b65d529aae``), 7,708 flip-flops
    * - Database
-     - ``build/flow/final.odb`` of run 15 (MD5 ``31f6c1522db7c57d4ad51b7478ba7cd5``)
+     - ``build/flow/final.odb`` of run 16 (MD5 ``8fbcc1e5ac4c53e3f7656da9c51b7e42``)
    * - Parasitics
-     - ``build/flow/final.spef`` of run 15 (MD5 ``ce62ffa24742c917b4ff81e180c2df7f``)
+     - ``build/flow/final.spef`` of run 16 (MD5 ``40ccce9a195afc1ae55b602c7f732f80``)
    * - Standard cells
      - functions from the PDK's typical Liberty, converted by
        ``tests/gates/make_netlist_models.sh``, zero delay
@@ -250,7 +250,7 @@ netlist differ in their instance count. It then reads ``power_mw`` and
 more than the workload.
 
 Every window annotated 204,779 of 204,779 pins. Power is in mW, with the
-extracted parasitics of run 15's final layout, from the check that
+extracted parasitics of run 16's final layout, from the check that
 ``make signoff`` ran.
 
 .. list-table::
@@ -299,7 +299,7 @@ extracted parasitics of run 15's final layout, from the check that
 
 The datapath clock gates close for the whole hold, so the clock tree draws
 6.8 mW where it drew 45 mW in run 7 (9.7 mW in run 13, whose default tree
-had 2,389 clock cells against run 15's 1,582), and the flip-flops 4.5 mW
+had 2,389 clock cells against run 16's 1,582), and the flip-flops 4.5 mW
 where they drew 33 mW. The pads still draw 6.6 mW, mostly for ``out_clk``, which keeps
 running into its 10 pF load.
 
@@ -311,9 +311,9 @@ energy by the probability that MEN is high as well as by the clock's toggle
 rate, and over the whole hold both are about a third of their value within
 the macro's own group. Judge BIST power by the group windows.
 
-The comparison with the workload of run 15's whole sign-off run::
+The comparison with the workload of run 16's whole sign-off run::
 
-   bist_power: workload power 77.831 mW, of it SRAM macros 11.175 mW (from /work/rel5/build/signoff/brc_chip/report.json)
+   bist_power: workload power 77.831 mW, of it SRAM macros 11.175 mW (from /work/rel6/build/signoff/brc_chip/report.json)
    bist_power: group1  40.435 mW, ratio 0.52 to the workload; SRAM macros 21.479 mW, ratio 1.92
    bist_power: group2  40.427 mW, ratio 0.52 to the workload; SRAM macros 21.479 mW, ratio 1.92
    bist_power: group3  27.900 mW, ratio 0.36 to the workload; SRAM macros 8.911 mW, ratio 0.80
@@ -363,7 +363,7 @@ Not shown
 ---------
 
 The runs check function without delays, so they say nothing about timing in
-the ``bist`` mode, which the sign-off run judges (setup +0.060 ns and hold
-+0.052 ns in run 15). The power is a zero-delay estimate without glitches, at
+the ``bist`` mode, which the sign-off run judges (setup +0.224 ns and hold
++0.052 ns in run 16). The power is a zero-delay estimate without glitches, at
 the typical corner, and it rests on the typical Liberty of the SRAMs, so it
 is an estimate.

@@ -345,7 +345,7 @@ release 1.2 against run 13's tree and database.
      - medium
      - The tree's area is projected from run 13's database before the release
        run (51.70%, the tree alone). No cell is added to hold the figure.
-     - the routed utilization check of the release run: run 15 reads 50.94%,
+     - the routed utilization check of the release run: runs 15 and 16 read 50.94%,
        since the hold buffers fell by a further 0.43 point, and the miss is
        listed in ``signoff/pending``
    * - E5

@@ -110,9 +110,10 @@ the datapath clock gate beside each tap, and leaf trees below the taps.
 ``flow/scripts/clock_tree.tcl`` builds it on the placed database and finds
 every object by query. The tree builder only builds the leaf trees; the trunk,
 the clones and the branch delays are placed by the script. The figures in this
-section are the tree stage's own, on placement estimates at slow, from run 15
-(the release run of release 1.2), whose placement is run 13's. Figures of the
-routed tree are in the run's record.
+section are the tree stage's own, on placement estimates at slow, from run 15,
+whose placement is run 13's. Run 16, the release run of release 1.2, has the
+same tree stage byte for byte. Figures of the routed tree are in the runs'
+records.
 
 Regions and taps
 ~~~~~~~~~~~~~~~~

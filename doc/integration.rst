@@ -105,7 +105,7 @@ controller and collars run on ``clk`` itself.
 
 The ``clk`` tree is a planned trunk from the pad to six region taps, with a
 datapath gate beside each tap and leaf trees below them (``doc/floorplan.rst``,
-Clock tree). On run 15's final layout the ``clk`` registers see the clock at
+Clock tree). On run 16's final layout the ``clk`` registers see the clock at
 2.654 to 3.042 ns after the pad at slow (mean 2.826 ns) and 1.114 to 1.299 ns
 at fast (mean 1.204 ns), in ``func`` and ``shift`` alike. Each SRAM port's
 clock leads its read registers by about 0.6 to 0.7 ns at slow, except the
@@ -320,43 +320,43 @@ specification's 2% at 1.25 times the peak load.
    * - Power, total
      - typical (1.20 V, 25 C), ``func``, workload window
      - 77.83 mW
-     - 15
+     - 16
    * - Power, clock tree
      - as above
      - 25.61 mW
-     - 15
+     - 16
    * - Power, sequential cells
      - as above
      - 30.77 mW
-     - 15
+     - 16
    * - Power, SRAM macros
      - as above
      - 11.17 mW
-     - 15
+     - 16
    * - Power, pads
      - as above
      - 7.19 mW
-     - 15
+     - 16
    * - Power, combinational cells
      - as above
      - 3.09 mW
-     - 15
+     - 16
    * - IR drop, VDD
      - typical, at the workload power, pad current left out
      - 0.46% of 1.2 V (5.5 mV)
-     - 15
+     - 16
    * - IR drop, VSS
      - as above
      - 0.52% of 1.2 V (6.2 mV)
-     - 15
+     - 16
    * - BIST power, band-buffer group
      - typical (1.20 V, 25 C), ``bist``, first group window
      - 40.44 mW
-     - 15
+     - 16
 
 Every figure in the table is an estimate, because the power views of the SRAM
 macros are abstract. The BIST figure is also a zero-delay estimate without
-glitches. The table holds the figures of run 15, the release run of release
+glitches. The table holds the figures of run 16, the release run of release
 1.2, from its whole sign-off run and its BIST power check on the final
 netlist. The workload's clock-tree power fell from run 13's 53.50 mW to
 25.61 mW with the planned tree of release 1.2, which has 1,582 clock cells

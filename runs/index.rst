@@ -16,8 +16,10 @@ release 1.1's RTL, continued after each of two changes to the timing ECO.
 Run 13, built from empty in a fresh clone, is the release run of release
 1.1. Run 14 continues a copy of run 13's build through a changed electrical
 ECO stage; it is a development run, not a release. Run 15, built from empty
-in a fresh clone, is the release run of release 1.2; three earlier starts of
-it, stopped at the faults that their trees showed, are in its record.
+in a fresh clone, was the first release run of release 1.2; three earlier starts of
+it, stopped at the faults that their trees showed, are in its record. Run 16
+repeats run 15 from empty in a fresh clone with the routed ECO's setup margin
+raised, and is the release run of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +246,7 @@ it, stopped at the faults that their trees showed, are in its record.
      - :doc:`r14_electrical_sites`
    * - 15
      - 24
-     - release run of release 1.2, the planned clock tree, from a clean clone; whole sign-off run with ``--record``
+     - first release run of release 1.2, the planned clock tree, from a clean clone; whole sign-off run with ``--record``
      - +0.060
      - 0
      - +0.052
@@ -252,3 +254,13 @@ it, stopped at the faults that their trees showed, are in its record.
      - 0
      - 0.985
      - :doc:`r15_release_1_2`
+   * - 16
+     - 24
+     - second release run of release 1.2, run 15 with the routed ECO's setup margin at 0.2 ns, from a clean clone; whole sign-off run with ``--record``
+     - +0.224
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 0.985
+     - :doc:`r16_release_1_2`

@@ -2,9 +2,9 @@
 
 The band rotation codec (BRC) decodes compressed portrait bands from a printer's host controller, turns each band by 90 degrees and encodes it again as a half-resolution base layer and a differential layer for the engine controller. It is one IHP SG13G2 chip: a 106 MHz core of about 44,000 logic cells, eight SRAM macros and 78 pads, built here from SystemVerilog RTL through placement, the clock tree and routing with this repository's own flow after OpenROAD-flow-scripts synthesis.
 
-![Run 15's final database: SRAM macros in blue with their names, each unit's flip-flop region in its own colour, other logic in grey, pads in dark grey (make picture)](doc/layout.png)
+![Run 16's final database: SRAM macros in blue with their names, each unit's flip-flop region in its own colour, other logic in grey, pads in dark grey (make picture)](doc/layout.png)
 
-The design is **not signed off**. Release 1.2 is commit `8024cd5`, whose layout is run 15 (runs/r15_release_1_2.rst), made by one `make signoff` from a clean clone. The sign-off command ended SIGNOFF OPEN with mutants (23 of 30, as in releases 1.0 and 1.1) and the routing layer check's tool row open, both listed in `signoff/pending`; every other sign-off check passed, among them equivalence and the RTL match on the netlist with the gate clones, setup and hold in every mode at every corner, electrical, clocks, IR drop, DRC, LVS, antenna and the frozen pins and outline. Two of the project's own figures miss and are listed in `signoff/pending` with their causes: the worst setup slack, +0.060 ns against release 1.2's target of +0.10 ns, and the routed utilization, 50.94% against the specification's 52% within one point, after the planned tree gave back 1.5 points of cell area and no cell was added to hold it. `scripts/signoff_checks.sh` ended OPEN: the utilization check failed and is listed, and spares, decap, the clocks check at slow and fast in func and shift, TopMetal2 spacing, pinout, the scan shift and cut simulations, BIST and BIST power on the final netlist passed. The hand-off views, `doc/handoff.rst`, `doc/pinout.rst`, `doc/bist_record.rst` and `doc/integration.rst` describe run 15's layout.
+The design is **not signed off**. Release 1.2 is commit `@RELEASE@`, whose layout is run 16 (runs/r16_release_1_2.rst), made by one `make signoff` from a clean clone. The sign-off command ended SIGNOFF OPEN with mutants (23 of 30, as in releases 1.0 and 1.1) and the routing layer check's tool row open, both listed in `signoff/pending`; every other sign-off check passed, among them equivalence and the RTL match on the netlist with the gate clones, setup and hold in every mode at every corner, electrical, clocks, IR drop, DRC, LVS, antenna and the frozen pins and outline. Every release 1.2 target is met. One of the project's own figures misses and is listed in `signoff/pending` with its cause: the routed utilization, 50.94% against the specification's 52% within one point, after the planned tree gave back 1.5 points of cell area and no cell was added to hold it. `scripts/signoff_checks.sh` ended OPEN: the utilization check failed and is listed, and spares, decap, the clocks check at slow and fast in func and shift, TopMetal2 spacing, pinout, the scan shift and cut simulations, BIST and BIST power on the final netlist passed. The hand-off views, `doc/handoff.rst`, `doc/pinout.rst`, `doc/bist_record.rst` and `doc/integration.rst` describe run 16's layout.
 
 ## Release 1.2
 
@@ -16,23 +16,24 @@ Release 1.2 replaces the tree builder's default `clk` tree with a planned one (`
 - Nothing is reconnected after the tree is built, no buffer pitch is fixed, and no blanket pass buffers clock wires. The electrical ECO splits a clock net only where its loads read over 150 ps at slow on the routes.
 - `scripts/check_clocks.tcl` reports the tree at slow and fast, in `func` and `shift` (gated, ungated and per region, each SRAM port's interval, port registers, the slew at every pin of the tree) and judges the release targets; `make clock-picture` and `make clock-inventory` draw and count the tree.
 
-![Run 15's clock tree over the floorplan: trunk, taps, gate clones, SRAM port gates and leaf buffers (make clock-picture)](doc/clock_tree.png)
+![Run 16's clock tree over the floorplan: trunk, taps, gate clones, SRAM port gates and leaf buffers (make clock-picture)](doc/clock_tree.png)
 
-Release 1.2's targets, on run 15's final layout (runs/r15_release_1_2.rst):
+Release 1.2's targets, on run 16's final layout (runs/r16_release_1_2.rst):
 
-| Figure | Run 13 | Release 1.2 target | Run 15 | Verdict |
+| Figure | Run 13 | Release 1.2 target | Run 16 | Verdict |
 |---|---|---|---|---|
 | latest `clk` register arrival, slow | 6.29 ns | at most 3.5 ns | 3.042 ns | met |
 | spread over every `clk` register, gated and ungated, slow, `func` | 2.32 ns | at most 0.5 ns | 0.387 ns (`shift` 0.389 ns) | met |
 | port registers from their clock's mean, slow | 0.124 ns, with 33 ECO delay buffers | at most 0.3 ns, with none | 0.030 ns, with none | met |
 | clock network power, workload, typical | 53.50 mW | at most 32 mW | 25.61 mW | met |
-| worst setup, `func` and `bist`, slow | +0.043 ns | at least +0.10 ns | +0.060 ns | missed, listed |
+| worst setup, `func` and `bist`, slow | +0.043 ns | at least +0.10 ns | +0.224 ns | met |
 | hold, every mode and corner | +0.036 ns | met | +0.052 ns worst (`func` and `bist`, fast) | met |
 
-The setup target is missed on the one routed attempt so far. Run 15's worst path runs from the transposer's `bit_index` in the west region to `rot_data` in the east, through placement buffers of 0.7 to 1.0 ns each, and the routed timing ECO repairs setup to a margin of 0.05 ns only, the margin set for release 1.1's bar of zero. A second and a third attempt, with the ECO's margin raised, have not been run, so the miss stands in `signoff/pending` with that cause.
+The setup target took two routed attempts. Run 15, the first release run, read +0.060 ns: its worst path runs from the transposer's `bit_index` in the west region to `rot_data` in the east through a fanout buffer and placement buffers of 0.7 to 1.0 ns each, and the routed timing ECO repaired setup to a margin of 0.05 ns only. Run 16 repeats run 15 with that margin raised to 0.2 ns; its stages up to detailed routing are byte for byte run 15's, and the ECO's second pass upsized the select chain's buffer and gate.
 
 ## Earlier releases
 
+- Run 15, commit `8024cd5` (runs/r15_release_1_2.rst), was release 1.2's first release run: the same tree, and setup +0.060 ns against the +0.10 ns target.
 - Release 1.1 is commit `9033c92`, layout run 13 (runs/r13_release_1_1.rst): the typical-line copy at 80 cycles a full-width line; SIGNOFF OPEN with mutants and the routing tool row open. The electrical ECO change after it is in runs/r14_electrical_sites.rst.
 - Release 1.0 is commit `359a11c`, layout run 11 (runs/r11_release_run.rst): SIGNOFF OPEN with the same two rows; its copy took 88 cycles a line.
 
@@ -52,35 +53,35 @@ The core and die outline is frozen with it, sized so that run 7's routed cell an
 
 ## Targets and results
 
-Every row is release 1.2's, from run 15, the release run (runs/r15_release_1_2.rst), unless it says otherwise; release 1.1's figure (run 13) stands in brackets where it differs.
+Every row is release 1.2's, from run 16, the release run (runs/r16_release_1_2.rst), unless it says otherwise; release 1.1's figure (run 13) stands in brackets where it differs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decoder throughput, dense halftone | at least 499.5 pixels per 1000 cycles | 499.9 | bench `test=workload`, run 15's sign-off run |
-| Typical-line copy | 64 pixels a cycle (80 cycles a 5,120-pixel line) | 80.0 cycles a line with the transposer idle and busy; every width held to max(N, 4), plus one where N >= 7 and N mod 4 = 3 | bench `test=copy`, run 15's sign-off run |
-| Bench runs | all pass, on RTL and netlists | 16 of 16 on RTL; gatesim passes (22 of 22) on the synthesized and final netlists | run 15's sign-off run |
-| Coverage | 90% of lines and branches | 97.6% of lines, 95.5% of branches | run 15's sign-off run, and CI |
-| Mutants | 85% of 30, 70% of 20 in control | all: 23 of 30 (76.7%), open; control 18 of 20 (90%) | run 15's sign-off run |
-| Cells | about 32,000 (ceiling 64,000) | 57,848 cells after synthesis, 44,012 of them logic cells, as in release 1.1; the size check passes | run 15's sign-off run |
-| Setup, slow, 1.08 V, 125 C, 5% OCV | met in func, shift and bist | +0.060 ns (func and bist; +0.043), below release 1.2's +0.10 target; shift +12.882 ns | run 15's sign-off run |
-| Hold, every corner | met | +0.052 ns worst (func and bist, fast; +0.036); shift +0.080 ns | run 15's sign-off run |
-| Clock-pin slew | 150 ps at typical (sign-off); 150 ps at every pin of the tree at slow and fast (own check) | the sign-off clocks check passes (27 of 27); own check over every pin of the tree: worst 0.141 ns at slow and 0.081 ns at fast (run 13: 0.823 ns at slow, 64 pins over) | run 15's sign-off run, `scripts/check_clocks.tcl` |
-| Port registers near the clock mean | sign-off 0.5 ns; own check 2% of the period or 300 ps | the sign-off clocks check passes; own check, `clk`: within 0.030 ns at slow and 0.007 ns at fast, with no ECO delay buffer (0.124 and 0.058 ns, with 33) | run 15's sign-off run, `scripts/check_clocks.tcl` |
-| Clock insertion delay and skew, `clk` | release 1.2: latest at most 3.5 ns, spread at most 0.5 ns at slow | 2.654 to 3.042 ns, 0.387 ns over all registers at slow in func (3.970 to 6.292, 2.322); 0.389 ns in shift; 1.114 to 1.299 ns at fast | run 15, `scripts/check_clocks.tcl` |
-| Utilization, routed | 52% within one point | 50.94% (52.79%), under the band and listed in `signoff/pending`: the planned tree and the fewer hold buffers gave back 1.5 points, and no cell is added to hold it | run 15, `scripts/check_final.tcl` |
-| Spare cells | about 2%, every point within 200 um | 1.95%, 199.8 um | run 15, `scripts/check_spares.tcl` |
-| Decap | at least 60% of empty row sites | 75.5% | run 15, `scripts/check_decap.tcl` |
-| TopMetal2 wide-line spacing | 5 um where lines over 5 um run side by side for over 50 um | closest 5.000 um over 164 pairs | run 15, `scripts/check_tm2_spacing.py` |
-| IR drop | at most 1.6% per rail at the workload's power | VDD 0.46%, VSS 0.52% (6.2 mV) (0.48% and 0.87%), estimates on the SRAMs' abstract views | run 15's sign-off run |
-| Power, workload | reported | 77.83 mW at typical, of it clock 25.61, sequential 30.77, SRAM macros 11.17, pads 7.19, combinational 3.09 (estimates; 105.89) | run 15's sign-off run |
-| BIST power | below the workload's | 40.44 mW at typical while a band-buffer pair is under test, 0.52 of the workload's 77.83 mW (43.60 mW, 0.41 of 105.89) | `tests/gates` bist-power on run 15's final netlist |
-| Electrical | every pin within its limits | passes at every corner and mode (28 of 28) | run 15's sign-off run |
-| Antenna | clean | clean | run 15's sign-off run |
-| DRC | clean, no waiver | clean (3 of 3) | run 15's sign-off run |
-| LVS | clean | clean (27 of 27) | run 15's sign-off run |
-| Frozen pins, pin order and outline | release 1.0's | unchanged (3 of 3) | run 15's sign-off run |
-| Scan | four chains within one flip-flop, shift simulation on the final netlist | 4 chains of 1,927; the shift simulation passes on run 15's final netlist, and fails on a copy with one link cut | `scripts/check_floorplan.tcl` (CI), tests/gates |
-| Memory BIST | every macro, done and fail on pads, on the final netlist | passes on run 15's final netlist in 30,253 cycles; a stuck bit in the differential-state SRAM reports fail, mask bit 22 | doc/bist_record.rst |
+| Decoder throughput, dense halftone | at least 499.5 pixels per 1000 cycles | 499.9 | bench `test=workload`, run 16's sign-off run |
+| Typical-line copy | 64 pixels a cycle (80 cycles a 5,120-pixel line) | 80.0 cycles a line with the transposer idle and busy; every width held to max(N, 4), plus one where N >= 7 and N mod 4 = 3 | bench `test=copy`, run 16's sign-off run |
+| Bench runs | all pass, on RTL and netlists | 16 of 16 on RTL; gatesim passes (22 of 22) on the synthesized and final netlists | run 16's sign-off run |
+| Coverage | 90% of lines and branches | 97.6% of lines, 95.5% of branches | run 16's sign-off run, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | all: 23 of 30 (76.7%), open; control 18 of 20 (90%) | run 16's sign-off run |
+| Cells | about 32,000 (ceiling 64,000) | 57,848 cells after synthesis, 44,012 of them logic cells, as in release 1.1; the size check passes | run 16's sign-off run |
+| Setup, slow, 1.08 V, 125 C, 5% OCV | met in func, shift and bist | +0.224 ns (func and bist; +0.043), over release 1.2's +0.10 target; shift +12.882 ns | run 16's sign-off run |
+| Hold, every corner | met | +0.052 ns worst (func and bist, fast; +0.036); shift +0.080 ns | run 16's sign-off run |
+| Clock-pin slew | 150 ps at typical (sign-off); 150 ps at every pin of the tree at slow and fast (own check) | the sign-off clocks check passes (27 of 27); own check over every pin of the tree: worst 0.141 ns at slow and 0.081 ns at fast (run 13: 0.823 ns at slow, 64 pins over) | run 16's sign-off run, `scripts/check_clocks.tcl` |
+| Port registers near the clock mean | sign-off 0.5 ns; own check 2% of the period or 300 ps | the sign-off clocks check passes; own check, `clk`: within 0.030 ns at slow and 0.007 ns at fast, with no ECO delay buffer (0.124 and 0.058 ns, with 33) | run 16's sign-off run, `scripts/check_clocks.tcl` |
+| Clock insertion delay and skew, `clk` | release 1.2: latest at most 3.5 ns, spread at most 0.5 ns at slow | 2.654 to 3.042 ns, 0.387 ns over all registers at slow in func (3.970 to 6.292, 2.322); 0.389 ns in shift; 1.114 to 1.299 ns at fast | run 16, `scripts/check_clocks.tcl` |
+| Utilization, routed | 52% within one point | 50.94% (52.79%), under the band and listed in `signoff/pending`: the planned tree and the fewer hold buffers gave back 1.5 points, and no cell is added to hold it | run 16, `scripts/check_final.tcl` |
+| Spare cells | about 2%, every point within 200 um | 1.95%, 199.8 um | run 16, `scripts/check_spares.tcl` |
+| Decap | at least 60% of empty row sites | 75.5% | run 16, `scripts/check_decap.tcl` |
+| TopMetal2 wide-line spacing | 5 um where lines over 5 um run side by side for over 50 um | closest 5.000 um over 164 pairs | run 16, `scripts/check_tm2_spacing.py` |
+| IR drop | at most 1.6% per rail at the workload's power | VDD 0.46%, VSS 0.52% (6.2 mV) (0.48% and 0.87%), estimates on the SRAMs' abstract views | run 16's sign-off run |
+| Power, workload | reported | 77.83 mW at typical, of it clock 25.61, sequential 30.77, SRAM macros 11.17, pads 7.19, combinational 3.09 (estimates; 105.89) | run 16's sign-off run |
+| BIST power | below the workload's | 40.44 mW at typical while a band-buffer pair is under test, 0.52 of the workload's 77.83 mW (43.60 mW, 0.41 of 105.89) | `tests/gates` bist-power on run 16's final netlist |
+| Electrical | every pin within its limits | passes at every corner and mode (28 of 28) | run 16's sign-off run |
+| Antenna | clean | clean | run 16's sign-off run |
+| DRC | clean, no waiver | clean (3 of 3) | run 16's sign-off run |
+| LVS | clean | clean (27 of 27) | run 16's sign-off run |
+| Frozen pins, pin order and outline | release 1.0's | unchanged (3 of 3) | run 16's sign-off run |
+| Scan | four chains within one flip-flop, shift simulation on the final netlist | 4 chains of 1,927; the shift simulation passes on run 16's final netlist, and fails on a copy with one link cut | `scripts/check_floorplan.tcl` (CI), tests/gates |
+| Memory BIST | every macro, done and fail on pads, on the final netlist | passes on run 16's final netlist in 30,253 cycles; a stuck bit in the differential-state SRAM reports fail, mask bit 22 | doc/bist_record.rst |
 
 ## Using the repository
 
