@@ -10,11 +10,13 @@ of main at commit ``4255f14``, with an empty build folder, by one command::
 
 It ran from 04:31 to 08:42, synthesis to the sign-off command and the
 project's own checks, and the clone was not pulled during the run. The
-release commit is ``@RELEASE@``, the commit after ``4255f14`` that added this
-record. It changes no input of the flow. Of the sign-off run's inputs it
+release commit is ``00794a8``, the commit after ``4255f14`` that added this
+record. It changes no input of a flow stage. Of the sign-off run's inputs it
 changes only ``signoff/pending``, where the ``setup_margin`` row is taken
-out and the ``utilization`` and routing rows name run 16, and it adds run
-16's figures to ``runs/signoff.csv``, which the run wrote.
+out and the ``utilization`` and routing rows name run 16. It also adds run
+16's figures to ``runs/signoff.csv``, which the run wrote, and sets the
+Makefile's default ``RUN_NAME``, which only names the run in the pinout and
+hand-off pages, to run 16.
 
 Run 16 ended ``SIGNOFF OPEN`` with mutants and the routing layer check's tool
 row open. Every release 1.2 target is met: setup is +0.224 ns at slow in

@@ -4,7 +4,7 @@ The band rotation codec (BRC) decodes compressed portrait bands from a printer's
 
 ![Run 16's final database: SRAM macros in blue with their names, each unit's flip-flop region in its own colour, other logic in grey, pads in dark grey (make picture)](doc/layout.png)
 
-The design is **not signed off**. Release 1.2 is commit `@RELEASE@`, whose layout is run 16 (runs/r16_release_1_2.rst), made by one `make signoff` from a clean clone. The sign-off command ended SIGNOFF OPEN with mutants (23 of 30, as in releases 1.0 and 1.1) and the routing layer check's tool row open, both listed in `signoff/pending`; every other sign-off check passed, among them equivalence and the RTL match on the netlist with the gate clones, setup and hold in every mode at every corner, electrical, clocks, IR drop, DRC, LVS, antenna and the frozen pins and outline. Every release 1.2 target is met. One of the project's own figures misses and is listed in `signoff/pending` with its cause: the routed utilization, 50.94% against the specification's 52% within one point, after the planned tree gave back 1.5 points of cell area and no cell was added to hold it. `scripts/signoff_checks.sh` ended OPEN: the utilization check failed and is listed, and spares, decap, the clocks check at slow and fast in func and shift, TopMetal2 spacing, pinout, the scan shift and cut simulations, BIST and BIST power on the final netlist passed. The hand-off views, `doc/handoff.rst`, `doc/pinout.rst`, `doc/bist_record.rst` and `doc/integration.rst` describe run 16's layout.
+The design is **not signed off**. Release 1.2 is commit `00794a8`, whose layout is run 16 (runs/r16_release_1_2.rst), made by one `make signoff` from a clean clone. The sign-off command ended SIGNOFF OPEN with mutants (23 of 30, as in releases 1.0 and 1.1) and the routing layer check's tool row open, both listed in `signoff/pending`; every other sign-off check passed, among them equivalence and the RTL match on the netlist with the gate clones, setup and hold in every mode at every corner, electrical, clocks, IR drop, DRC, LVS, antenna and the frozen pins and outline. Every release 1.2 target is met. One of the project's own figures misses and is listed in `signoff/pending` with its cause: the routed utilization, 50.94% against the specification's 52% within one point, after the planned tree gave back 1.5 points of cell area and no cell was added to hold it. `scripts/signoff_checks.sh` ended OPEN: the utilization check failed and is listed, and spares, decap, the clocks check at slow and fast in func and shift, TopMetal2 spacing, pinout, the scan shift and cut simulations, BIST and BIST power on the final netlist passed. The hand-off views, `doc/handoff.rst`, `doc/pinout.rst`, `doc/bist_record.rst` and `doc/integration.rst` describe run 16's layout.
 
 ## Release 1.2
 
