@@ -22,6 +22,7 @@
     "rtl/brc_regfile.sv",
     "rtl/brc_reset_ctrl.sv",
     "rtl/brc_reset_sync.sv",
+    "rtl/brc_revision.sv",
     "rtl/brc_ring_port.sv",
     "rtl/brc_rr_filter.sv",
     "rtl/brc_rx_port.sv",

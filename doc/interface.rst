@@ -183,7 +183,7 @@ Registers
    * - 0x00
      - ID
      - R
-     - 0x42524301
+     - 0x42524301: [31:8] 0x425243, [7:0] metal revision 0x01
    * - 0x01
      - CONTROL
      - RW
@@ -215,6 +215,10 @@ Registers
      - R
      - [15:0] images ended, [31:16] bands closed, both since the last core
        reset
+
+ID[7:0] is the metal revision. Each of its bits is wired from a tie cell of
+its own, so a revision of the part that changes only metal can give itself a
+new revision number (``doc/integration.rst``).
 
 Unused addresses read 0 and ignore writes, and so does a write to a read-only
 register. STATUS bits are sticky; writing 1 clears a bit, and an event in the

@@ -53,7 +53,7 @@ module brc_regfile #(
   localparam logic [6:0] ADDR_TABLE_DATA = 7'h06;
   localparam logic [6:0] ADDR_COUNT      = 7'h07;
 
-  localparam logic [31:0] CHIP_ID = 32'h4252_4301;
+  localparam logic [23:0] CHIP_NAME = 24'h42_5243;
 
   localparam int STATUS_IMAGE_DONE   = 0;
   localparam int STATUS_STREAM_ERROR = 1;
@@ -82,6 +82,12 @@ module brc_regfile #(
   logic        bist_done_last;
   logic        bist_fail_last;
   logic [31:0] read_value;
+  logic [7:0]  revision;
+
+  // Read the revision byte from its tie cells
+  brc_revision u_revision (
+    .revision(revision)
+  );
 
   // Synchronize the request and overrun toggles
   brc_sync #(
@@ -202,7 +208,7 @@ module brc_regfile #(
     read_value = '0;
     case (request_address)
       ADDR_ID: begin
-        read_value = CHIP_ID;
+        read_value = {CHIP_NAME, revision};
       end
       ADDR_CONTROL: begin
         read_value[1:0] = {input_soft_reset, core_soft_reset};

@@ -9,7 +9,7 @@ mkdir -p "$out_dir"
 
 # List the kit cells that RTL instantiates, less the ones with a hand-written model here
 hand_models=$(cd "$root/tests/models" && ls sg13g2_*.v 2>/dev/null | sed 's/\.v$//' || true)
-cells=$(grep -ohE '\bsg13g2_[a-z0-9]+_[a-z0-9]+\b' "$root"/rtl/*.sv | sort -u)
+cells=$(grep -ohE '\bsg13g2_[a-z0-9]+(_[a-z0-9]+)?\b' "$root"/rtl/*.sv | sort -u)
 for cell in $hand_models; do
   cells=$(echo "$cells" | grep -vx "$cell" || true)
 done
