@@ -23,12 +23,11 @@ INPUTS_floorplan = flow/scripts/floorplan.tcl $(EARLY)
 INPUTS_macros = flow/scripts/macros.tcl $(EARLY)
 INPUTS_scan = flow/scripts/scan_replace.tcl $(EARLY)
 INPUTS_pdn = flow/scripts/pdn.tcl $(EARLY)
-INPUTS_place = flow/scripts/global_place.tcl $(COMMON)
+INPUTS_place = flow/scripts/global_place.tcl flow/scripts/spares.tcl $(COMMON)
 INPUTS_detail = flow/scripts/detail_place.tcl $(COMMON)
 INPUTS_cts = flow/scripts/clock_tree.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_regions.tcl $(COMMON)
 INPUTS_repair = flow/scripts/repair.tcl $(COMMON)
 INPUTS_shift = flow/scripts/repair_shift.tcl $(HOLD_INPUTS) $(COMMON)
-INPUTS_spares = flow/scripts/spares.tcl scripts/check_spares.tcl $(COMMON)
 INPUTS_groute = flow/scripts/global_route.tcl $(COMMON)
 INPUTS_antenna = flow/scripts/antenna_route.tcl $(HOLD_INPUTS) $(COMMON)
 INPUTS_decap = flow/scripts/decap.tcl scripts/check_decap.tcl $(COMMON)
@@ -55,7 +54,7 @@ HOLD_CHECK = for mode in func shift bist; do for corner in slow fast; do echo $$
 # Stop a stage whose log names an object that the constraints do not find
 UNMATCHED = ! grep -E 'STA-0(349|351|354|361|363|366)'
 
-.PHONY: synth floorplan macros scan pdn place detail cts repair spares groute decap droute eco final views check early clean
+.PHONY: synth floorplan macros scan pdn place detail cts repair groute decap droute eco final views check early clean
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -66,7 +65,6 @@ place: $(FLOW_DIR)/6_place.odb
 detail: $(FLOW_DIR)/7_detail.odb
 cts: $(FLOW_DIR)/8_cts.odb
 repair: $(FLOW_DIR)/9_repair.odb
-spares: $(FLOW_DIR)/10_spares.odb
 groute: $(FLOW_DIR)/11_groute.odb
 decap: $(FLOW_DIR)/12_decap.odb
 droute: $(FLOW_DIR)/13_droute.odb
@@ -110,11 +108,7 @@ $(FLOW_DIR)/9_repair.odb: $(FLOW_DIR)/9_repair_func.odb $(SUMS)/shift.sum
 	$(OPENROAD) flow/scripts/repair_shift.tcl 2>&1 | tee $(FLOW_DIR)/9_repair_shift.log
 	$(call HOLD_CHECK,$@) || { rm -f $@; exit 1; }
 
-$(FLOW_DIR)/10_spares.odb: $(FLOW_DIR)/9_repair.odb $(SUMS)/spares.sum
-	$(OPENROAD) flow/scripts/spares.tcl 2>&1 | tee $(FLOW_DIR)/10_spares.log
-	CHECK_ODB=$@ openroad -exit scripts/check_spares.tcl 2>&1 | tee -a $(FLOW_DIR)/10_spares.log
-
-$(FLOW_DIR)/11_grepair.odb: $(FLOW_DIR)/10_spares.odb $(SUMS)/groute.sum
+$(FLOW_DIR)/11_grepair.odb: $(FLOW_DIR)/9_repair.odb $(SUMS)/groute.sum
 	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(FLOW_DIR)/11_grepair.log
 
 $(FLOW_DIR)/11_groute.odb: $(FLOW_DIR)/11_grepair.odb $(SUMS)/antenna.sum

@@ -27,6 +27,9 @@ check() {
   fi
 }
 
+# Count the first metal change against the spares on the tree stage
+check eco_fit env CHECK_ODB=$FLOW_DIR/8_cts.odb openroad -exit scripts/eco_fit.tcl
+
 # Check the layout
 check spares env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_spares.tcl
 check decap env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_decap.tcl
@@ -40,6 +43,9 @@ for mode in func shift; do
 done
 check tm2_spacing "$PYTHON_EXE" scripts/check_tm2_spacing.py "$FLOW_DIR/final.gds"
 check pinout scripts/check_pinout.sh "$FLOW_DIR/final.odb"
+
+# Write the base fingerprint that a metal change starts from
+check fingerprint scripts/fingerprint.sh "$FLOW_DIR/final.odb" "$FLOW_DIR/final.gds" build/fingerprint/base.txt
 
 # Simulate the final netlist
 check scan_sim make -f tests/gates/Makefile.gates NETLIST=$FLOW_DIR/final.v scan-sim

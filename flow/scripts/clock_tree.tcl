@@ -601,53 +601,74 @@ puts [format "target register arrival %.3f ns at slow" $latest]
 # Buffers go in one at a time on the root pin, each about 0.1 ns at slow,
 # until the branch is within half a buffer of its target.
 set padding 0
-foreach branch $branches {
-  lassign $branch name root sinks lead own
-  set target [expr {$latest - $lead}]
-  set start [branch_arrival $root $sinks $own]
-  set stages 0
-  while {$stages < 30} {
-    set now [branch_arrival $root $sinks $own]
-    if {$now > $target - 0.05} break
-    lassign [iterm_location $root] x y
-    insert_driver [$root getNet] [sta_pin $root] sg13g2_buf_2 [list $x $y] clk_delay_$padding
-    incr padding
-    incr stages
+proc delay_branches {latest} {
+  global branches padding
+  foreach branch $branches {
+    lassign $branch name root sinks lead own
+    set target [expr {$latest - $lead}]
+    set start [branch_arrival $root $sinks $own]
+    set stages 0
+    while {$stages < 30} {
+      set now [branch_arrival $root $sinks $own]
+      if {$now > $target - 0.05} break
+      lassign [iterm_location $root] x y
+      insert_driver [$root getNet] [sta_pin $root] sg13g2_buf_2 [list $x $y] clk_delay_$padding
+      incr padding
+      incr stages
+    }
+    puts [format "  %-44s from %.3f to %.3f ns with %d buffers (target %.3f)" $name $start $now $stages $target]
   }
-  puts [format "  %-44s from %.3f to %.3f ns with %d buffers (target %.3f)" $name $start $now $stages $target]
 }
-puts "branches delayed with $padding buffers"
 
-# Mark every net of the tree as a clock net
+# Mark every net of the tree as a clock net and legalize the new buffers
 # The router and the checks find the tree by this type, and the nets from the
 # pad and into the SRAM port gates' macros were left as signals.
-set frontier [list $pad_net]
-set marked 0
-while {[llength $frontier] > 0} {
-  set next {}
-  foreach net $frontier {
-    if {[$net getSigType] ne "CLOCK"} {
-      $net setSigType CLOCK
-      incr marked
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {![regexp {^sg13g2_(buf|inv|dlygate|mux|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
-          lappend next [$output getNet]
+proc settle_tree {} {
+  global pad_net
+  set frontier [list $pad_net]
+  set marked 0
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      if {[$net getSigType] ne "CLOCK"} {
+        $net setSigType CLOCK
+        incr marked
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^sg13g2_(buf|inv|dlygate|mux|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
+            lappend next [$output getNet]
+          }
         }
       }
     }
+    set frontier [lsort -unique $next]
   }
-  set frontier [lsort -unique $next]
+  puts "$marked more nets marked as clock nets"
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
 }
-puts "$marked more nets marked as clock nets"
+delay_branches $latest
+settle_tree
 
-# Legalize the delay buffers
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+# Delay the branches again on the legalized buffers
+# A branch with many delay buffers lands about 0.01 ns a buffer later once the
+# buffers are legalized and their nets carry clock wire, 0.11 ns on the south
+# branches with the spare flip-flops as sinks. The latest register branch's
+# mean then sets a new target, and the branches under it get more buffers.
+set latest 0.0
+foreach branch $branches {
+  if {[regexp {^(gated|ungated)_} [lindex $branch 0]]} {
+    set latest [expr {max($latest, [mean_arrival [lindex $branch 2]])}]
+  }
+}
+puts [format "target register arrival %.3f ns at slow on the legalized tree" $latest]
+delay_branches $latest
+settle_tree
+puts "branches delayed with $padding buffers"
 puts "tree buffers placed"
 
 # Report the arrivals of each branch at slow

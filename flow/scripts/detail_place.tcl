@@ -3,6 +3,11 @@
 source flow/scripts/load.tcl
 load_stage $flow_dir/6_place.odb
 
+# Keep a site free each side of the revision tie cells
+# They are fixed at the end of the stage, and later stages legalize with a
+# site of padding, which two fixed cells side by side would break.
+set_placement_padding -instances [get_cells u_core.u_regfile.u_revision.*] -left 1 -right 1
+
 # Buffer long and wide nets, the scan enable among them
 estimate_parasitics -placement
 repair_design -max_wire_length $::max_wire_length
@@ -16,6 +21,14 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 puts "detailed placement legal"
+
+# Fix the revision tie cells where they stand
+# Later legalization would otherwise pull a kept cell and its spare apart.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_core.u_regfile.u_revision.* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Check the grid now that every cell is placed
 connect_supplies

@@ -208,8 +208,8 @@ global_route -start_incremental
 # first, so that the buffers below can take their sites; a decap cell of the
 # same width takes each removed tie's place that is still free after
 # legalization, with the decap that eco_begin took out. The spare groups'
-# ties stay as they are. A constant net has no timing; each merged net is
-# routed again below, as its wires are cleared.
+# ties and the revision ties stay as they are. A constant net has no timing;
+# each merged net is routed again below, as its wires are cleared.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set decap_master [$db findMaster sg13g2_decap_4]
@@ -218,7 +218,7 @@ set buckets [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name ni {sg13g2_tiehi sg13g2_tielo}} continue
-  if {[string match spare_* [$inst getName]]} continue
+  if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} continue
   if {[[$inst getMaster] getWidth] != [$decap_master getWidth]} continue
   set net [[$inst findITerm [expr {$master_name eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue

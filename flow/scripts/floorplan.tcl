@@ -10,6 +10,12 @@ set_dont_touch [get_cells -hierarchical *u_out_clk_buffer*]
 # Remove the buffers that ABC left in the netlist
 remove_buffers
 unset_dont_touch [get_cells -hierarchical *u_out_clk_buffer*]
+
+# Keep the revision tie cells, one to a bit, out of the tie repair
+# Their supplies are connected first, because a global connection skips a
+# dont_touch cell.
+connect_supplies
+set_dont_touch [get_cells u_core.u_regfile.u_revision.*]
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tiehi/L_HI]
 

@@ -4,10 +4,6 @@ source flow/scripts/load.tcl
 load_stage $flow_dir/5_pdn.odb
 set block [ord::get_db_block]
 
-# Spread the cells, timing-driven
-global_placement -density 0.55 -timing_driven -pad_left 1 -pad_right 1
-puts "global placement done"
-
 # Find the pad net behind a port, creating it where the RTL leaves it open
 proc pad_net {port pin} {
   set block [ord::get_db_block]
@@ -24,6 +20,26 @@ proc pad_net {port pin} {
     }
   }
   fail "no pad for $port"
+}
+
+# Place the spare groups
+source flow/scripts/spares.tcl
+
+# Spread the cells, timing-driven
+global_placement -density 0.55 -timing_driven -pad_left 1 -pad_right 1
+puts "global placement done"
+
+# Put each spare revision tie beside its kept tie
+# Detailed placement legalizes the pair.
+for {set bit 0} {$bit < 8} {incr bit} {
+  set kept [$block findInst u_core.u_regfile.u_revision.bit${bit}_tie]
+  set spare [$block findInst u_core.u_regfile.u_revision.bit${bit}_spare]
+  if {$kept eq "NULL" || $spare eq "NULL"} {
+    fail "revision bit $bit has lost a tie cell"
+  }
+  lassign [$kept getLocation] x y
+  $spare setLocation [expr {$x + [[$kept getMaster] getWidth]}] $y
+  $spare setPlacementStatus PLACED
 }
 
 # Collect the scan flip-flops with their places
@@ -63,16 +79,18 @@ for {set chain 0} {$chain < 4} {incr chain} {
   incr start $length
 }
 
-# Keep every chain off a synchronizer's first stage at its end
-# The first stage may go metastable in capture, so it must not drive scan_out directly.
-proc first_stage {inst} {
-  return [string match *stage1 [$inst getName]]
+# Keep every chain's end off a synchronizer's first stage and off a spare
+# The first stage may go metastable in capture, so it must not drive scan_out
+# directly. A spare flip-flop there would be upsized by repair for the wire to
+# the pad, which its fixed group leaves no room for.
+proc unfit_end {inst} {
+  return [regexp {stage1$|^spare_} [$inst getName]]
 }
 set fixed {}
 foreach members $chains {
   set last [expr {[llength $members] - 1}]
   set swap $last
-  while {$swap > 0 && [first_stage [lindex $members $swap 0]]} {
+  while {$swap > 0 && [unfit_end [lindex $members $swap 0]]} {
     incr swap -1
   }
   if {$swap != $last} {

@@ -1,7 +1,7 @@
 # Global routing and antenna repair
 
 source flow/scripts/load.tcl
-load_stage $flow_dir/10_spares.odb 1
+load_stage $flow_dir/9_repair.odb 1
 set reports $flow_dir/reports
 file mkdir $reports
 

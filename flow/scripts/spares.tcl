@@ -1,35 +1,23 @@
 # Spare-cell groups
 
-source flow/scripts/load.tcl
-load_stage $flow_dir/9_repair.odb 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Measure the logic cell area
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isCore]} {
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-}
-
-# Size one group and the number of groups
-# A group is one row of gates whose inputs share a tie cell. It holds no
-# flip-flop, because a dont_touch flop stops the tree builder.
-set gates {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4 sg13g2_a21oi_2 sg13g2_o21ai_1
-  sg13g2_mux2_2 sg13g2_xor2_1 sg13g2_and2_2 sg13g2_or2_2}
-# Cells stand two sites apart, which the placement padding needs.
+# Size one group
+# The mix is derived in doc/floorplan.rst. The flip-flops lead the row, the two
+# tie cells and the two unconnected antenna diodes end it, and the cells stand
+# two sites apart for the placement padding.
+set members {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_a21o_1 sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_nand3_1
+  sg13g2_nor3_1 sg13g2_xor2_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_buf_4
+  sg13g2_tielo sg13g2_tiehi sg13g2_antennanp sg13g2_antennanp}
 set gap 0.96
-set cell_widths [expr {[ord::dbu_to_microns [[$db findMaster sg13g2_tielo] getWidth]]}]
-foreach name $gates {
+set cell_widths 0.0
+foreach name $members {
   set cell_widths [expr {$cell_widths + [ord::dbu_to_microns [[$db findMaster $name] getWidth]]}]
 }
-set group_width [expr {$cell_widths + $gap * [llength $gates]}]
-set group_area [expr {$cell_widths * 3.78}]
-set wanted [expr {int(ceil(0.02 * $cell_area / $group_area))}]
-puts [format "cell area %.0f um2, group %.1f um wide, %d groups for 2%%" $cell_area $group_width $wanted]
+set group_width [expr {$cell_widths + $gap * ([llength $members] - 1)}]
+puts [format "group of %d cells, %.0f um2, %.1f um wide" [llength $members] [expr {$cell_widths * 3.78}] $group_width]
 
 # Read the core, the macros and the keep-outs
 set core [$block getCoreArea]
@@ -68,20 +56,92 @@ proc inside {x y boxes {margin 0.0}} {
   return 0
 }
 
+# Index the row segments by row number
+# Rows within 2.2 um of a macro are cut, so a group's place is taken from the
+# rows that exist.
+set row_height 3.78
+set row_segments [dict create]
+foreach row [$block getRows] {
+  lassign [microns [$row getBBox]] left bottom right top
+  dict lappend row_segments [expr {round(($bottom - $core_bottom) / $row_height)}] [list $left $right]
+}
+
+# Find the middle of the row nearest y that holds a group at x
+# Only the row holding y and its two neighbours are tried; none gives "".
+proc row_for {x y} {
+  global row_segments core_bottom row_height group_width
+  set index [expr {int(floor(($y - $core_bottom) / $row_height))}]
+  set tries {}
+  foreach candidate [list [expr {$index - 1}] $index [expr {$index + 1}]] {
+    set middle [expr {$core_bottom + ($candidate + 0.5) * $row_height}]
+    lappend tries [list [expr {abs($middle - $y)}] $candidate $middle]
+  }
+  foreach try [lsort -real -index 0 $tries] {
+    lassign $try distance candidate middle
+    if {![dict exists $row_segments $candidate]} continue
+    foreach segment [dict get $row_segments $candidate] {
+      lassign $segment left right
+      if {$x - $group_width / 2.0 >= $left - 0.001 && $x + $group_width / 2.0 <= $right + 0.001} {
+        return $middle
+      }
+    }
+  }
+  return ""
+}
+
+# Put a group's left edge on the site grid and return its centre
+proc site_centre {x} {
+  global core_left group_width
+  return [expr {$core_left + round(($x - $group_width / 2.0 - $core_left) / 0.48) * 0.48 + $group_width / 2.0}]
+}
+
+# Check that a group's row at (x, y) misses every macro and keep-out
+proc box_clear {x y} {
+  global group_width row_height macros keep_outs core_left core_right core_bottom core_top
+  if {$x - $group_width / 2.0 < $core_left || $x + $group_width / 2.0 > $core_right ||
+      $y - $row_height / 2.0 < $core_bottom || $y + $row_height / 2.0 > $core_top} {
+    return 0
+  }
+  for {set probe_x [expr {$x - $group_width / 2.0}]} {$probe_x <= $x + $group_width / 2.0 + 5.0} {set probe_x [expr {$probe_x + 5.0}]} {
+    foreach probe_y [list [expr {$y - $row_height / 2.0 + 0.1}] [expr {$y + $row_height / 2.0 - 0.1}]] {
+      if {[inside $probe_x $probe_y $macros 2.0] || [inside $probe_x $probe_y $keep_outs]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Find the first row past a pin edge's keep-out that holds a group at x
+proc free_row {x y direction} {
+  global row_height core_bottom core_top
+  for {set rows 1} {$rows < 8} {incr rows} {
+    set y [expr {$y + $direction * $row_height}]
+    if {$y < $core_bottom || $y > $core_top} break
+    set middle [row_for $x $y]
+    if {$middle ne "" && [box_clear $x $middle]} {
+      return $middle
+    }
+  }
+  return ""
+}
+
 # Collect the places a group can take
 # Open rows take a group anywhere. Beside a macro the halo is opened in the row
 # against its long edges, along the back edge and beyond the ends of the pin
-# row on the pin edge, because the pins need the halo for access.
+# row on the pin edge, because the pins need the halo for access. Along the
+# rest of the pin edge a group takes the first free row beyond the keep-out.
 set step 20.0
 set places {}
-for {set x [expr {$core_left + 25.0}]} {$x < $core_right - 25.0} {set x [expr {$x + $step}]} {
+for {set grid_x [expr {$core_left + 25.0}]} {$grid_x < $core_right - 25.0} {set grid_x [expr {$grid_x + $step}]} {
+  set x [site_centre $grid_x]
   for {set y [expr {$core_bottom + 5.0}]} {$y < $core_top - 5.0} {set y [expr {$y + $step}]} {
-    if {![inside $x $y $macros 2.0] && ![inside $x $y $keep_outs]} {
-      lappend places [list $x $y open]
+    set middle [row_for $x $y]
+    if {$middle ne "" && [box_clear $x $middle]} {
+      lappend places [list $x $middle open]
     }
   }
 }
-set row_height 3.78
 foreach macro $macros {
   lassign $macro left bottom right top orient pin_left pin_right
   set above [expr {$top + $row_height / 2.0}]
@@ -96,31 +156,33 @@ foreach macro $macros {
   set first [expr {$left + $group_width / 2.0 + 0.5}]
   set last [expr {$right - $group_width / 2.0 - 0.5}]
   set positions {}
-  for {set x $first} {$x < $last} {set x [expr {$x + $step}]} {
-    lappend positions $x
+  for {set x $first} {$x < $last} {set x [expr {$x + 5.0}]} {
+    lappend positions [site_centre $x]
   }
-  lappend positions $last
+  lappend positions [site_centre $last]
   foreach x $positions {
-    if {$back_y > $core_bottom && $back_y < $core_top} {
-      lappend places [list $x $back_y halo]
+    set middle [row_for $x $back_y]
+    if {$middle ne ""} {
+      lappend places [list $x $middle halo]
     }
     set clear [expr {$x < $pin_left - $group_width || $x > $pin_right + $group_width}]
-    if {$clear && $pin_y > $core_bottom && $pin_y < $core_top} {
-      lappend places [list $x $pin_y halo]
+    set middle [row_for $x $pin_y]
+    if {$clear && $middle ne ""} {
+      lappend places [list $x $middle halo]
     }
-    set outside_y [expr {$pin_y + ($pin_y > $top ? 10.0 : -10.0)}]
-    if {$outside_y > $core_bottom && $outside_y < $core_top && ![inside $x $outside_y $macros]} {
-      lappend places [list $x $outside_y open]
+    set middle [free_row $x $pin_y [expr {$pin_y > $top ? 1 : -1}]]
+    if {$middle ne ""} {
+      lappend places [list $x $middle open]
     }
   }
 }
 puts "[llength $places] candidate places"
 
-# Sample the core, macros included
+# Sample the core every 10 um, macros included, as the spare check does
 set points {}
 set distances {}
-for {set x [expr {$core_left + 5.0}]} {$x < $core_right} {set x [expr {$x + $step}]} {
-  for {set y [expr {$core_bottom + 5.0}]} {$y < $core_top} {set y [expr {$y + $step}]} {
+for {set x $core_left} {$x <= $core_right} {set x [expr {$x + 10.0}]} {
+  for {set y $core_bottom} {$y <= $core_top} {set y [expr {$y + 10.0}]} {
     lappend points [list $x $y]
     lappend distances 1e9
   }
@@ -130,12 +192,88 @@ for {set x [expr {$core_left + 5.0}]} {$x < $core_right} {set x [expr {$x + $ste
 set half_width [expr {$group_width / 2.0}]
 set half_height [expr {$row_height / 2.0}]
 
-# Add groups at the place nearest the farthest point
-# Groups go on until every point is within 195 um, which leaves room for the
-# legalizer's moves under the 200 um rule, and then until the area is reached.
-# A point that no place can bring nearer ends the search.
+# Take a place for a group
+# The places that the group would overlap are dropped, and each sampled
+# point keeps its distance to the nearest group.
 set groups {}
-set reach 195.0
+proc add_group {place} {
+  global groups places points distances row_height group_width half_width half_height
+  lappend groups $place
+  lassign $place gx gy
+  set kept {}
+  foreach candidate $places {
+    lassign $candidate x y
+    if {abs($y - $gy) > 2.0 * $row_height || abs($x - $gx) > $group_width + 1.0} {
+      lappend kept $candidate
+    }
+  }
+  set places $kept
+  set updated {}
+  foreach point $points distance $distances {
+    lassign $point x y
+    lappend updated [expr {min($distance, hypot(max(abs($x - $gx) - $half_width, 0.0), max(abs($y - $gy) - $half_height, 0.0)))}]
+  }
+  set distances $updated
+}
+
+# Seed the long sides of macros whose interior lies near the reach
+# The search below closes a gap between two groups in a row by a group
+# centred on the gap's worst point, which must clear both neighbours, so it
+# fails where a side may leave less than half a group uncovered past a
+# group's end. For each long side of a macro this allowance is
+# d = sqrt(200^2 - v^2), at the sampled rows inside the macro that the side
+# is nearer to, with v the distance to the side's first free row. A side with
+# d under half a group gets groups along its whole length first, at an even
+# pitch that leaves at most 2d between them.
+set reach 197.0
+foreach macro $macros {
+  lassign $macro left bottom right top orient
+  set centre [site_centre [expr {($left + $right) / 2.0}]]
+  set back_y [expr {$orient eq "R0" ? $top + $row_height / 2.0 : $bottom - $row_height / 2.0}]
+  set pin_y [expr {$orient eq "R0" ? $bottom - $row_height / 2.0 : $top + $row_height / 2.0}]
+  set sides [list back [row_for $centre $back_y] halo pin [free_row $centre $pin_y [expr {$pin_y > $top ? 1 : -1}]] open]
+  set allowance [dict create back 1e9 pin 1e9]
+  for {set y $core_bottom} {$y <= $core_top} {set y [expr {$y + 10.0}]} {
+    if {$y <= $bottom || $y >= $top} continue
+    set nearest ""
+    foreach {side middle kind} $sides {
+      if {$middle eq ""} continue
+      set distance [expr {abs($middle - $y) - $row_height / 2.0}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $side $distance]
+      }
+    }
+    if {$nearest eq ""} continue
+    lassign $nearest side distance
+    set beyond [expr {$distance < 200.0 ? sqrt(200.0 ** 2 - $distance ** 2) : 0.0}]
+    dict set allowance $side [expr {min([dict get $allowance $side], $beyond)}]
+  }
+  foreach {side middle kind} $sides {
+    set beyond [dict get $allowance $side]
+    if {$middle eq "" || $beyond >= $group_width / 2.0} continue
+    set length [expr {$right - $left}]
+    set count [expr {int(ceil(($length - $group_width) / ($group_width + 2.0 * $beyond - 1.0))) + 1}]
+    set first [expr {$left + $group_width / 2.0 + 0.5}]
+    set pitch [expr {($length - $group_width - 1.0) / ($count - 1)}]
+    for {set index 0} {$index < $count} {incr index} {
+      set x [site_centre [expr {$first + $index * $pitch}]]
+      set row [row_for $x $middle]
+      if {$row eq ""} {
+        fail [format "no row for a seeded group at (%.1f, %.1f)" $x $middle]
+      }
+      add_group [list $x $row $kind]
+    }
+    puts [format "seeded %d groups along the %s side of the %.1f x %.1f um macro at (%.0f, %.0f), %.1f um past each" \
+      $count $side $length [expr {$top - $bottom}] $left $bottom $beyond]
+  }
+}
+
+# Add groups at the place nearest the farthest point
+# Groups go on until every point is within 197 um of one, which leaves room
+# for the snap to the rows under the 200 um rule. A point within 200 um that
+# no place can bring nearer is settled as it is. The count follows from that
+# reach and the share from the mix, never from the utilization.
+set settled 0.0
 while {1} {
   set worst -1.0
   set worst_index 0
@@ -147,58 +285,33 @@ while {1} {
     }
     incr i
   }
-  if {$worst <= $reach && ![info exists covered]} {
-    set covered $worst
-  }
-  if {$worst <= $reach && [llength $groups] >= $wanted} {
+  if {$worst <= $reach} {
     break
   }
   lassign [lindex $points $worst_index] px py
   set best ""
   set best_distance 1e9
+  set best_offset 1e9
   foreach place $places {
     lassign $place x y
     set distance [expr {hypot(max(abs($x - $px) - $half_width, 0.0), max(abs($y - $py) - $half_height, 0.0))}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
+    if {$distance < $best_distance - 0.5 || ($distance < $best_distance + 0.5 && abs($x - $px) < $best_offset)} {
+      set best_distance [expr {min($distance, $best_distance)}]
+      set best_offset [expr {abs($x - $px)}]
       set best $place
     }
   }
   if {$best_distance >= $worst || $best in $groups} {
-    if {$worst > $reach} {
-      puts [format "no place comes nearer than %.1f um to (%.0f, %.0f)" $best_distance $px $py]
-      break
+    if {$worst > 200.0} {
+      fail [format "no place comes nearer than %.1f um to (%.0f, %.0f)" $best_distance $px $py]
     }
-
-    # Settle a covered point that no place brings nearer, and go on for area
+    set settled [expr {max($settled, $worst)}]
     lset distances $worst_index 0.0
     continue
   }
-  lappend groups $best
-  lassign $best gx gy kind
-
-  # Drop the halo places that the new group would overlap
-  if {$kind eq "halo"} {
-    set kept {}
-    foreach place $places {
-      lassign $place x y place_kind
-      if {$place_kind ne "halo" || abs($y - $gy) > 1.0 || abs($x - $gx) > $group_width + 1.0} {
-        lappend kept $place
-      }
-    }
-    set places $kept
-  }
-  set updated {}
-  foreach point $points distance $distances {
-    lassign $point x y
-    lappend updated [expr {min($distance, hypot(max(abs($x - $gx) - $half_width, 0.0), max(abs($y - $gy) - $half_height, 0.0)))}]
-  }
-  set distances $updated
+  add_group $best
 }
-if {![info exists covered]} {
-  set covered $worst
-}
-puts [format "%d groups, farthest sampled point %.1f um from a group" [llength $groups] $covered]
+puts [format "%d groups, farthest sampled point %.1f um from a group" [llength $groups] [expr {max($worst, $settled)}]]
 
 # Find the row over x whose middle lies nearest y
 proc row_near {x y} {
@@ -239,44 +352,65 @@ proc open_halo {left bottom right top} {
   }
 }
 
+# Find the clock and scan enable nets of the spare flip-flops
+# The flip-flops hang on the clock pad's own net, the ungated tree.
+lassign [pad_net clk p2c] clock_pin clock_net
+lassign [pad_net scan_en p2c] scan_pin scan_enable
+
 # Place the groups
-# Groups in an opened halo are placed and fixed there, since nothing else may
-# use those rows. The others are placed at their point and legalized with the
-# rest of the design.
+# Every group is snapped to its row and fixed before global placement, so that
+# the clock tree takes the flip-flops as ungated sinks and the chains take
+# them in place. The rows of a group in a halo are opened.
 set index 0
 set fixed 0
 foreach group $groups {
   lassign $group gx gy kind
-  set x [expr {$gx - $group_width / 2.0}]
-  set y $gy
-  set orient R0
-  if {$kind eq "halo"} {
-    set row [row_near $gx $gy]
-    if {$row eq "NULL"} {
-      fail [format "no row under the halo place (%.1f, %.1f)" $gx $gy]
-    }
-    lassign [microns [$row getBBox]] row_left y row_right
-    set x [expr {$row_left + round(($x - $row_left) / 0.48) * 0.48}]
-    set orient [$row getOrient]
+  set row [row_near $gx $gy]
+  if {$row eq "NULL"} {
+    fail [format "no row under the spare place (%.1f, %.1f)" $gx $gy]
   }
-  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_${index}_tie]
-  set net [odb::dbNet_create $block spare_${index}_low]
-  [$tie findITerm L_LO] connect $net
-  set members [list $tie]
-  foreach name $gates {
-    set inst [odb::dbInst_create $block [$db findMaster $name] spare_${index}_[string range $name 7 end]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $net
+  lassign [microns [$row getBBox]] row_left y row_right
+  set x [expr {$row_left + round(($gx - $group_width / 2.0 - $row_left) / 0.48) * 0.48}]
+  if {$x < $row_left || $x + $group_width > $row_right} {
+    fail [format "spare group %d at (%.1f, %.1f) leaves its row" $index $gx $gy]
+  }
+  set orient [$row getOrient]
+  set low [odb::dbNet_create $block spare_${index}_low]
+  set high [odb::dbNet_create $block spare_${index}_high]
+  set group_left $x
+  set flops 0
+  set counts [dict create]
+  foreach name $members {
+    set kind_name [string range $name 7 end]
+    dict incr counts $kind_name
+    set inst [odb::dbInst_create $block [$db findMaster $name] spare_${index}_${kind_name}_[dict get $counts $kind_name]]
+    switch -glob $name {
+      sg13g2_sdfrbp* {
+        [$inst findITerm CLK] connect $clock_net
+        [$inst findITerm D] connect $low
+        [$inst findITerm RESET_B] connect $high
+        [$inst findITerm SCE] connect $scan_enable
+        incr flops
+      }
+      sg13g2_tielo {
+        [$inst findITerm L_LO] connect $low
+      }
+      sg13g2_tiehi {
+        [$inst findITerm L_HI] connect $high
+      }
+      sg13g2_antennanp {
+      }
+      default {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $low
+          }
+        }
       }
     }
-    lappend members $inst
-  }
-  set group_left $x
-  foreach inst $members {
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus [expr {$kind eq "halo" ? "FIRM" : "PLACED"}]
+    $inst setPlacementStatus FIRM
     set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $gap}]
   }
   if {$kind eq "halo"} {
@@ -286,25 +420,29 @@ foreach group $groups {
   incr index
 }
 connect_supplies
-puts "placed $index groups, $fixed of them in opened halos"
+puts "placed $index groups, $fixed of them in opened halos, [expr {2 * $index}] spare flip-flops"
 
-# Keep the spares through later repair
-set_dont_touch [get_cells spare_*]
-
-# Legalize around the spares
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-check_placement -verbose
+# Keep the spare gates, ties and diodes through repair
+# The flip-flops stay free, because the tree builder cannot connect the clock
+# pin of a dont_touch cell.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+set_dont_touch [get_nets {spare_*_low spare_*_high}]
 
 # Report the spare area
 set spare_area 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore]} continue
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
   if {[string match spare_* [$inst getName]]} {
-    set master [$inst getMaster]
-    set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set spare_area [expr {$spare_area + $area}]
   }
 }
-puts [format "spare area %.0f um2, %.2f%% of the cell area" $spare_area [expr {100.0 * $spare_area / $cell_area}]]
-
-write_db $flow_dir/10_spares.odb
-puts "wrote $flow_dir/10_spares.odb"
+puts [format "spare area %.0f um2, %.2f%% of the cell area before the tree and repair" $spare_area \
+  [expr {100.0 * $spare_area / $cell_area}]]
