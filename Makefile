@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/brc_chip.toml
 FLOW := $(MAKE) -f flow/Makefile BAND_LINES=$(BAND_LINES) THREADS=$(THREADS)
 
 .PHONY: ci model-test cases unit bench coverage mutants xcheck synth place check-floorplan early final views pinout \
-  check-pinout frozen-start handoff picture clock-picture clock-inventory signoff clean
+  check-pinout frozen-start handoff picture clock-picture clock-inventory signoff clean fingerprint check-fingerprint
 
 # checks run on every landing
 ci: model-test unit bench coverage xcheck place check-floorplan early
@@ -32,6 +32,9 @@ unit:
 # top-level bench through the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+# release 1.4 ECO: patched copies and their bench (eco-source, eco-bench)
+include eco/Makefile.eco
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
@@ -65,7 +68,7 @@ views:
 
 # pinout page and hand-off list from the final database
 # RUN_NAME names the run in the pinout and hand-off pages
-RUN_NAME ?= run 16, the release run of release 1.2
+RUN_NAME ?= run 17, the release run of release 1.3
 pinout:
 	CHECK_ODB=build/flow/final.odb PINOUT_RUN="$(RUN_NAME)" openroad -exit scripts/pinout.tcl
 
@@ -97,6 +100,14 @@ clock-picture:
 clock-inventory:
 	CHECK_ODB=build/flow/final.odb openroad -exit scripts/clock_inventory.tcl || \
 	  { status=$$?; echo "FAIL clock_inventory: openroad ended with status $$status"; exit 1; }
+
+# base fingerprint of the final layout, and its comparison with the released one
+FINGERPRINT ?= signoff/fingerprint/brc_chip_base.txt
+fingerprint:
+	scripts/fingerprint.sh build/flow/final.odb build/flow/final.gds build/fingerprint/base.txt
+
+check-fingerprint:
+	scripts/fingerprint.sh --compare $(FINGERPRINT) build/flow/final.odb build/flow/final.gds
 
 handoff: views
 	HANDOFF_RUN="$(RUN_NAME)" scripts/handoff.sh build/flow

@@ -9,7 +9,9 @@ Rows C1 to C9 come from the misses of run 7's whole sign-off run, each fixed
 at its cause. Rows D1 to D4 come from a reading of the plan for the
 typical-line copy at 64 pixels a cycle, against the decoder and band buffer of
 release 1.0. Rows E1 to E5 come from a reading of the planned clock tree of
-release 1.2 against run 13's tree and database.
+release 1.2 against run 13's tree and database. Rows F1 to F5 come from a
+reading of the plan for the ECO-ready base of release 1.3 and its first
+metal-only change.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +359,62 @@ release 1.2 against run 13's tree and database.
        multiplexer and its own tree, and the spread in ``shift`` is reported.
      - hold in ``shift`` at fast in the release run; the shift simulation on
        the final netlist
+   * - F1
+     - Run 16 reads 50.94% against the specification's 51.0 to 53.0%. The
+       spares stay near 2% and the 16 revision tie cells add about 116 um2,
+       so the rebuild lands near the same figure while every release 1.2
+       target must hold.
+     - high
+     - Utilization stays listed. The spares' share follows from their mix
+       and the 200 um reach, never from the utilization figure, and no cell
+       is added to reach a size.
+     - the routed utilization check of the release run, listed while under
+       the band; the share on the final layout in ``scripts/check_spares.tcl``
+   * - F2
+     - The kit's antenna ratio is 200 on Metal1 to Metal5 for a gate with no
+       diffusion on its net. An ``sg13g2_a21o_1`` input (0.2132 um2) tolerates
+       about 42.6 um2 of metal, about 213 um of minimum wire, and a 300 um
+       Metal3 branch to a spare gate reads about 280. The router's repair
+       adds a diode cell, which a metal-only change cannot add.
+     - high
+     - Every group holds two unconnected ``sg13g2_antennanp`` cells. A metal
+       change mends a broken net with a spare diode or a layer change.
+     - the two diodes of every group in ``scripts/check_spares.tcl`` on the
+       final layout; the antenna and base-layer checks on the metal change's
+       layout
+   * - F3
+     - Found from register names alone, release 1.4's change needs about
+       fifteen gates, among them three-input gates and an AOI22, while a
+       group of about 2% held no flip-flop and no such gate, and one change
+       could empty a group.
+     - medium
+     - The mix holds those kinds, and the change is derived gate by gate on
+       the tree stage's netlist and counted against the spares within reach
+       of the register file before the release run, leaving every group it
+       draws from with a flip-flop and gates.
+     - ``scripts/eco_fit.tcl`` on the tree stage, with its count in the
+       release record; the spare check on the metal change's layout
+   * - F4
+     - The base-layer fill is drawn into the GDS and not into the database,
+       and placement can differ with the thread count or the tool build, so a
+       metal change drawn on a rebuild made elsewhere passes its frozen check
+       against that rebuild while it no longer matches the released base.
+     - medium
+     - The release run writes a fingerprint of the base (the sorted instance
+       list with masters, origins and orientations, and the GDS's base
+       layers), committed with its generator, at a pinned thread count, and
+       the metal change stops where the rebuild differs.
+     - ``scripts/fingerprint.sh --compare`` at the start of the metal change,
+       seen to fail once on a changed input
+   * - F5
+     - The 1024x32 macro is 685.5 by 385.4 um. With groups at the middles of
+       its edges and at its corners, a point on the long axis 117 um from the
+       centre is 225 um from every group; the band-buffer macros give 232 um
+       the same way.
+     - medium
+     - The planner samples the whole core, macro interiors included, and puts
+       each group at the place nearest the farthest point. A macro whose pin
+       side cannot reach its axis gets groups at an even pitch along its back
+       edge first (``doc/floorplan.rst``).
+     - the farthest point from a group and from a spare flip-flop in
+       ``scripts/check_spares.tcl`` on the final layout

@@ -455,6 +455,240 @@ hold is repaired a second time with the shift constraints alone
 The level is ``brc_chip``, one flat level, so there is no hierarchy to time
 across and no timing budget between levels.
 
+Spare cells and metal revision
+------------------------------
+
+A revision of the part after tapeout is cheapest when it changes only metal
+and vias. The base layout therefore carries spare groups of unused cells
+spread over the core, and an ID revision byte that a metal change can
+rewrite. The groups take about 2% of the cell area, and every point of the
+core, macro interiors included, lies within 200 um of one.
+
+Group mix
+~~~~~~~~~
+
+The mix follows the changes that a metal change usually makes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Cells
+   * - a state bit with its write enable and clear
+     - a flip-flop, a multiplexer for the enable, an AND-OR for the event
+       over the clear
+   * - a decode term of a few address bits
+     - three-input NAND and NOR, an AOI22, two-input NAND, NOR and AND
+   * - an edge from a register's D and Q
+     - an XOR
+   * - an inversion
+     - an inverter
+   * - a buffer for a longer wire
+     - a 4x buffer
+   * - a new branch that breaks the antenna ratio
+     - an antenna diode
+
+The kit's antenna ratio is 200 on Metal1 to Metal5 for a gate whose net has no
+diffusion. An ``sg13g2_a21o_1`` input has 0.2132 um2 of gate, so it tolerates
+about 42.6 um2 of metal, about 213 um of minimum-width wire, and a new 300 um
+branch on Metal3 reads about 280. The router's repair would add a diode cell,
+which a metal change cannot do, so each group holds two unconnected diodes
+that a change can join to a long new net.
+
+Each group holds two flip-flops, so that a change that takes one leaves the
+group with one for the next change. They are the design's own scan flip-flop
+with reset. A tie-low cell holds every gate input and the flip-flops' D pins
+low, and a tie-high cell holds their resets inactive. Cell sizes are from the
+kit's LEF, on rows 3.78 um high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Cell
+     - Count
+     - Width (um)
+     - Area (um2)
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 16.80
+     - 127.01
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 4.80
+     - 18.14
+   * - ``sg13g2_a21o_1``
+     - 1
+     - 3.36
+     - 12.70
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 2.88
+     - 10.89
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - 2.40
+     - 18.14
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - 1.92
+     - 14.52
+   * - ``sg13g2_and2_1``
+     - 1
+     - 2.40
+     - 9.07
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 3.84
+     - 14.52
+   * - ``sg13g2_inv_2``
+     - 1
+     - 1.92
+     - 7.26
+   * - ``sg13g2_buf_4``
+     - 1
+     - 3.84
+     - 14.52
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - 1.92
+     - 14.52
+   * - ``sg13g2_antennanp``
+     - 2
+     - 1.44
+     - 10.89
+   * - group
+     - 17
+     - 72.00
+     - 272.16
+
+The cells stand in one row, two sites apart for the placement padding, so a
+group is 87.36 um long.
+
+Number and places
+~~~~~~~~~~~~~~~~~
+
+``flow/scripts/spares.tcl`` plans the groups before global placement. It
+samples the core every 10 um, macro interiors included, as the spare check
+does, and collects the places a group can take: open rows on a 20 um grid,
+the row against each macro's back edge and beyond the ends of its pin row,
+and the first free row past the keep-out along the rest of the pin edge. It
+then puts each group at the place nearest the farthest sampled point, until
+every point is within 197 um. A point within 200 um that no place can bring
+nearer is left as it is. Every place lies on a row that exists, so the
+planned distances are the ones that the check measures. The count follows
+from that reach and the share from the mix.
+
+The worst point beside a large macro lies on its long axis, not at its
+centre. Rows within 2.2 um of a macro are cut, so the row along its back
+edge lies 3.78 um off the edge, and along its pin edge the first free row
+lies past the 10 um keep-out. A point inside the macro at distance v from a
+side's row is reached by a group in that row up to d = sqrt(200^2 - v^2)
+past either end of the group. The band-buffer macros (784.5 by 336.5 um)
+give v of about 177 um at the sampled row nearest their axis and d of about
+93 um, and the search covers them. The differential-state SRAM, the 1024x32
+macro (685.5 by 385.4 um), has pins along the whole of its north edge, whose
+first free row lies 11.5 um past the edge, and its east end meets the core's
+edge. Its rows lie 400.7 um apart, so the points of its axis midway between
+them are 200.3 um from both rows, and no place that the rows allow brings
+them within 200 um. On the 10 um samples the row nearest the axis (y =
+612.88 um) is 199.8 um from the north row and 200.9 um from the south row,
+so it can be reached only from the north, and only 8.5 um past a group's
+end. With groups only at the middles of the edges and at the corners, a
+point on the axis 117 um from the centre would be 225 um from every group.
+
+The search closes a gap between two groups in a row by a group centred on
+the gap's worst point, which must clear both neighbours, so it cannot close a
+gap where d is under half a group. A side with such a d gets groups along
+its whole length first, at an even pitch that leaves at most 2d between
+them. The planner works d out for each long side of each macro from the
+sampled rows inside it that the side is nearer to. Only the north side of the
+1024x32 macro needs it:
+
+   n = ceil((685.5 - 87.36) / (87.36 + 2 x 8.5 - 1)) + 1 = 7
+
+groups, 12.3 um apart.
+
+Every group is snapped to its row, fixed, and its row's keep-out is opened
+where it stands in a halo, before global placement. The gates, tie cells,
+diodes and tie nets are then kept through repair.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+The spare flip-flops are clock sinks and scan-chain members like any other
+flip-flop, so they are placed with their groups before the tree and the
+stitching. Each has its clock pin on the ``clk`` pad's own net, so the tree
+builder takes it as a sink of the ungated tree of its region, D on the
+group's tie-low net, RESET_B on its tie-high net, and SCE on the scan enable.
+Stitching then puts it in a chain by its place, as any other flip-flop, and
+keeps it off a chain's end, where the wire to the pad would get it upsized.
+In ``func`` it goes to 0 on the first edge and drives only the next scan
+input. The flip-flops are not ``dont_touch``, because the tree builder cannot
+connect the clock pin of such a cell (ODB-0370), so the spare check counts them
+on the final layout.
+
+A metal change takes a spare flip-flop by moving D to its new logic and, for a
+bit cleared by the core reset, RESET_B to the reset net of its neighbours. The
+clock then arrives balanced, the cell has been tested by scan, and the chains
+keep their length and order.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+``rtl/brc_revision.sv`` drives ID[7:0] from one kept tie cell a bit
+(``u_core.u_regfile.u_revision.bit<N>_tie``), with a spare tie cell of the
+other value (``bit<N>_spare``) beside it. Revision 0x01 takes bit 0 from an
+``sg13g2_tiehi`` and bits 1 to 7 from ``sg13g2_tielo``. The cells are
+``dont_touch`` from the floorplan stage on, after their supplies are
+connected, so the tie repair and the tie sharing of the electrical ECO leave
+them alone. Global placement puts each kept cell beside its load in the
+register file's read logic, the stage puts each spare against its kept cell,
+and detailed placement legalizes both. A revision change moves a bit's wire
+from the kept cell's output to the spare's, a few microns on Metal1 or
+Metal2; 0x01 to 0x02 moves bits 0 and 1.
+
+Trial on the first change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mix was tried on the first planned metal change, a band-closed interrupt
+(STATUS[6], IRQ_ENABLE[6] and revision 0x02). ``eco/band_irq.tcl`` gives
+that change gate by gate, with every net found from a register's name, and
+``scripts/eco_fit.tcl`` counts it on the tree stage's database against the
+groups within 400 um of the register file's registers. It needs two
+flip-flops and 15 gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Needed
+     - Used for
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - STATUS[6], IRQ_ENABLE[6]
+   * - ``sg13g2_a21o_1``
+     - 3
+     - event over clear, seventh ``irq`` term, read bit 6
+   * - ``sg13g2_nor2_1``
+     - 3
+     - address decode, write select, read select
+   * - ``sg13g2_nand3_1``
+     - 2
+     - address decode, clear
+   * - ``sg13g2_xor2_1``, ``sg13g2_nand2_1``, ``sg13g2_nor3_1``,
+       ``sg13g2_inv_2``, ``sg13g2_and2_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_a22oi_1``
+     - 1 each
+     - access, write access, address decode, address bit 0, enable load,
+       enable, read select
+
+The release record gives the count on its own tree stage, with the groups
+drawn from and what each keeps. The change's logic is proved against the
+register file's intent by ``eco/band_irq_check.sh``.
+
 Frozen outline and pins
 -----------------------
 
