@@ -569,7 +569,7 @@ group is 87.36 um long.
 Number and places
 ~~~~~~~~~~~~~~~~~
 
-``flow/scripts/spares.tcl`` plans the groups before global placement. It
+``flow/scripts/spares.tcl`` plans the groups after global placement. It
 samples the core every 10 um, macro interiors included, as the spare check
 does, and collects the places a group can take: open rows on a 20 um grid,
 the row against each macro's back edge and beyond the ends of its pin row,
@@ -611,8 +611,11 @@ sampled rows inside it that the side is nearer to. Only the north side of the
 groups, 12.3 um apart.
 
 Every group is snapped to its row, fixed, and its row's keep-out is opened
-where it stands in a halo, before global placement. The gates, tie cells,
-diodes and tie nets are then kept through repair.
+where it stands in a halo, right after global placement, and detailed
+placement moves the spread cells aside. Groups fixed ahead of global
+placement left the logic spread differently and crowded its global routes,
+so that the timing repair on them ended 1.5 ns short. The gates, tie cells,
+diodes and tie nets are kept through repair.
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~

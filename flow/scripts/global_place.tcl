@@ -22,12 +22,17 @@ proc pad_net {port pin} {
   fail "no pad for $port"
 }
 
-# Place the spare groups
-source flow/scripts/spares.tcl
-
 # Spread the cells, timing-driven
 global_placement -density 0.55 -timing_driven -pad_left 1 -pad_right 1
 puts "global placement done"
+
+# Place the spare groups
+# They are fixed on the spread cells, which detailed placement moves aside.
+# Placed ahead of global placement, they left the logic spread otherwise and
+# its global routes crowded: the repair on the global routes began at
+# -2.232 ns on 514 endpoints and ended at -1.512 ns, against -0.838 ns and
+# 0.000 ns with the groups placed here.
+source flow/scripts/spares.tcl
 
 # Put each spare revision tie beside its kept tie
 # Detailed placement legalizes the pair.

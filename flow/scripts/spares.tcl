@@ -358,9 +358,9 @@ lassign [pad_net clk p2c] clock_pin clock_net
 lassign [pad_net scan_en p2c] scan_pin scan_enable
 
 # Place the groups
-# Every group is snapped to its row and fixed before global placement, so that
-# the clock tree takes the flip-flops as ungated sinks and the chains take
-# them in place. The rows of a group in a halo are opened.
+# Every group is snapped to its row and fixed ahead of the stitching and the
+# tree, so that the chains take the flip-flops in place and the tree takes
+# them as ungated sinks. The rows of a group in a halo are opened.
 set index 0
 set fixed 0
 foreach group $groups {
