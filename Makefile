@@ -9,7 +9,8 @@ SIGNOFF_CONFIG := signoff/brc_chip.toml
 FLOW := $(MAKE) -f flow/Makefile BAND_LINES=$(BAND_LINES) THREADS=$(THREADS)
 
 .PHONY: ci model-test cases unit bench coverage mutants xcheck synth place check-floorplan early final views pinout \
-  check-pinout frozen-start handoff picture clock-picture clock-inventory signoff clean fingerprint check-fingerprint
+  check-pinout frozen-start handoff picture spares-picture clock-picture clock-inventory signoff clean fingerprint \
+  check-fingerprint
 
 # checks run on every landing
 ci: model-test unit bench coverage xcheck place check-floorplan early
@@ -87,6 +88,14 @@ picture:
 	mkdir -p build/picture
 	CHECK_ODB=build/flow/final.odb PICTURE_DUMP=build/picture/dump.txt openroad -exit scripts/layout_picture.tcl
 	PICTURE_DUMP=build/picture/dump.txt PICTURE_OUTPUT=doc/layout.png "$$PYTHON_EXE" scripts/layout_picture.py
+
+# spare groups and revision tie cells for the docs from the final database
+# A crash while reading the database ends openroad without a FAIL line, so one is added.
+spares-picture:
+	mkdir -p build/picture
+	CHECK_ODB=build/flow/final.odb PICTURE_DUMP=build/picture/spares_dump.txt openroad -exit scripts/spares_picture.tcl || \
+	  { status=$$?; echo "FAIL spares_picture: openroad ended with status $$status"; exit 1; }
+	PICTURE_DUMP=build/picture/spares_dump.txt PICTURE_OUTPUT=doc/spares.png "$$PYTHON_EXE" scripts/spares_picture.py
 
 # clock tree picture from the final database
 clock-picture:

@@ -430,6 +430,43 @@ after the rising edge of ``clk`` and sample ``scan_out`` with a budget of
 16 ns before the next edge. ``scan_out[3:0]`` stays low whenever
 ``test_mode`` is 0.
 
+Metal-only changes
+------------------
+
+A revision of the part that changes only metal and vias draws on cells that
+the base layout already holds: spare groups spread over the core, within
+200 um of every point, and the revision tie cells of ID[7:0].
+``scripts/check_spares.tcl`` lists every group with its free and used cells,
+and ``doc/floorplan.rst`` gives the groups' mix. A change starts from the base
+that ``make`` rebuilds and first compares it with the released base's
+fingerprint (``scripts/fingerprint.sh --compare``), because a rebuild at
+another thread count or with another tool build can place the base
+differently.
+
+- You take a spare flip-flop (``spare_<g>_sdfrbpq_1_<n>``) by moving its D
+  pin from the group's tie-low net ``spare_<g>_low`` to the new logic and, for
+  a bit cleared by the core reset, its RESET_B pin from ``spare_<g>_high`` to
+  the reset net of the neighbouring registers. Its clock already comes from
+  the ungated ``clk`` tree and it stays on its scan chain, so CLK, SCE and
+  SCD stay as they are and Q keeps feeding the next scan input while the new
+  logic reads it too.
+- You take a spare gate (``spare_<g>_<kind>_1``) by moving its inputs from
+  ``spare_<g>_low`` to the new nets and joining its output, which is left
+  open in the base. Draw from several groups, so that every group keeps a
+  flip-flop and gates for the next change.
+- A new net that breaks the kit's antenna ratio joins one of its group's two
+  unconnected ``sg13g2_antennanp`` diodes, or its long run moves to the layer
+  that joins its driver.
+- You change a revision bit by moving the bit's wire from
+  ``u_core.u_regfile.u_revision.bit<N>_tie`` to ``bit<N>_spare`` beside it,
+  which holds the other value. The kept cells give 0x01, bit 0 from an
+  ``sg13g2_tiehi`` and bits 1 to 7 from ``sg13g2_tielo``, and 0x02 moves
+  bits 0 and 1.
+
+No cell may be added, moved, resized or removed, and the base layers stay as
+they are. The changed layout is signed off as the base is, with its own
+``[frozen]`` table for the base layers, pins, pin order and outline.
+
 Open items
 ----------
 

@@ -144,7 +144,7 @@ def main():
         fail(f"{gds} has no polygons on a base layer")
     with open(output, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"wrote {output}: {len(lines) - 1} base layers in {time.time() - start:.0f} s")
+    print(f"summed {len(lines) - 1} base layers with polygons in {time.time() - start:.0f} s")
 
 
 if __name__ == "__main__":

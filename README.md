@@ -99,11 +99,11 @@ It installs what it needs, then runs `make ci`: the reference model's tests, the
 | `make unit` | unit benches of every RTL unit |
 | `make bench` | `signoff run signoff/brc_chip.toml --only lock,design,bench,mutants` |
 | `make xcheck` | four-state Icarus check of the control outputs after reset |
-| `make place` | synthesis, floorplan, macros, scan, power grid, placement |
+| `make place` | synthesis, floorplan, macros, scan, power grid, the spare groups, placement and scan stitching |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make coverage` | `signoff run --only coverage` |
-| `make final` | clock tree, repair, spares, routing, decap, the routed timing ECO (two func passes, then shift), the electrical ECO with tie sharing, fill and the sealed GDS |
+| `make final` | clock tree, repair, routing, decap, the routed timing ECO (two func passes, then shift), the electrical ECO with tie sharing, fill and the sealed GDS |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, Liberty and SPEF at slow, typical and fast, SDC for func, shift and bist, the routed, power-aware and scan-inserted netlists |
 | `make pinout` | writes `doc/pinout.rst` from the final database |
 | `make check-pinout` | fails where `doc/pinout.rst` differs from the final database |
@@ -112,7 +112,11 @@ It installs what it needs, then runs `make ci`: the reference model's tests, the
 | `make picture` | draws `doc/layout.png` from the final database (`scripts/layout_picture.tcl` and `.py`) |
 | `make clock-picture` | draws `doc/clock_tree.png`, the clock tree over the floorplan, from the final database |
 | `make clock-inventory` | prints the clock tree's levels, cells by size and routed wire by layer from the final database |
-| `make signoff` | everything from a clean checkout to the filled GDS and the views, the whole `signoff run signoff/brc_chip.toml -j THREADS --record`, then `scripts/signoff_checks.sh` (spares, decap, utilization, clocks at slow and fast in func and shift with the release targets, TopMetal2 spacing, pinout, scan shift, BIST and BIST power on the final netlist); fails where any of them fails |
+| `make spares-picture` | draws `doc/spares.png`, the spare groups and the revision tie cells, from the final database |
+| `make fingerprint` | writes the base fingerprint of the final layout (`scripts/fingerprint.sh`) to `build/fingerprint/base.txt` |
+| `make check-fingerprint` | compares the final layout with the released base's fingerprint, `signoff/fingerprint/brc_chip_base.txt`, and fails on any difference |
+| `make eco-bench` | applies `eco/rtl.patch` and `eco/tb.patch` (release 1.4's band-closed interrupt) to copies in `build/eco/src` and runs the bench on them through `signoff/brc_chip_eco.toml` |
+| `make signoff` | everything from a clean checkout to the filled GDS and the views, the whole `signoff run signoff/brc_chip.toml -j THREADS --record`, then `scripts/signoff_checks.sh` (the fit of release 1.4's change on the tree stage, spares, decap, utilization, clocks at slow and fast in func and shift with the release targets, TopMetal2 spacing, pinout, the base fingerprint, scan shift, BIST and BIST power on the final netlist); fails where any of them fails |
 
 Each flow stage reruns when the checksum of its scripts and inputs changes, not their dates. `signoff run signoff/brc_chip.toml -D flow_dir=DIR` judges a build in another folder.
 
