@@ -26,3 +26,31 @@ eco-source:
 # Bench on the patched RTL, every run of the base and the new one
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) -D eco_source=$(ECO_SOURCE) -j $(ECO_JOBS) --only lock,design,bench --out $(ECO_BUILD)/signoff/bench
+
+# Metal change on the rebuilt base layout
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_REVISION := 0x02
+
+.PHONY: eco-base eco-synth eco-layout
+
+# Stop where the rebuilt base differs from the released base
+eco-base: final
+	mkdir -p $(ECO_FLOW)
+	scripts/fingerprint.sh --compare $(FINGERPRINT) build/flow/final.odb build/flow/final.gds $(ECO_FLOW)/base_fingerprint.txt
+
+# Synthesize the patched RTL again, for equivalence with the changed netlist
+eco-synth: eco-source
+	mkdir -p $(ECO_FLOW)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_FLOW) \
+	  NUM_CORES=$(THREADS) BAND_LINES=$(BAND_LINES) \
+	  VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*_pkg.sv | tr '\n' ' ')$$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*.sv | grep -v _pkg.sv | tr '\n' ' ')" \
+	  synth 2>&1 | tee $(ECO_FLOW)/1_synth.log
+
+# Take the spares nearest the register file, wire the change, route it and stream it
+eco-layout: eco-base
+	CHECK_ODB=build/flow/final.odb ECO_SELECTION=$(ECO_FLOW)/selection.tcl \
+	  openroad -exit scripts/eco_fit.tcl 2>&1 | tee $(ECO_FLOW)/eco_fit.log
+	FLOW_DIR=build/flow ECO_DIR=$(ECO_FLOW) ECO_REVISION=$(ECO_REVISION) ECO_SELECTION=$(ECO_FLOW)/selection.tcl \
+	  openroad -threads $(THREADS) -exit flow/scripts/metal_eco.tcl 2>&1 | tee $(ECO_FLOW)/metal_eco.log
+	mkdir -p $(ECO_FLOW)/results/ihp-sg13g2/brc_chip/base
+	$(MAKE) -f flow/Makefile FLOW_DIR=$(ECO_FLOW) BAND_LINES=$(BAND_LINES) stream-gds

@@ -34,7 +34,7 @@ INPUTS_decap = flow/scripts/decap.tcl scripts/check_decap.tcl $(COMMON)
 INPUTS_droute = flow/scripts/detail_route.tcl $(COMMON)
 INPUTS_eco = flow/scripts/eco.tcl flow/scripts/eco_common.tcl $(HOLD_INPUTS) $(COMMON)
 INPUTS_eco_electrical = flow/scripts/eco_electrical.tcl flow/scripts/eco_common.tcl $(COMMON)
-INPUTS_fill = flow/scripts/fill.tcl flow/scripts/fill_rules.json flow/scripts/port_timing.tcl scripts/check_spares.tcl scripts/check_decap.tcl $(HOLD_INPUTS) $(COMMON)
+INPUTS_fill = flow/scripts/fill.tcl flow/scripts/metal_fill.tcl flow/scripts/fill_rules.json flow/scripts/port_timing.tcl scripts/check_spares.tcl scripts/check_decap.tcl $(HOLD_INPUTS) $(COMMON)
 INPUTS_gds = flow/scripts/gds_fill.py flow/config.mk
 INPUTS_views = flow/scripts/views.tcl flow/scripts/corner.tcl constraints/brc_func.sdc constraints/brc_shift.sdc constraints/brc_bist.sdc
 
@@ -54,7 +54,8 @@ HOLD_CHECK = for mode in func shift bist; do for corner in slow fast; do echo $$
 # Stop a stage whose log names an object that the constraints do not find
 UNMATCHED = ! grep -E 'STA-0(349|351|354|361|363|366)'
 
-.PHONY: synth floorplan macros scan pdn place detail cts repair groute decap droute eco final views check early clean
+.PHONY: synth floorplan macros scan pdn place detail cts repair groute decap droute eco final views check early clean \
+  stream-gds
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -164,15 +165,23 @@ RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/brc_chip/base
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(SUMS)/gds.sum
+define stream_gds
 	cp $(FLOW_DIR)/final.def $(RESULTS)/6_final.def
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
 	  BAND_LINES=$(BAND_LINES) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged 2>&1 | tee $(FLOW_DIR)/15_gds.log
 	read width height < $(FLOW_DIR)/die.txt; \
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(FLOW_DIR)/sealed.gds \
 	  -rd width=$$height -rd height=$$width 2>&1 | tee -a $(FLOW_DIR)/15_gds.log; \
-	$(KLAYOUT_KIT) -r flow/scripts/gds_fill.py -rd input=$(FLOW_DIR)/sealed.gds -rd output=$@ \
+	$(KLAYOUT_KIT) -r flow/scripts/gds_fill.py -rd input=$(FLOW_DIR)/sealed.gds -rd output=$(FLOW_DIR)/final.gds \
 	  -rd width=$$width -rd height=$$height 2>&1 | tee -a $(FLOW_DIR)/15_gds.log
+endef
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(SUMS)/gds.sum
+	$(stream_gds)
+
+# stream another final database, such as a metal change's, with no rebuild
+stream-gds:
+	$(stream_gds)
 
 # hand-off views: a timing model at each corner, the abstract, netlist, SDC,
 # SPEF and GDS

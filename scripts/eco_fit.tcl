@@ -651,5 +651,47 @@ set gate_count [expr {[llength $eco_cells] / 3 - $flop_count}]
 if {[llength $missing] > 0} {
   fail_fit "[llength $missing] cells find no spare within [format %.0f $reach] um: [join $missing {, }]"
 }
+# Write the selection for the metal change
+# Every pin is given as the net to join, the new cell whose output it takes,
+# or the group's own tie net where a substitute ties its spare input.
+if {[info exists ::env(ECO_SELECTION)]} {
+  set file [open $::env(ECO_SELECTION) w]
+  puts $file "# Spare selection for [file tail $change] on $odb, written by scripts/eco_fit.tcl"
+  puts $file "set eco_selection {"
+  foreach {name kind pins} $eco_cells {
+    lassign $choice($name) inst group how
+    set joined {}
+    dict for {pin source} $pins {
+      lassign $source type source_name
+      if {$type eq "cell"} {
+        set target [list cell $source_name]
+      } elseif {[dict exists $tapped $source]} {
+        set target [list net [[lindex [dict get $tapped $source] 1] getName]]
+      } else {
+        set target [list net [[source_net $source] getName]]
+      }
+      dict set joined $pin $target
+    }
+    if {$how eq "substitute"} {
+      lassign [dict get $substitutes $kind] other pin_map ties
+      set mapped {}
+      dict for {pin targets} $pin_map {
+        foreach spare_pin $targets {
+          dict set mapped $spare_pin [dict get $joined $pin]
+        }
+      }
+      dict for {spare_pin tie} $ties {
+        dict set mapped $spare_pin [list tie $tie]
+      }
+      set joined $mapped
+    }
+    puts $file "  [list $name [list spare [$inst getName] group $group kind $kind pins $joined]]"
+  }
+  puts $file "}"
+  puts $file "set eco_moves [list [lmap {key cell} $eco_moves {list [$register($key) getName] $cell [[[$register($key) findITerm D] getNet] getName]}]]"
+  close $file
+  puts "wrote the selection to $::env(ECO_SELECTION)"
+}
+
 puts [format "PASS eco_fit: %d flip-flops and %d gates from %d groups within %.0f um, %d substitutes, every group drawn from keeps a flip-flop and a logic gate, farthest cell %s %.1f um from its nets" \
   $flop_count $gate_count [dict size $drawn] $reach [llength $substituted] $farthest_cell $farthest]
