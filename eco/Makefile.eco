@@ -52,5 +52,5 @@ eco-layout: eco-base
 	  openroad -exit scripts/eco_fit.tcl 2>&1 | tee $(ECO_FLOW)/eco_fit.log
 	FLOW_DIR=build/flow ECO_DIR=$(ECO_FLOW) ECO_REVISION=$(ECO_REVISION) ECO_SELECTION=$(ECO_FLOW)/selection.tcl \
 	  openroad -threads $(THREADS) -exit flow/scripts/metal_eco.tcl 2>&1 | tee $(ECO_FLOW)/metal_eco.log
-	mkdir -p $(ECO_FLOW)/results/ihp-sg13g2/brc_chip/base
+	mkdir -p $(ECO_FLOW)/results/ihp-sg13g2/brc_chip/base $(ECO_FLOW)/logs/ihp-sg13g2/brc_chip/base
 	$(MAKE) -f flow/Makefile FLOW_DIR=$(ECO_FLOW) BAND_LINES=$(BAND_LINES) stream-gds

@@ -18,6 +18,10 @@ foreach inst [$block getInsts] {
 }
 puts "base: [dict size $base_cells] instances"
 
+# Open the global routes for the change
+# Only nets created or changed from here on are routed again.
+global_route -start_incremental
+
 # Give each new cell its output net
 # A spare flip-flop keeps its Q net, which also carries its scan chain.
 set changed_nets {}
@@ -138,7 +142,6 @@ puts [format "revision 0x%02x on the kept tie cells, 0x%02x after the change" $k
 # Clear the changed nets' wires and the metal fill
 set changed_nets [lsort -unique $changed_nets]
 set cleared 0
-global_route -start_incremental
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
