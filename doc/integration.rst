@@ -377,8 +377,8 @@ core reset is released. ``clk`` must keep running, and so must ``ring_clk``
 if you watch the result pads or read BIST during the run. The macros are
 tested in groups, the band-buffer macros two at a time and then the other four
 together. With four band-buffer macros the run takes 30,810 ``clk`` cycles
-(291 us), as simulated on the final netlist of run 13, the release run of
-release 1.1, in
+(291 us), as simulated on the final netlist of run 16, the release run of
+release 1.2, in
 :doc:`bist_record`.
 
 ``bist_done`` rises at the end of the run, and ``bist_fail`` rises with it if
@@ -470,7 +470,7 @@ they are. The changed layout is signed off as the base is, with its own
 Open items
 ----------
 
-The chip is not signed off. Run 13, the release run of release 1.1, ends
+The chip is not signed off. Run 16, the release run of release 1.2, ends
 SIGNOFF OPEN and leaves the following open; ``signoff/pending`` holds each
 with its figure and cause.
 
@@ -479,6 +479,9 @@ with its figure and cause.
 - The routing-layer check counts the bond-pad pins of the 58 signal ports on
   TopMetal2 as wiring above Metal5, although no routed signal wire lies above
   Metal5 (a fault of the check, listed as such).
+- The routed utilization is 50.94%, under the specification's 51 to 53%,
+  after the planned clock tree gave back cell area; no cell is added to hold
+  the figure.
 - The ``bist`` mode's SDC view is the same file as ``func``'s, since BIST
   runs on the functional clocks and pins; this is by design.
 

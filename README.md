@@ -4,7 +4,29 @@ The band rotation codec (BRC) decodes compressed portrait bands from a printer's
 
 ![Run 16's final database: SRAM macros in blue with their names, each unit's flip-flop region in its own colour, other logic in grey, pads in dark grey (make picture)](doc/layout.png)
 
-The design is **not signed off**. Release 1.2 is commit `00794a8`, whose layout is run 16 (runs/r16_release_1_2.rst), made by one `make signoff` from a clean clone. The sign-off command ended SIGNOFF OPEN with mutants (23 of 30, as in releases 1.0 and 1.1) and the routing layer check's tool row open, both listed in `signoff/pending`; every other sign-off check passed, among them equivalence and the RTL match on the netlist with the gate clones, setup and hold in every mode at every corner, electrical, clocks, IR drop, DRC, LVS, antenna and the frozen pins and outline. Every release 1.2 target is met. One of the project's own figures misses and is listed in `signoff/pending` with its cause: the routed utilization, 50.94% against the specification's 52% within one point, after the planned tree gave back 1.5 points of cell area and no cell was added to hold it. `scripts/signoff_checks.sh` ended OPEN: the utilization check failed and is listed, and spares, decap, the clocks check at slow and fast in func and shift, TopMetal2 spacing, pinout, the scan shift and cut simulations, BIST and BIST power on the final netlist passed. The hand-off views, `doc/handoff.rst`, `doc/pinout.rst`, `doc/bist_record.rst` and `doc/integration.rst` describe run 16's layout.
+The design is **not signed off**. Release 1.2 (commit `00794a8`, layout run 16, runs/r16_release_1_2.rst) is the last released layout: the sign-off command ended SIGNOFF OPEN with mutants (23 of 30) and the routing layer check's tool row open, both listed in `signoff/pending`, every release 1.2 target is met, and the routed utilization, 50.94% against the specification's 52% within one point, is listed. The hand-off views, `doc/handoff.rst`, `doc/pinout.rst` and `doc/bist_record.rst` describe run 16's layout.
+
+Release 1.3, the ECO-ready base, is built but not released. Its RTL, flow and checks are on main: spare groups with two scan flip-flops and two antenna diodes each on the ungated tree and the scan chains, and the ID revision byte from kept tie cells. Its first release run, run 17 (runs/r17_release_1_3.rst), was stopped in detailed routing after its repair on the global routes ended 1.512 ns short; the cause was traced to the spare groups being fixed ahead of global placement, and they are now placed right after it. The next release run starts from main.
+
+## Release 1.3 (in progress)
+
+Release 1.3 makes the base ready for a metal-only change (`doc/floorplan.rst`, Spare cells and metal revision; review rows F1 to F5 in `doc/design_review.rst`). It keeps release 1.0's pins, pin order and outline and the locked testbench.
+
+- 83 spare groups of 17 cells (272 um2 each): two `sg13g2_sdfrbpq_1`, eleven gates for the usual metal changes, a tie-low and a tie-high cell and two unconnected `sg13g2_antennanp`. They are fixed on their rows right after global placement; the 1024x32 macro's north side is seeded with seven of them, because its axis lies at the edge of the 200 um reach.
+- The spare flip-flops are sinks of the ungated `clk` tree and members of the four scan chains (1,969, 1,969, 1,968 and 1,968 flip-flops), with D low and reset inactive.
+- ID[7:0] comes from `rtl/brc_revision.sv`, one kept tie cell a bit and a spare of the other value beside it; equivalence and the RTL match pass on the tree stage's netlist with the spares and the tie cells.
+- `scripts/eco_fit.tcl` counts release 1.4's change (2 flip-flops and 15 gates) against the groups within 400 um of the register file and passes with every group drawn from keeping a flip-flop and a gate; `scripts/check_spares.tcl` checks the groups, the spare flip-flops' clocks and chains and the revision cells; `scripts/fingerprint.sh` writes and compares the base fingerprint.
+
+Figures on the tree stage of the development build with the fix (runs/r17_release_1_3.rst); the final-layout figures come with the release run:
+
+| Figure | Run 16 | Release 1.3 target | Tree stage |
+|---|---|---|---|
+| spare groups with flip-flops | none | every group | 83 of 83 |
+| spare share of cell area; farthest point from a group | 1.95%; 199.8 um | 1.8 to 2.5%; at most 200 um | 2.31%; 199.9 um |
+| spare flip-flops on the ungated tree and on the chains | none | all | 166 of 166 |
+| revision bits from kept tie cells | none | ID[7:0] | ID[7:0], 0x01 |
+| latest `clk` register and spread, slow, placement estimates | 3.001 ns, 0.272 ns | at most 3.5 ns and 0.5 ns (final layout) | 3.029 ns, 0.270 ns |
+| clock network power, slow, free-running estimate | 20.41 mW | at most 32 mW at typical on the workload (final layout) | 21.14 mW |
 
 ## Release 1.2
 
