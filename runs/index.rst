@@ -19,7 +19,10 @@ ECO stage; it is a development run, not a release. Run 15, built from empty
 in a fresh clone, was the first release run of release 1.2; three earlier starts of
 it, stopped at the faults that their trees showed, are in its record. Run 16
 repeats run 15 from empty in a fresh clone with the routed ECO's setup margin
-raised, and is the release run of release 1.2.
+raised, and is the release run of release 1.2. Run 17, the first release run
+of release 1.3 from a fresh clone, stopped in detailed routing; its figures
+are the flow's own at the global-route repair, and its record also holds the
+development build that carried the fix to a final layout.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +267,13 @@ raised, and is the release run of release 1.2.
      - 0
      - 0.985
      - :doc:`r16_release_1_2`
+   * - 17
+     - 24
+     - first release run of release 1.3, spare flip-flops and revision cells, from a clean clone; stopped in detailed routing after the repair on the global routes
+     - -1.512 (global routes)
+     - -287.4 (514 endpoints)
+     - +0.054 (global routes)
+     - 3 tiles
+     - not reached
+     - not measured
+     - :doc:`r17_release_1_3`

@@ -6,7 +6,7 @@ The band rotation codec (BRC) decodes compressed portrait bands from a printer's
 
 The design is **not signed off**. Release 1.2 (commit `00794a8`, layout run 16, runs/r16_release_1_2.rst) is the last released layout: the sign-off command ended SIGNOFF OPEN with mutants (23 of 30) and the routing layer check's tool row open, both listed in `signoff/pending`, every release 1.2 target is met, and the routed utilization, 50.94% against the specification's 52% within one point, is listed. The hand-off views, `doc/handoff.rst`, `doc/pinout.rst` and `doc/bist_record.rst` describe run 16's layout.
 
-Release 1.3, the ECO-ready base, is built but not released. Its RTL, flow and checks are on main: spare groups with two scan flip-flops and two antenna diodes each on the ungated tree and the scan chains, and the ID revision byte from kept tie cells. Its first release run, run 17 (runs/r17_release_1_3.rst), was stopped in detailed routing after its repair on the global routes ended 1.512 ns short; the cause was traced to the spare groups being fixed ahead of global placement, and they are now placed right after it. The next release run starts from main.
+Release 1.3, the ECO-ready base, is built but not released. Its RTL, flow and checks are on main: spare groups with two scan flip-flops and two antenna diodes each on the ungated tree and the scan chains, and the ID revision byte from kept tie cells. Its first release run, run 17 (runs/r17_release_1_3.rst), was stopped in detailed routing after its repair on the global routes ended 1.512 ns short; the cause was traced to the spare groups being fixed ahead of global placement, and they are now placed right after it. A development build with that fix reached a final layout with setup +0.211 ns but a hold miss of -0.296 ns at fast, on scan paths into spare flip-flops whose clock leaves the electrical ECO split after the hold ECO; that is the next thing to fix before the release run.
 
 ## Release 1.3 (in progress)
 
@@ -17,9 +17,9 @@ Release 1.3 makes the base ready for a metal-only change (`doc/floorplan.rst`, S
 - ID[7:0] comes from `rtl/brc_revision.sv`, one kept tie cell a bit and a spare of the other value beside it; equivalence and the RTL match pass on the tree stage's netlist with the spares and the tie cells.
 - `scripts/eco_fit.tcl` counts release 1.4's change (2 flip-flops and 15 gates) against the groups within 400 um of the register file and passes with every group drawn from keeping a flip-flop and a gate; `scripts/check_spares.tcl` checks the groups, the spare flip-flops' clocks and chains and the revision cells; `scripts/fingerprint.sh` writes and compares the base fingerprint.
 
-Figures on the tree stage of the development build with the fix (runs/r17_release_1_3.rst); the final-layout figures come with the release run:
+Figures on the tree stage of the development build with the fix (runs/r17_release_1_3.rst); the signed-off figures come with the release run:
 
-| Figure | Run 16 | Release 1.3 target | Tree stage |
+| Figure | Run 16 | Release 1.3 target | Development build (tree stage unless it says otherwise) |
 |---|---|---|---|
 | spare groups with flip-flops | none | every group | 83 of 83 |
 | spare share of cell area; farthest point from a group | 1.95%; 199.8 um | 1.8 to 2.5%; at most 200 um | 2.31%; 199.9 um |
@@ -27,6 +27,8 @@ Figures on the tree stage of the development build with the fix (runs/r17_releas
 | revision bits from kept tie cells | none | ID[7:0] | ID[7:0], 0x01 |
 | latest `clk` register and spread, slow, placement estimates | 3.001 ns, 0.272 ns | at most 3.5 ns and 0.5 ns (final layout) | 3.029 ns, 0.270 ns |
 | clock network power, slow, free-running estimate | 20.41 mW | at most 32 mW at typical on the workload (final layout) | 21.14 mW |
+| worst setup, `func` and `bist`, slow (development build's final layout) | +0.224 ns | at least +0.10 ns | +0.211 ns |
+| hold, every mode and corner (development build's final layout) | +0.052 ns | met | -0.296 ns, missed |
 
 ## Release 1.2
 
