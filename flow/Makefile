@@ -34,7 +34,7 @@ INPUTS_decap = flow/scripts/decap.tcl scripts/check_decap.tcl $(COMMON)
 INPUTS_droute = flow/scripts/detail_route.tcl $(COMMON)
 INPUTS_eco = flow/scripts/eco.tcl flow/scripts/eco_common.tcl $(HOLD_INPUTS) $(COMMON)
 INPUTS_eco_electrical = flow/scripts/eco_electrical.tcl flow/scripts/eco_common.tcl $(COMMON)
-INPUTS_fill = flow/scripts/fill.tcl flow/scripts/metal_fill.tcl flow/scripts/fill_rules.json flow/scripts/port_timing.tcl scripts/check_spares.tcl scripts/check_decap.tcl $(HOLD_INPUTS) $(COMMON)
+INPUTS_fill = flow/scripts/fill.tcl flow/scripts/write_final.tcl flow/scripts/metal_fill.tcl flow/scripts/fill_rules.json flow/scripts/port_timing.tcl scripts/check_spares.tcl scripts/check_decap.tcl $(HOLD_INPUTS) $(COMMON)
 INPUTS_gds = flow/scripts/gds_fill.py flow/config.mk
 INPUTS_views = flow/scripts/views.tcl flow/scripts/corner.tcl constraints/brc_func.sdc constraints/brc_shift.sdc constraints/brc_bist.sdc
 
@@ -123,8 +123,7 @@ $(FLOW_DIR)/12_decap.odb: $(FLOW_DIR)/11_groute.odb $(SUMS)/decap.sum
 $(FLOW_DIR)/13_droute.odb: $(FLOW_DIR)/12_decap.odb $(SUMS)/droute.sum
 	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/13_droute.log
 
-# timing ECO on the routes: func twice, then hold in shift, each on a fresh
-# extraction of its input
+# timing ECO on the routes: func twice, each on a fresh extraction of its input
 $(FLOW_DIR)/13_eco_func.odb: $(FLOW_DIR)/13_droute.odb $(SUMS)/eco.sum
 	ECO_MODE=func ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_func.log
 	ECO_MODE=func ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_func.log
@@ -133,17 +132,22 @@ $(FLOW_DIR)/13_eco_func2.odb: $(FLOW_DIR)/13_eco_func.odb
 	ECO_MODE=func ECO_PASS=2 ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_func2.log
 	ECO_MODE=func ECO_PASS=2 ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_func2.log
 
-$(FLOW_DIR)/13_eco_shift.odb: $(FLOW_DIR)/13_eco_func2.odb
-	ECO_MODE=shift ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_shift.log
-	ECO_MODE=shift ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_shift.log
-
 # electrical ECO: each slew and capacitance miss of a fresh extraction read
 # with a 15% capacitance margin, repaired by hand (a buffer on the free sites
-# nearest an SRAM output, a stronger driver elsewhere); then the tie cells
-# whose loads lie in one 20 um square are shared, up to 8 loads a tie
-$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco_shift.odb $(SUMS)/eco_electrical.sum
+# nearest an SRAM output, a stronger driver elsewhere, a buffer that splits a
+# slow clock net); then the tie cells whose loads lie in one 20 um square are
+# shared, up to 8 loads a tie
+$(FLOW_DIR)/13_eco_electrical.odb: $(FLOW_DIR)/13_eco_func2.odb $(SUMS)/eco_electrical.sum
 	ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco_electrical.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_electrical.log
 	ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco_electrical.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_electrical.log
+
+# hold in shift last, on the clock nets that the electrical ECO split
+# With the electrical ECO last, the development build after run 17 split five
+# clock leaves after the hold repair and ended 0.296 ns short of hold on scan
+# paths into the later leaves.
+$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco_electrical.odb $(SUMS)/eco.sum
+	ECO_MODE=shift ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_shift.log
+	ECO_MODE=shift ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_shift.log
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/13_eco.odb $(SUMS)/fill.sum
 	$(OPENROAD) flow/scripts/fill.tcl 2>&1 | tee $(FLOW_DIR)/14_fill.log

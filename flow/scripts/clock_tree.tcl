@@ -533,6 +533,256 @@ detailed_placement
 read_constraints 1
 estimate_parasitics -placement
 
+# Take tree loads off wires that cross a macro
+# The tree builder clusters and places by straight distance, so a leaf can
+# take a sink on an SRAM's far side and a branch buffer can stand across an
+# SRAM from its loads. The router then runs the wire round the SRAM's end:
+# the development build after run 17 had a leaf at y 1,071 um with a spare
+# flip-flop in the 22 um channel at y 1,435 um (0.372 ns on the routes), and
+# two branches of the west gated tree across the decoder's SRAM (0.150 and
+# 0.161 ns). A register or buffer load that no L-shaped path from its driver
+# reaches clear of the macros, and whose path round them is over 150 um
+# longer than the straight one, is grouped with its net's other such loads
+# within 60 um. The group moves to a tree net of the same root (the pad, a
+# clock gate or a multiplexer) with room for it: one of its own depth whose
+# driver reaches it clear of the macros within 150 um, or one a level up that
+# reaches it clear within 700 um, through an sg13g2_buf_8 or sg13g2_buf_16
+# halfway along. Either way the group keeps its levels. Of those nets it
+# takes the one whose estimated arrival is nearest the arrival it leaves, if
+# that is within 0.05 ns. A group of buffers that no such net takes gets a
+# buffer of its own, fed along the shortest path round the macros in stages
+# of at most 700 um, and its subtree a level more. A group of registers that
+# no such net takes is left to the electrical ECO, which feeds it on the
+# routes.
+proc segment_over_macros {x0 y0 x1 y1} {
+  set over 0.0
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    set low_x [expr {max(min($x0, $x1), $left)}]
+    set high_x [expr {min(max($x0, $x1), $right)}]
+    set low_y [expr {max(min($y0, $y1), $bottom)}]
+    set high_y [expr {min(max($y0, $y1), $top)}]
+    if {$low_x < $high_x || ($x0 == $x1 && $x0 > $left && $x0 < $right)} {
+      if {$low_y < $high_y || ($y0 == $y1 && $y0 > $bottom && $y0 < $top)} {
+        set over [expr {$over + max($high_x - $low_x, 0.0) + max($high_y - $low_y, 0.0)}]
+      }
+    }
+  }
+  return $over
+}
+proc path_over_macros {points} {
+  set over 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set over [expr {$over + [segment_over_macros {*}$from {*}$to]}]
+  }
+  return $over
+}
+
+# The clear L-shaped path between two points, or none
+proc clear_path {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    set path [list $from $corner $to]
+    if {[path_over_macros $path] == 0.0} {
+      return $path
+    }
+  }
+  return {}
+}
+
+# The shortest path round the macros: an L either way, or a detour past a
+# side of one macro
+proc detour_path {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set candidates [list [list $from [list $x1 $y0] $to] [list $from [list $x0 $y1] $to]]
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    foreach x [list [expr {$left - 10}] [expr {$right + 10}]] {
+      lappend candidates [list $from [list $x $y0] [list $x $y1] $to]
+    }
+    foreach y [list [expr {$bottom - 10}] [expr {$top + 10}]] {
+      lappend candidates [list $from [list $x0 $y] [list $x1 $y] $to]
+    }
+  }
+  set best {}
+  foreach path $candidates {
+    set score [list [path_over_macros $path] [path_length $path]]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
+        ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+      set best [list {*}$score $path]
+    }
+  }
+  return [lindex $best 2]
+}
+
+# A tree net's root (the first cell above it that is not a buffer) and depth
+proc tree_root {net} {
+  set depth 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "" $depth]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [list [$inst getName] $depth]
+    }
+    incr depth
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return [list "" $depth]
+    }
+  }
+}
+proc movable_load {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return ""
+  }
+  set name [$master getName]
+  if {[string match sg13g2_buf_* $name] && [[$iterm getMTerm] getName] eq "A"} {
+    return buffer
+  }
+  if {[string match sg13g2_*df* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+    return register
+  }
+  return ""
+}
+
+set tree_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  lassign [tree_root $net] root depth
+  dict set tree_nets [$net getName] [list $root $depth [iterm_location $driver] $loads \
+    [get_property [sta_pin $driver] arrival_max_rise]]
+}
+set groups {}
+dict for {name entry} $tree_nets {
+  lassign $entry root depth driver_point
+  if {$root eq ""} continue
+  set far {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set kind [movable_load $iterm]
+    set point [iterm_location $iterm]
+    if {$kind eq "" || [clear_path $driver_point $point] ne {}} continue
+    set straight [expr {abs([lindex $point 0] - [lindex $driver_point 0]) + abs([lindex $point 1] - [lindex $driver_point 1])}]
+    if {[path_length [detour_path $driver_point $point]] - $straight <= 250} continue
+    lappend far [list $iterm $kind]
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first kind
+    set first_point [iterm_location $first]
+    set group {}
+    set rest {}
+    foreach item $far {
+      lassign [iterm_location [lindex $item 0]] x y
+      if {[lindex $item 1] eq $kind && abs($x - [lindex $first_point 0]) + abs($y - [lindex $first_point 1]) <= 60} {
+        lappend group [lindex $item 0]
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    lappend groups [list $name $kind $group]
+  }
+}
+puts "[llength $groups] groups of tree loads behind a macro from their drivers"
+
+set moved_groups 0
+set fed_groups 0
+set detoured_groups 0
+set left_groups 0
+foreach item $groups {
+  lassign $item name kind group
+  lassign [dict get $tree_nets $name] root depth driver_point loads arrival
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  set names {}
+  foreach iterm $group {
+    lassign [iterm_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins [sta_pin $iterm]
+    lappend names [[$iterm getInst] getName]
+  }
+  set centre [off_macros [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+
+  # Choose the net that takes the group
+  set best ""
+  set best_cost 1e9
+  dict for {other entry} $tree_nets {
+    lassign $entry other_root other_depth other_point other_loads other_arrival
+    if {$other eq $name || $other_root ne $root} continue
+    set path [clear_path $other_point $centre]
+    if {$path eq {}} continue
+    set length [path_length $path]
+    set through [expr {$length > 150}]
+    if {$length > 700 || $other_depth != $depth - $through} continue
+    if {$other_loads + ($through ? 1 : [llength $group]) > 8} continue
+    set cost [expr {abs($other_arrival + ($through ? 0.07 : 0.0) - $arrival)}]
+    if {$cost <= 0.05 && $cost < $best_cost} {
+      set best $other
+      set best_cost $cost
+      set best_path $path
+      set best_through $through
+    }
+  }
+  set cell [expr {$kind eq "buffer" ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  set net [$block findNet $name]
+  if {$best ne ""} {
+    set target [$block findNet $best]
+    if {$best_through} {
+      set middle [off_macros {*}[path_point $best_path [expr {[path_length $best_path] / 2}]]]
+      set buffer [insert_driver $net $pins $cell $middle clk_detour_$fed_groups]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $target
+      dict set tree_nets $best [lreplace [dict get $tree_nets $best] 3 3 [expr {[lindex [dict get $tree_nets $best] 3] + 1}]]
+      incr fed_groups
+    } else {
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $target
+      }
+      dict set tree_nets $best [lreplace [dict get $tree_nets $best] 3 3 \
+        [expr {[lindex [dict get $tree_nets $best] 3] + [llength $group]}]]
+    }
+    dict set tree_nets $name [lreplace [dict get $tree_nets $name] 3 3 [expr {$loads - [llength $group]}]]
+    puts [format "moved %s from %s to %s%s, arrival within %.3f ns" [join $names {, }] $name $best \
+      [expr {$best_through ? " through a buffer" : ""}] $best_cost]
+    incr moved_groups
+    continue
+  }
+
+  # Feed a group of buffers round the macros from its own driver
+  if {$kind eq "register"} {
+    puts "left [join $names {, }] on $name"
+    incr left_groups
+    continue
+  }
+  set buffer [insert_driver $net $pins $cell $centre clk_detour_end_$detoured_groups]
+  set path [detour_path $driver_point $centre]
+  add_repeaters [$buffer findITerm A] $path clk_detour_$detoured_groups
+  puts [format "fed %s round the macros from %s, %.0f um" [join $names {, }] $name [path_length $path]]
+  incr detoured_groups
+}
+puts "$moved_groups groups moved to other tree nets, $fed_groups of them through a buffer; $detoured_groups fed round the macros; $left_groups left"
+if {[llength $groups] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Read a branch's mean register arrival
 proc mean_arrival {pins} {
   set total 0.0

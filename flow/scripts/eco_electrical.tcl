@@ -23,7 +23,7 @@
 # The stage also shares tie cells: see below.
 # Like eco.tcl, it runs twice: ECO_EXTRACT set writes the parasitics of
 # ECO_INPUT, then the repair reads them and writes ECO_OUTPUT. It runs after
-# the shift ECO, and the final hold checks in every mode follow it.
+# the second func ECO, and the shift ECO's hold repair follows it.
 source flow/scripts/load.tcl
 source flow/scripts/eco_common.tcl
 load_stage $::env(ECO_INPUT) 1 func
@@ -343,6 +343,232 @@ foreach pin $slew_pins {
 }
 puts "upsized $upsized cells, inserted $buffered buffers"
 
+# Feed far registers from a buffer of their own
+# The tree builder clusters sinks by straight distance, and a spare flip-flop
+# in the 22 um channel between two band-buffer SRAMs can share a leaf with
+# registers on an SRAM's far side, which the router reaches only round the
+# SRAM's end (the development build after run 17: a leaf at y 1,071 um with a
+# load at y 1,435 um read 0.372 ns, and a buffer at the loads' centre landed
+# inside the SRAM and was legalized 500 um away). Each register pin over the
+# limit whose leaf driver lies more than 150 um away, or across a macro, is
+# taken off its leaf with the far pins of its tree within 60 um of it. The
+# group gets an sg13g2_buf_8 halfway along the path from the nearest leaf
+# driver of the same root (a clock gate or the pad) whose path crosses no
+# macro, and that leaf feeds it. Antenna diodes left more than 150 um from
+# every pin of their old net are disconnected, since they served its old
+# route; the antenna repair after routing adds what the new routes need.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc inside_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Both L-shaped paths between two points cross a macro
+proc blocked {a_x a_y b_x b_y} {
+  set clear_paths 0
+  foreach corner [list [list $a_x $b_y] [list $b_x $a_y]] {
+    lassign $corner corner_x corner_y
+    set clear 1
+    foreach segment [list [list $a_x $a_y $corner_x $corner_y] [list $corner_x $corner_y $b_x $b_y]] {
+      lassign $segment x0 y0 x1 y1
+      foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+          set clear 0
+        }
+      }
+    }
+    if {$clear} {
+      return [list 0 $corner_x $corner_y]
+    }
+  }
+  return [list 1 0 0]
+}
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+}
+proc is_register {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]}]
+}
+proc is_diode {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"}]
+}
+proc manhattan {a_x a_y b_x b_y} {
+  return [expr {abs($a_x - $b_x) + abs($a_y - $b_y)}]
+}
+
+# List the register leaves and their far pins
+set leaves [dict create]
+set far_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set registers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_register $iterm]} {
+      incr registers
+    }
+    if {![is_diode $iterm]} {
+      incr loads
+    }
+  }
+  if {$registers == 0} continue
+  set root [clock_root $net]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  dict set leaves [$net getName] [list $root $driver_x $driver_y $loads]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_register $iterm]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] <= 0.15} continue
+    lassign [$iterm getAvgXY] found x y
+    if {[manhattan $x $y $driver_x $driver_y] <= 150000 && ![lindex [blocked $x $y $driver_x $driver_y] 0]} continue
+    lappend far_pins [list $iterm $root $x $y [$net getName]]
+  }
+}
+puts "[llength $far_pins] register clock pins over the limit far from their leaf drivers"
+
+# Group them and feed each group
+set rewired [dict create]
+set feed_buffers 0
+set disconnected 0
+while {[llength $far_pins] > 0} {
+  lassign [lindex $far_pins 0] first_iterm root first_x first_y
+  set group {}
+  set rest {}
+  foreach entry $far_pins {
+    lassign $entry iterm entry_root x y
+    if {$entry_root eq $root && [manhattan $x $y $first_x $first_y] <= 60000} {
+      lappend group $entry
+    } else {
+      lappend rest $entry
+    }
+  }
+  set far_pins $rest
+  set sum_x 0
+  set sum_y 0
+  foreach entry $group {
+    set sum_x [expr {$sum_x + [lindex $entry 2]}]
+    set sum_y [expr {$sum_y + [lindex $entry 3]}]
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  set best ""
+  set best_distance 1e18
+  dict for {name entry} $leaves {
+    lassign $entry leaf_root leaf_x leaf_y loads
+    if {$leaf_root ne $root || $loads >= 8} continue
+    lassign [blocked $leaf_x $leaf_y $x $y] crossed corner_x corner_y
+    if {$crossed} continue
+    set distance [manhattan $leaf_x $leaf_y $x $y]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+      set best_corner [list $corner_x $corner_y]
+    }
+  }
+  set names {}
+  foreach entry $group {
+    lappend names [[[lindex $entry 0] getInst] getName]
+  }
+  if {$best eq ""} {
+    puts "no leaf of $root reaches [join $names {, }] without crossing a macro; they stay"
+    continue
+  }
+
+  # The point halfway along the path, on the leg that holds it
+  lassign [dict get $leaves $best] leaf_root leaf_x leaf_y loads
+  lassign $best_corner corner_x corner_y
+  set half [expr {$best_distance / 2.0}]
+  set first_leg [manhattan $leaf_x $leaf_y $corner_x $corner_y]
+  if {$half <= $first_leg} {
+    set fraction [expr {$first_leg > 0 ? $half / $first_leg : 0.0}]
+    set middle_x [expr {round($leaf_x + ($corner_x - $leaf_x) * $fraction)}]
+    set middle_y [expr {round($leaf_y + ($corner_y - $leaf_y) * $fraction)}]
+  } else {
+    set second_leg [expr {$best_distance - $first_leg}]
+    set fraction [expr {($half - $first_leg) / $second_leg}]
+    set middle_x [expr {round($corner_x + ($x - $corner_x) * $fraction)}]
+    set middle_y [expr {round($corner_y + ($y - $corner_y) * $fraction)}]
+  }
+
+  # Take the pins off their leaves onto the new buffer
+  # The pins can sit on different leaves, so the buffer is made by hand.
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] eco_clock_feed_$feed_buffers]
+  set feed_net [odb::dbNet_create $block eco_clock_feed_net_$feed_buffers]
+  $feed_net setSigType CLOCK
+  dict set rewired [$feed_net getName] 1
+  [$buffer findITerm X] connect $feed_net
+  [$buffer findITerm A] connect [$block findNet $best]
+  foreach entry $group {
+    set iterm [lindex $entry 0]
+    dict set rewired [lindex $entry 4] 1
+    $iterm disconnect
+    $iterm connect $feed_net
+  }
+  $buffer setLocation $middle_x $middle_y
+  $buffer setPlacementStatus PLACED
+  dict set rewired $best 1
+  dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {$loads + 1}]]
+  puts [format "fed %s from %s with %s, %.0f um along a path of %.0f um" [join $names {, }] $best [$buffer getName] \
+    [expr {$half / 1000.0}] [expr {$best_distance / 1000.0}]]
+  place_near $buffer $middle_x $middle_y
+  incr feed_buffers
+}
+foreach name [dict keys $rewired] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![is_diode $iterm]} {
+      lappend points [$iterm getAvgXY]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![is_diode $iterm]} continue
+    lassign [$iterm getAvgXY] found x y
+    set nearest 1e18
+    foreach point $points {
+      set nearest [expr {min($nearest, [manhattan $x $y [lindex $point 1] [lindex $point 2]])}]
+    }
+    if {$nearest > 150000} {
+      $iterm disconnect
+      puts "disconnected [[$iterm getInst] getName] from $name"
+      incr disconnected
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "fed far registers through $feed_buffers buffers, disconnected $disconnected antenna diodes"
+
 # Split the clock nets that read over 150 ps at slow
 # The tree stage meets the clock slew limit on placement estimates, but on
 # run 15's routes an upper net of the east region's gated tree, routed round
@@ -353,10 +579,11 @@ puts "upsized $upsized cells, inserted $buffered buffers"
 # net it stands at the centre of the loads, so that the driver sees one light
 # load at the end of its long wire (the east tree's net runs round an SRAM,
 # whose middle is no place for a buffer). Nets driven by a pad are left to
-# the tree stage.
+# the tree stage, and so are the nets rewired above, whose extracted wires no
+# longer hold.
 set clock_buffers 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+  if {[$net getSigType] ne "CLOCK" || [dict exists $rewired [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
   set loads {}
@@ -375,10 +602,15 @@ foreach net [$block getNets] {
   if {$worst <= 0.15 || [llength $loads] == 0} continue
   set x [expr {round($sum_x / [llength $loads])}]
   set y [expr {round($sum_y / [llength $loads])}]
+  lassign [$driver getAvgXY] found driver_x driver_y
   if {[llength $loads] == 1} {
-    lassign [$driver getAvgXY] found driver_x driver_y
     set x [expr {round(($driver_x + $x) / 2)}]
     set y [expr {round(($driver_y + $y) / 2)}]
+  } elseif {abs($x - $driver_x) + abs($y - $driver_y) < 150000} {
+    # A buffer at the loads' centre would stand beside the driver and only add its delay
+    puts [format "left clock net %s as it is, %d loads, worst %.3f ns: the loads' centre lies beside its driver" \
+      [$net getName] [llength $loads] $worst]
+    continue
   }
   set buffer_name eco_clock_buf_$clock_buffers
   if {[llength $loads] > 1} {

@@ -246,29 +246,7 @@ if {[llength $differences] > 0} {
 }
 puts "every cell as in the base"
 
-# Write the database, the netlist and the layout for streaming
-write_db $eco_dir/final.odb
-write_verilog $eco_dir/final.v
-write_def $eco_dir/final.def
-set die [$block getDieArea]
-set die_file [open $eco_dir/die.txt w]
-puts $die_file "[ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]"
-close $die_file
-puts "wrote $eco_dir/final.odb"
-
-# Extract the changed layout and report timing at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $eco_dir/final.spef
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $eco_dir/final_max.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $eco_dir/final_min.spef
-read_spef -corner slow $eco_dir/final_max.spef
-read_spef -corner fast $eco_dir/final_min.spef
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
-  > $reports/eco_setup_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 > $reports/eco_hold_fast.rpt
-puts [format "changed layout: worst setup slack %.3f ns, worst hold slack %.3f ns" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
+# Write the database, the views and the extraction
+set final_dir $eco_dir
+set final_prefix eco
+source flow/scripts/write_final.tcl
