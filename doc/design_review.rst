@@ -250,9 +250,11 @@ metal-only change.
        over their limits at sign-off, 11 of them SRAM outputs over the
        macro's 64 fF (run 10).
      - medium
-     - An electrical ECO stage after the shift ECO repairs each pin that a
-       fresh extraction reads over its limit: a buffer beside each SRAM
-       output, the next stronger cell at each other driver.
+     - An electrical ECO stage after the func ECO passes repairs each pin
+       that a fresh extraction reads over its limit: a buffer beside each
+       SRAM output, the next stronger cell at each other driver. Since
+       release 1.3 the shift ECO's hold repair runs after it, on the clock
+       nets that it changed.
      - run 10e (sign-off electrical, slack and clocks pass); run 11, the
        first whole run with the stage: electrical 28 of 28 at sign-off
    * - C12

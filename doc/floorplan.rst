@@ -244,6 +244,21 @@ the net (4 buffers in run 15). A clone's and a multiplexer's output is too
 weak for an ``sg13g2_buf_16``, so each drives its tree through an
 ``sg13g2_buf_4`` (``sg13g2_buf_2`` after a multiplexer) kept beside it.
 
+The tree builder clusters by straight distance, but no wire crosses a macro
+north to south, because the macros take every layer but Metal5. A spare
+flip-flop in the 22 um channel between the band-buffer SRAMs 1 and 2 is
+reached only from the channel's ends, and the builder can also leave a branch
+buffer on the far side of the decoder's SRAM from its loads. Once the leaf
+trees are legalized, each register or buffer load that no L-shaped path from
+its driver reaches clear of the macros, and whose way round them is over
+250 um longer than the straight one, moves to a tree net of the same root
+that reaches it clear of them: a net of its own depth within 150 um, or a net
+one level up within 700 um through a new buffer halfway along, so that the
+load keeps its levels. The move is taken only where the estimated arrival
+stays within 0.05 ns. A buffer load that no such net takes is fed round the
+macros from its own driver. The electrical ECO feeds any register pin that
+still reads over 150 ps on the routes the same way.
+
 Run 15's tree has 1,008 ``sg13g2_buf_8``, 443 ``sg13g2_buf_16``, 97
 ``sg13g2_buf_2`` delay buffers and 12 ``sg13g2_buf_4``, and its registers lie
 13 to 19 cells from the pad.

@@ -54,3 +54,16 @@ eco-layout: eco-base
 	  openroad -threads $(THREADS) -exit flow/scripts/metal_eco.tcl 2>&1 | tee $(ECO_FLOW)/metal_eco.log
 	mkdir -p $(ECO_FLOW)/results/ihp-sg13g2/brc_chip/base $(ECO_FLOW)/logs/ihp-sg13g2/brc_chip/base
 	$(MAKE) -f flow/Makefile FLOW_DIR=$(ECO_FLOW) BAND_LINES=$(BAND_LINES) stream-gds
+
+# Sign off the metal revision: the sign-off command on its configuration and
+# the project's own checks on its layout
+ECO_THREADS ?= 4
+
+.PHONY: eco-signoff
+
+eco-signoff: eco-layout eco-synth
+	status=0; \
+	signoff run $(ECO_CONFIG) -D eco_source=$(ECO_SOURCE) -j $(ECO_THREADS) --record --out build/signoff/brc_chip_eco || status=1; \
+	LAYOUT=revision FLOW_DIR=$(ECO_FLOW) SIGNOFF_OUT=build/signoff/brc_chip_eco CHECK_LOGS=build/signoff/checks_eco \
+	  FINGERPRINT=$(FINGERPRINT) THREADS=$(ECO_THREADS) scripts/signoff_checks.sh || status=1; \
+	exit $$status

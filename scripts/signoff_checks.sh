@@ -5,7 +5,15 @@ cd "$(dirname "$0")/.."
 
 FLOW_DIR=${FLOW_DIR:-build/flow}
 SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff/brc_chip}
-LOGS=build/signoff/checks
+LOGS=${CHECK_LOGS:-build/signoff/checks}
+FINGERPRINT=${FINGERPRINT:-signoff/fingerprint/brc_chip_base.txt}
+
+# A base layout or a metal revision of one
+LAYOUT=${LAYOUT:-base}
+case $LAYOUT in
+  base|revision) ;;
+  *) echo "FAIL: LAYOUT must be base or revision, not '$LAYOUT'"; exit 1 ;;
+esac
 THREADS=${THREADS:-4}
 mkdir -p "$LOGS"
 export FLOW_DIR
@@ -28,7 +36,9 @@ check() {
 }
 
 # Count the first metal change against the spares on the tree stage
-check eco_fit env CHECK_ODB=$FLOW_DIR/8_cts.odb openroad -exit scripts/eco_fit.tcl
+if [ "$LAYOUT" = base ]; then
+  check eco_fit env CHECK_ODB=$FLOW_DIR/8_cts.odb openroad -exit scripts/eco_fit.tcl
+fi
 
 # Check the layout
 check spares env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_spares.tcl
@@ -44,8 +54,14 @@ done
 check tm2_spacing "$PYTHON_EXE" scripts/check_tm2_spacing.py "$FLOW_DIR/final.gds"
 check pinout scripts/check_pinout.sh "$FLOW_DIR/final.odb"
 
-# Write the base fingerprint that a metal change starts from
-check fingerprint scripts/fingerprint.sh "$FLOW_DIR/final.odb" "$FLOW_DIR/final.gds" build/fingerprint/base.txt
+# Write the base fingerprint that a metal change starts from, or hold a
+# revision's cells and base layers to the released base's
+if [ "$LAYOUT" = base ]; then
+  check fingerprint scripts/fingerprint.sh "$FLOW_DIR/final.odb" "$FLOW_DIR/final.gds" build/fingerprint/base.txt
+else
+  check base_unchanged scripts/fingerprint.sh --compare "$FINGERPRINT" "$FLOW_DIR/final.odb" "$FLOW_DIR/final.gds" \
+    "$LOGS/fingerprint.txt"
+fi
 
 # Simulate the final netlist
 check scan_sim make -f tests/gates/Makefile.gates NETLIST=$FLOW_DIR/final.v scan-sim

@@ -186,6 +186,68 @@ if {$mode eq "func" && $pass == 1} {
   puts "port registers of clk delayed with [expr {$skew_buffers - $skew_before}] buffers"
 }
 
+# Cut the wires that the routing stage's antenna rounds left over the ratio
+# A diode that the router joins on a higher layer does not protect the layer
+# below it: on the development build after run 17 a 290 um Metal2 run along
+# the core's west edge between two hold cells of a scan path read a ratio of
+# 531 against 200, with two diodes beside the gate, through every later
+# round. Each such signal net gets buffers spaced evenly between its driver
+# and the gate, enough that each run of the worst layer stays under three
+# quarters of the limit, and the repairs below time them.
+if {$mode eq "func" && $pass == 1} {
+  set antenna_report $reports/13_antennas.rpt
+  if {![file exists $antenna_report]} {
+    fail "no antenna report of the routing stage, $antenna_report"
+  }
+  set antenna_net ""
+  set antenna_cuts [dict create]
+  foreach line [split [exec cat $antenna_report] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> antenna_net]} {
+      set antenna_pin ""
+      set ratio 0.0
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> antenna_pin]} {
+      set ratio 0.0
+    } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+      set ratio $value
+    } elseif {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\) \(VIOLATED\)} $line -> limit]} {
+      set count [expr {int(ceil($ratio / (0.75 * $limit))) - 1}]
+      set key [list $antenna_net $antenna_pin]
+      if {![dict exists $antenna_cuts $key] || [dict get $antenna_cuts $key] < $count} {
+        dict set antenna_cuts $key $count
+      }
+    }
+  }
+  set antenna_buffers 0
+  dict for {key count} $antenna_cuts {
+    lassign $key net_name pin_name
+    set db_net [$block findNet $net_name]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+      puts "left $net_name: not a signal net"
+      continue
+    }
+    set driver [$db_net getFirstOutput]
+    set sink [get_pins -quiet $pin_name]
+    if {$driver eq "NULL" || $sink eq ""} {
+      fail "antenna net $net_name has no driver or no pin $pin_name"
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [[sta::sta_to_db_pin $sink] getAvgXY] found sink_x sink_y
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      set location [list [expr {($driver_x + ($sink_x - $driver_x) * $fraction) / $dbu}] \
+        [expr {($driver_y + ($sink_y - $driver_y) * $fraction) / $dbu}]]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $sink] -location $location \
+        -buffer_name eco_antenna_buf_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
+      # The next buffer drives this one
+      set buffer_output [lindex [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction == output"] 0]
+      set sink [get_pins [get_full_name [get_cells -of_objects $buffer_output]]/A]
+      incr antenna_buffers
+    }
+    puts "cut $net_name with $count buffers for the ratio at $pin_name"
+  }
+  puts "[dict size $antenna_cuts] antenna pins cut off with $antenna_buffers buffers"
+}
+
 # Repair the design in the first func pass alone
 # repair_design times the nets that it builds on wire-load models (EST-0027),
 # so the first pass's own setup figure is optimistic (run 12: +0.045 ns in the

@@ -127,7 +127,7 @@ It installs what it needs, then runs `make ci`: the reference model's tests, the
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make coverage` | `signoff run --only coverage` |
-| `make final` | clock tree, repair, routing, decap, the routed timing ECO (two func passes, then shift), the electrical ECO with tie sharing, fill and the sealed GDS |
+| `make final` | clock tree, repair, routing, decap, the routed timing ECO (two func passes), the electrical ECO with tie sharing, hold in shift, fill and the sealed GDS |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, Liberty and SPEF at slow, typical and fast, SDC for func, shift and bist, the routed, power-aware and scan-inserted netlists |
 | `make pinout` | writes `doc/pinout.rst` from the final database |
 | `make check-pinout` | fails where `doc/pinout.rst` differs from the final database |
