@@ -183,7 +183,8 @@ Registers
    * - 0x00
      - ID
      - R
-     - 0x42524301: [31:8] 0x425243, [7:0] metal revision 0x01
+     - [31:8] 0x425243, [7:0] metal revision: 0x42524301 at revision 0x01,
+       0x42524302 at revision 0x02
    * - 0x01
      - CONTROL
      - RW
@@ -192,11 +193,12 @@ Registers
      - STATUS
      - R, W1C
      - [0] image ended, [1] stream error, [2] write refused, [3] ring overrun,
-       [4] BIST done, [5] BIST failed
+       [4] BIST done, [5] BIST failed; from revision 0x02 also [6] band closed
    * - 0x03
      - IRQ_ENABLE
      - RW
-     - [5:0], one bit for each STATUS bit
+     - one bit for each STATUS bit: [5:0] at revision 0x01, [6:0] from
+       revision 0x02
    * - 0x04
      - BIST
      - W, R
@@ -218,14 +220,22 @@ Registers
 
 ID[7:0] is the metal revision. Each of its bits is wired from a tie cell of
 its own, so a revision of the part that changes only metal can give itself a
-new revision number (``doc/integration.rst``).
+new revision number (``doc/integration.rst``). Read ID first: the bits that
+a revision adds read 0 and ignore writes on an earlier revision.
+
+Revision 0x02 adds STATUS[6], band closed. It is set on every band close,
+the event that COUNT[31:16] counts, and like the other STATUS bits it is
+sticky, cleared by writing 1, and set when a band closes in the cycle of its
+clear. IRQ_ENABLE[6] enables it onto ``irq``. Both return to 0 on a core
+reset, and the firmware can then pace the host by bands from the interrupt
+in place of polling COUNT.
 
 Unused addresses read 0 and ignore writes, and so does a write to a read-only
 register. STATUS bits are sticky; writing 1 clears a bit, and an event in the
 same cycle wins over the clear. TABLE_DATA reads 0, and TABLE_ADDR wraps from
 511 to 0. A BIST start while BIST runs is ignored. COUNT returns to 0 on a
 core reset and during BIST, and wraps at 16 bits. ``irq`` is the OR of STATUS
-and IRQ_ENABLE, and ``irq``, ``bist_done`` and ``bist_fail`` come from
+and IRQ_ENABLE over their bits (six at revision 0x01, seven from 0x02), and ``irq``, ``bist_done`` and ``bist_fail`` come from
 ``ring_clk`` registers that change only after two equal samples.
 
 The BIST fail bits count band-buffer macros first, then the decoder states,

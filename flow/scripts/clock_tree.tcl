@@ -349,9 +349,14 @@ proc choose_path {from to} {
   foreach x [list $::west_corridor $::east_corridor] {
     lappend candidates [list $from [list $x $y0] [list $x $y1] $to]
   }
+  return [best_path $candidates over_macros]
+}
+
+# The candidate path that crosses the least macro, then the shortest
+proc best_path {candidates measure} {
   set best {}
   foreach path $candidates {
-    set score [list [over_macros $path] [path_length $path]]
+    set score [list [$measure $path] [path_length $path]]
     if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
         ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
       set best [list {*}$score $path]
@@ -606,15 +611,7 @@ proc detour_path {from to} {
       lappend candidates [list $from [list $x0 $y] [list $x1 $y] $to]
     }
   }
-  set best {}
-  foreach path $candidates {
-    set score [list [path_over_macros $path] [path_length $path]]
-    if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
-        ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
-      set best [list {*}$score $path]
-    }
-  }
-  return [lindex $best 2]
+  return [best_path $candidates path_over_macros]
 }
 
 # A tree net's root (the first cell above it that is not a buffer) and depth
@@ -778,6 +775,39 @@ foreach item $groups {
   incr detoured_groups
 }
 puts "$moved_groups groups moved to other tree nets, $fed_groups of them through a buffer; $detoured_groups fed round the macros; $left_groups left"
+
+# Remove the tree buffers that the moves left without loads
+# A buffer whose every load moved would drive an unrouted net, and its own
+# driver may then be left without loads in turn.
+set removed 0
+set emptied [dict keys $tree_nets]
+while {[llength $emptied] > 0} {
+  set next {}
+  foreach name $emptied {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    puts "removed [$inst getName], left without loads on $name"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input_net ne "NULL"} {
+      lappend next [$input_net getName]
+    }
+  }
+  set emptied $next
+}
+puts "$removed tree buffers left without loads removed"
 if {[llength $groups] > 0} {
   detailed_placement
   estimate_parasitics -placement

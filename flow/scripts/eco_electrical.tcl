@@ -16,7 +16,8 @@
 # The pins are listed on an extraction whose capacitance is 15% over the slow
 # corner's, since this stage's own routes and the decap put back move the
 # figures (run 12b: SRAM outputs that the stage had read at 56.8 fF were
-# 60.8 fF at sign-off, against 64). Each SRAM output buffer is placed on the
+# 60.8 fF at sign-off, against 64), and SRAM outputs over 85% of their limit
+# on it are added (see below). Each SRAM output buffer is placed on the
 # free sites nearest its pin, outside the macro's keep-out, before
 # legalization (run 12b: one placed at the pin, inside the macro, was
 # legalized 300 um away and left the pin at 71.6 fF).
@@ -65,6 +66,34 @@ proc violators {file} {
 }
 lassign [violators $reports/13_eco_electrical_before.rpt] slew_pins cap_pins
 puts "before: [llength $slew_pins] slew and [llength $cap_pins] capacitance pins over at slow with a 15% margin, pads left out"
+
+# Add the SRAM outputs within 15% of their limit
+# The metal fill, drawn after this stage, adds more to a net along an SRAM's
+# edge than the margin covers: on the development build after run 17 an
+# output that this stage read under the kit's 64 fF was 67.2 fF at sign-off,
+# a fifth over its figure here without the margin. Each SRAM output whose
+# load on this extraction is over 85% of the limit is buffered as a miss.
+set sram_output_limit 0.064
+set near_limit 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+    if {$pin_name in $cap_pins} continue
+    sta::redirect_string_begin
+    report_net -corner slow -digits 4 [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $text -> load]} {
+      fail "no total capacitance in the net report of $pin_name"
+    }
+    if {$load > 0.85 * $sram_output_limit} {
+      lappend cap_pins $pin_name
+      incr near_limit
+    }
+  }
+}
+puts "$near_limit SRAM outputs over 85% of $sram_output_limit pF added"
 if {[llength $slew_pins] + [llength $cap_pins] == 0} {
   puts "nothing to repair"
 }
