@@ -269,7 +269,7 @@ development build that carried the fix to a final layout.
      - :doc:`r16_release_1_2`
    * - 17
      - 24
-     - first release run of release 1.3, spare flip-flops and revision cells, from a clean clone; stopped in detailed routing after the repair on the global routes
+     - first release run of release 1.3, spare flip-flops and revision cells, from a clean clone; stopped in detailed routing after the repair on the global routes (the development builds after it, in the same record, reached a final layout at +0.333 ns setup and +0.057 ns hold)
      - -1.512 (global routes)
      - -287.4 (514 endpoints)
      - +0.054 (global routes)

@@ -322,15 +322,161 @@ electrical ECO's clock splits or leaves for the spare flip-flops that meet
 150 ps on their own; neither was tried in this session.
 
 
+Development builds after the fix
+--------------------------------
+
+Three more development builds followed in the same build folder, at 12
+threads, each from the stage that its change touched. None is a release run
+and none was judged by the whole sign-off run.
+
+Hold. The first build had its shift ECO, the last hold repair, ahead of the
+electrical ECO, whose clock splits then made five leaves later. The shift ECO
+now runs last (``flow/Makefile``). On the first build's routes that alone met
+hold in every mode (+0.051 ns at fast) with setup at +0.198 ns, and the spare
+check passed.
+
+Far clock pins. The split that had read 0.372 ns was a leaf at y 1,071 um,
+south of band-buffer SRAM 1, with one load in the 22 um channel between SRAMs
+1 and 2 at y 1,435 um. No wire crosses an SRAM north to south, so the router
+reached it from the channel's end, and three antenna diodes on that route
+stood 730 um from the driver. The split buffer, at the centre of the loads,
+fell inside the SRAM, and the legalizer put it 500 um away, so that the leaf
+read 0.369 ns at sign-off. Two splits of the west gated tree, whose root and
+one branch cross the decoder's SRAM, stacked two buffers on 43 registers and
+set the latest register at 3.176 ns, a spread of 0.535 ns, and four pins of
+the first split read 0.160 to 0.168 ns in ``scripts/check_clocks.tcl`` at
+slow. The tree stage now moves each load that it left behind a macro, where
+the way round is over 250 um longer than the straight one, to a tree net of
+the same root that reaches it clear of the macros, keeping its levels, and
+only where the estimated arrival stays within 0.05 ns; the electrical ECO
+feeds a far register pin left over 150 ps from a leaf that reaches it clear,
+and leaves a split whose buffer would stand beside its driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage trial
+     - moves
+     - clk registers at slow, placement estimates
+   * - first build (no moves)
+     - none
+     - 2.759 to 3.029 ns, spread 0.270 ns
+   * - any net of the same root, any depth
+     - 26 groups, 23 through a buffer; 4 fed round the macros
+     - 2.579 to 3.193 ns, spread 0.615 ns
+   * - own depth, or one level up through a buffer; way round over 150 um longer
+     - 11 groups moved, 9 through a buffer; 10 fed round; 2 left
+     - 2.759 to 3.116 ns, spread 0.357 ns
+   * - the same, way round over 250 um longer (kept)
+     - 10 groups moved, 8 through a buffer; 1 fed round
+     - 2.759 to 3.076 ns, spread 0.318 ns
+
+Antenna. One net, between two hold cells of a scan path 290 um apart on
+Metal2 along the core's west edge, read a Metal2 ratio of 531 against 200
+after the routing stage, and every later round put one more diode beside the
+gate without effect: the router joined the diodes on Metal3, which does not
+protect Metal2. A round of ``repair_antennas -jumper_only`` on the routed
+database changed nothing. The first func ECO now cuts each net that the
+routing stage's rounds left over the ratio with buffers spaced along it (3
+here), and its own rounds then ended clean.
+
+The second build (tree moves, the cut, the new order) read, on its final
+layout (``signoff run --only clocks,slack,electrical,antenna,placement,power``)::
+
+   PASS  slack        57 of 57 items passed
+   PASS  clocks       27 of 27 items passed
+   PASS  antenna      1 of 1 items passed
+   FAIL  electrical   25 of 28 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.g_band[1].u_sram.macro/A_DOUT[22] 67.22 fF (at most 64)
+   figures: setup_slack_ns=0.2249 hold_slack_ns=0.064797 clock_power_mw=26.46
+
+The SRAM output had read under 64 fF with the electrical ECO's 15% margin,
+before the metal fill was drawn; the fill added about a fifth. The electrical
+ECO now also buffers each SRAM output over 85% of its limit on its own
+extraction. The project's clock check stopped on that build, because one
+tree buffer whose every load had moved drove a net with no wire; the tree
+stage now removes such buffers (one here).
+
+The third build (the same, with the SRAM output rule and the removal; tree
+stage MD5 ``e152a69c4e1a``, final database ``5d3fc9b77f3f``) is the one that
+the next release run should repeat. Its scripts are main's at commit
+``4557e90``: the one later change to the tree stage, which shares the path
+choice between two procedures, gives the same tree stage database.
+
+::
+
+   clk registers 7466, 2.759 to 3.076 ns at slow, spread 0.318 ns      (tree stage)
+   final worst setup slack 0.333 ns, worst hold slack 0.063 ns          (14_fill.log)
+   PASS spares: every part passed
+   hold func fast worst slack 0.063 ns, shift fast 0.059 ns, every mode and corner met
+
+``signoff run --only clocks,slack,electrical,antenna,placement,power,structure,equiv``
+on its final layout passed all eight checks (setup +0.333 ns, hold +0.057 ns,
+electrical 28 of 28, clocks 27 of 27), and ``scripts/check_clocks.tcl``
+passed at slow and fast in ``func`` and ``shift``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (final layout)
+     - run 16
+     - release 1.3 target
+     - third development build
+   * - latest ``clk`` register, slow
+     - 3.042 ns
+     - at most 3.5 ns
+     - 3.140 ns
+   * - spread over every ``clk`` register, slow, ``func`` and ``shift``
+     - 0.387 and 0.389 ns
+     - at most 0.5 ns
+     - 0.461 and 0.461 ns
+   * - port registers from their clock's mean, slow
+     - 0.030 ns, no ECO delay buffer
+     - at most 0.3 ns, with none
+     - 0.063 ns, with none
+   * - clock network power, workload, typical
+     - 25.61 mW
+     - at most 32 mW
+     - 26.41 mW
+   * - worst clock-pin slew, every pin of the tree, slow / fast
+     - 0.141 / 0.081 ns
+     - at most 0.150 ns
+     - 0.148 / 0.090 ns
+   * - worst setup, ``func`` and ``bist``, slow
+     - +0.224 ns
+     - at least +0.10 ns
+     - +0.333 ns
+   * - hold, every mode and corner
+     - +0.052 ns
+     - met
+     - +0.057 ns
+
+The spread is 0.074 ns wider than run 16's. The earliest registers are the
+east region's ungated ones and the north region's gated ones (2.680 and
+2.685 ns). The latest are the registers of the column's north tap, gated and
+ungated (up to 3.140 ns, where the tree stage read 3.001 ns at most): the
+electrical ECO read the trunk spoke to that tap at 0.152 ns with its 15%
+margin and split it halfway (``split clock net clk_spoke_column_north_230730,
+1 loads, worst 0.152 ns``), which puts one more ``sg13g2_buf_16`` ahead of
+the whole region. The worst clock pin, 0.148 ns, is the input of the buffer
+that feeds the west gated tree's northern branch round the decoder's SRAM,
+2 ps under the limit.
+
+
 What was not done
 -----------------
 
 - No release run completed, so no release 1.3 figure on a final layout is
   signed off, no base fingerprint is committed, and the views, hand-off,
   pinout and BIST record still describe run 16.
-- The development build's final layout misses hold; it was not judged by the
-  sign-off command, and its clocks, utilization, scan and BIST checks were
-  not run.
+- The first development build's final layout misses hold. The third one
+  passed the eight sign-off checks named above and the project's clock
+  check; the rest of the sign-off run (DRC, LVS, IR drop, gate-level
+  simulation, the RTL match and the others) and the project's utilization,
+  scan, BIST, pinout and TopMetal2 checks were not run on it.
+- The third build's spread (0.461 ns) and worst clock pin (0.148 ns) meet
+  their targets with little to spare; no attempt was made to recover the
+  column's north tap, whose spoke the electrical ECO split.
 - The spare check's bad-input copies were made from an earlier trial of the
   plan (86 groups), not from the final database.
 - The root cause of the crowding with groups fixed ahead of global placement

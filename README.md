@@ -6,7 +6,7 @@ The band rotation codec (BRC) decodes compressed portrait bands from a printer's
 
 The design is **not signed off**. Release 1.2 (commit `00794a8`, layout run 16, runs/r16_release_1_2.rst) is the last released layout: the sign-off command ended SIGNOFF OPEN with mutants (23 of 30) and the routing layer check's tool row open, both listed in `signoff/pending`, every release 1.2 target is met, and the routed utilization, 50.94% against the specification's 52% within one point, is listed. The hand-off views, `doc/handoff.rst`, `doc/pinout.rst` and `doc/bist_record.rst` describe run 16's layout.
 
-Release 1.3, the ECO-ready base, is built but not released. Its RTL, flow and checks are on main: spare groups with two scan flip-flops and two antenna diodes each on the ungated tree and the scan chains, and the ID revision byte from kept tie cells. Its first release run, run 17 (runs/r17_release_1_3.rst), was stopped in detailed routing after its repair on the global routes ended 1.512 ns short; the cause was traced to the spare groups being fixed ahead of global placement, and they are now placed right after it. A development build with that fix reached a final layout with setup +0.211 ns but a hold miss of -0.296 ns at fast, on scan paths into spare flip-flops whose clock leaves the electrical ECO split after the hold ECO; that is the next thing to fix before the release run.
+Release 1.3, the ECO-ready base, is built but not released. Its RTL, flow and checks are on main: spare groups with two scan flip-flops and two antenna diodes each on the ungated tree and the scan chains, and the ID revision byte from kept tie cells. Its first release run, run 17 (runs/r17_release_1_3.rst), was stopped in detailed routing after its repair on the global routes ended 1.512 ns short; the spare groups are now placed right after global placement. Three development builds then fixed a hold miss behind the electrical ECO's clock splits (the shift ECO now runs last), clock wires that the tree builder had laid across SRAMs to spare flip-flops in the 22 um channel between two band-buffer SRAMs and to branches behind the decoder's SRAM (the tree stage now moves such loads to a net that reaches them clear of the macros), an antenna ratio that no diode could mend (the first func ECO cuts such a net with buffers) and an SRAM output that the metal fill took over its limit. The third build passed the sign-off checks of timing, clocks, electrical, antenna, placement, power, structure and equivalence and the project's clock check, with every release 1.3 figure met (table below); the release run from main is the next step.
 
 ## Release 1.3 (in progress)
 
@@ -15,20 +15,25 @@ Release 1.3 makes the base ready for a metal-only change (`doc/floorplan.rst`, S
 - 83 spare groups of 17 cells (272 um2 each): two `sg13g2_sdfrbpq_1`, eleven gates for the usual metal changes, a tie-low and a tie-high cell and two unconnected `sg13g2_antennanp`. They are fixed on their rows right after global placement; the 1024x32 macro's north side is seeded with seven of them, because its axis lies at the edge of the 200 um reach.
 - The spare flip-flops are sinks of the ungated `clk` tree and members of the four scan chains (1,969, 1,969, 1,968 and 1,968 flip-flops), with D low and reset inactive.
 - ID[7:0] comes from `rtl/brc_revision.sv`, one kept tie cell a bit and a spare of the other value beside it; equivalence and the RTL match pass on the tree stage's netlist with the spares and the tie cells.
+- No clock wire crosses an SRAM north to south, so after the tree builder each load that it left behind a macro, where the way round is over 250 um longer than the straight one, moves to a tree net of the same root that reaches it clear of the macros, keeping its levels (10 groups on the development builds). The electrical ECO feeds a far register clock pin that still reads over 150 ps the same way, and the shift ECO's hold repair runs after it.
 - `scripts/eco_fit.tcl` counts release 1.4's change (2 flip-flops and 15 gates) against the groups within 400 um of the register file and passes with every group drawn from keeping a flip-flop and a gate; `scripts/check_spares.tcl` checks the groups, the spare flip-flops' clocks and chains and the revision cells; `scripts/fingerprint.sh` writes and compares the base fingerprint.
 
-Figures on the tree stage of the development build with the fix (runs/r17_release_1_3.rst); the signed-off figures come with the release run:
+Figures on the final layout of the third development build (runs/r17_release_1_3.rst, Development builds after the fix); the signed-off figures come with the release run:
 
-| Figure | Run 16 | Release 1.3 target | Development build (tree stage unless it says otherwise) |
+| Figure | Run 16 | Release 1.3 target | Third development build |
 |---|---|---|---|
 | spare groups with flip-flops | none | every group | 83 of 83 |
-| spare share of cell area; farthest point from a group | 1.95%; 199.8 um | 1.8 to 2.5%; at most 200 um | 2.31%; 199.9 um |
+| spare share of cell area; farthest point from a group | 1.95%; 199.8 um | 1.8 to 2.5%; at most 200 um | 2.28%; 199.9 um |
 | spare flip-flops on the ungated tree and on the chains | none | all | 166 of 166 |
 | revision bits from kept tie cells | none | ID[7:0] | ID[7:0], 0x01 |
-| latest `clk` register and spread, slow, placement estimates | 3.001 ns, 0.272 ns | at most 3.5 ns and 0.5 ns (final layout) | 3.029 ns, 0.270 ns |
-| clock network power, slow, free-running estimate | 20.41 mW | at most 32 mW at typical on the workload (final layout) | 21.14 mW |
-| worst setup, `func` and `bist`, slow (development build's final layout) | +0.224 ns | at least +0.10 ns | +0.211 ns |
-| hold, every mode and corner (development build's final layout) | +0.052 ns | met | -0.296 ns, missed |
+| latest `clk` register, slow | 3.042 ns | at most 3.5 ns | 3.140 ns |
+| spread over every `clk` register, slow, `func` and `shift` | 0.387 and 0.389 ns | at most 0.5 ns | 0.461 and 0.461 ns |
+| port registers from their clock's mean, slow | 0.030 ns, no ECO delay buffer | at most 0.3 ns, with none | 0.063 ns, with none |
+| clock network power, workload, typical | 25.61 mW | at most 32 mW | 26.41 mW |
+| worst setup, `func` and `bist`, slow | +0.224 ns | at least +0.10 ns | +0.333 ns |
+| hold, every mode and corner | +0.052 ns | met | +0.057 ns |
+
+The spread is wider than run 16's because the electrical ECO split the trunk spoke to the column's north tap, which put one more buffer ahead of that whole region; the worst clock pin reads 0.148 ns against 0.150.
 
 ## Release 1.2
 
