@@ -177,6 +177,19 @@ These copies were made from the development build's second trial (86 groups,
 exist. Run 16's final database, which has no spare flip-flop and no revision
 cell, fails five parts.
 
+Four copies of the third development build's final layout (below), made the
+same way, each fail on the one part that they break, while the database
+itself passes every part::
+
+   disconnecting spare_0_sdfrbpq_1_1/CLK from clknet_leaf_83_clk_ungated_east30709
+   FAIL spare_clock: 1 of 166 spare flip-flops off the ungated tree, spare_0_sdfrbpq_1_1 no clock net
+   disconnecting spare_0_sdfrbpq_1_1/SCD from spare_0_sdfrbpq_1_2_scan_q
+   FAIL spare_chains: 1 of 4 chains broken, chain 0 reaches 0 scan pins after spare_0_sdfrbpq_1_2
+   connecting u_core.u_regfile.u_revision.bit0_spare/L_LO to u_core.u_regfile.revision\[0\]
+   FAIL spare_revision: bit 0 spare cell drives u_core.u_regfile.revision\[0\]
+   removing u_core.u_regfile.u_revision.bit5_spare
+   FAIL spare_revision: no bit5_spare
+
 Global routes
 -------------
 
@@ -319,7 +332,8 @@ also carries 8 antenna diodes that the routing stage put on it. Spare
 flip-flops stand two to a group, far from other sinks, so the tree builder's
 leaves for them run long. The next release run needs either a hold pass after the
 electrical ECO's clock splits or leaves for the spare flip-flops that meet
-150 ps on their own; neither was tried in this session.
+150 ps on their own; the builds below took the first and moved the far
+loads at the tree stage.
 
 
 Development builds after the fix
@@ -477,8 +491,6 @@ What was not done
 - The third build's spread (0.461 ns) and worst clock pin (0.148 ns) meet
   their targets with little to spare; no attempt was made to recover the
   column's north tap, whose spoke the electrical ECO split.
-- The spare check's bad-input copies were made from an earlier trial of the
-  plan (86 groups), not from the final database.
 - The root cause of the crowding with groups fixed ahead of global placement
   was not found; the fix rests on the global-route figures of the trial.
 
