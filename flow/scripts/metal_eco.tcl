@@ -162,11 +162,12 @@ detailed_route {*}$route_args
 
 # Mend an antenna miss with a spare diode
 # A metal-only change cannot add the diode that repair_antennas would, so the
-# free diode of the group nearest the net's first sink joins it.
-proc free_diode {net} {
+# free spare diode nearest each gate that misses joins its net. The nearest to
+# the net's first sink had served on release 1.2's base, but on the third
+# development build of release 1.3 it joined beside the driver, 250 um from
+# the gate that missed, which read 210.7 against 200 after two rounds.
+proc free_diode {x y} {
   global block
-  set sink [lindex [$net getITerms] 0]
-  lassign [[$sink getInst] getLocation] x y
   set best NULL
   set best_distance 1e18
   foreach inst [$block getInsts] {
@@ -186,22 +187,44 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   set mended 0
+  set misses {}
   foreach line [split [exec cat $reports/eco_antennas.rpt] "\n"] {
-    if {![regexp {^\s*Net:?\s+(\S+)} $line -> net_name]} continue
+    if {[regexp {^\s*Net:?\s+(\S+)} $line -> net_name]} continue
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {[string match *VIOLATED* $line]} {
+      lappend misses [list $net_name $pin_name]
+    }
+  }
+  foreach miss [lsort -unique $misses] {
+    lassign $miss net_name pin_name
     set net [$block findNet $net_name]
     if {$net eq "NULL" || $net ni $changed_nets} {
       fail "antenna miss on $net_name, which the change did not touch"
     }
-    set diode [free_diode $net]
+
+    # Take the free diode nearest the gate that misses
+    set gate NULL
+    foreach iterm [$net getITerms] {
+      if {[string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] eq [string map {\\ {}} $pin_name]} {
+        set gate $iterm
+      }
+    }
+    if {$gate eq "NULL"} {
+      fail "antenna report names $pin_name, which is not on $net_name"
+    }
+    lassign [[$gate getInst] getLocation] gate_x gate_y
+    set diode [free_diode $gate_x $gate_y]
     if {$diode eq "NULL"} {
       fail "no free spare diode for $net_name"
     }
     $diode setDoNotTouch 0
     [$diode findITerm A] connect $net
     global_route -start_incremental
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     global_route -end_incremental
-    puts "  antenna round $round: [$diode getName] joins $net_name"
+    puts "  antenna round $round: [$diode getName] joins $net_name beside $pin_name"
     incr mended
   }
   if {$mended == 0} {
