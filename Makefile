@@ -9,8 +9,8 @@ SIGNOFF_CONFIG := signoff/brc_chip.toml
 FLOW := $(MAKE) -f flow/Makefile BAND_LINES=$(BAND_LINES) THREADS=$(THREADS)
 
 .PHONY: ci model-test cases unit bench coverage mutants xcheck synth place check-floorplan early final views pinout \
-  check-pinout frozen-start handoff picture spares-picture clock-picture clock-inventory signoff clean fingerprint \
-  check-fingerprint
+  check-pinout frozen-start handoff picture spares-picture clock-picture clock-inventory signoff base-signoff clean \
+  fingerprint check-fingerprint
 
 # checks run on every landing
 ci: model-test unit bench coverage xcheck place check-floorplan early
@@ -119,16 +119,23 @@ check-fingerprint:
 	scripts/fingerprint.sh --compare $(FINGERPRINT) build/flow/final.odb build/flow/final.gds
 
 handoff: views
-	HANDOFF_RUN="$(RUN_NAME)" scripts/handoff.sh build/flow
+	HANDOFF_RUN="$(RUN_NAME)" scripts/handoff.sh base:build/flow
 
-# whole sign-off run on the final layout, then the project's own checks
+# whole sign-off run on the base's final layout, then the project's own checks
 # The sign-off command exits 0 when every miss is listed in signoff/pending, and
 # the own checks fail here on any miss.
-signoff: final views
+BASE_JOBS ?= 8
+base-signoff:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/brc_chip || status=1; \
-	THREADS=$(THREADS) scripts/signoff_checks.sh || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(BASE_JOBS) --record --out build/signoff/brc_chip || status=1; \
+	THREADS=$(BASE_JOBS) scripts/signoff_checks.sh || status=1; \
 	exit $$status
+
+# both revisions from a clean checkout: the base's sign-off runs beside the
+# metal revision's build and sign-off, which share the cores between them
+# Output is grouped by target, so each run's lines stay together in the log.
+signoff: final views
+	$(MAKE) -j2 --output-sync=target base-signoff eco-release
 
 clean:
 	rm -rf build/*

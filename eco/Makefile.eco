@@ -5,6 +5,9 @@ ECO_SOURCE := $(ECO_BUILD)/src
 ECO_CONFIG := signoff/brc_chip_eco.toml
 ECO_JOBS ?= 4
 
+# threads of the metal revision's build and sign-off, beside the base's sign-off
+ECO_THREADS ?= 7
+
 # The reference model holds no registers, so the change needs no model patch.
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
@@ -42,7 +45,7 @@ eco-base: final
 eco-synth: eco-source
 	mkdir -p $(ECO_FLOW)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_FLOW) \
-	  NUM_CORES=$(THREADS) BAND_LINES=$(BAND_LINES) \
+	  NUM_CORES=$(ECO_THREADS) BAND_LINES=$(BAND_LINES) \
 	  VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*_pkg.sv | tr '\n' ' ')$$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*.sv | grep -v _pkg.sv | tr '\n' ' ')" \
 	  synth 2>&1 | tee $(ECO_FLOW)/1_synth.log
 
@@ -51,15 +54,13 @@ eco-layout: eco-base
 	CHECK_ODB=build/flow/final.odb ECO_SELECTION=$(ECO_FLOW)/selection.tcl \
 	  openroad -exit scripts/eco_fit.tcl 2>&1 | tee $(ECO_FLOW)/eco_fit.log
 	FLOW_DIR=build/flow ECO_DIR=$(ECO_FLOW) ECO_REVISION=$(ECO_REVISION) ECO_SELECTION=$(ECO_FLOW)/selection.tcl \
-	  openroad -threads $(THREADS) -exit flow/scripts/metal_eco.tcl 2>&1 | tee $(ECO_FLOW)/metal_eco.log
+	  openroad -threads $(ECO_THREADS) -exit flow/scripts/metal_eco.tcl 2>&1 | tee $(ECO_FLOW)/metal_eco.log
 	mkdir -p $(ECO_FLOW)/results/ihp-sg13g2/brc_chip/base $(ECO_FLOW)/logs/ihp-sg13g2/brc_chip/base
 	$(MAKE) -f flow/Makefile FLOW_DIR=$(ECO_FLOW) BAND_LINES=$(BAND_LINES) stream-gds
 
 # Sign off the metal revision: the sign-off command on its configuration and
 # the project's own checks on its layout
-ECO_THREADS ?= 4
-
-.PHONY: eco-signoff
+.PHONY: eco-signoff eco-views eco-release
 
 eco-signoff: eco-layout eco-synth
 	status=0; \
@@ -67,3 +68,24 @@ eco-signoff: eco-layout eco-synth
 	LAYOUT=revision FLOW_DIR=$(ECO_FLOW) SIGNOFF_OUT=build/signoff/brc_chip_eco CHECK_LOGS=build/signoff/checks_eco \
 	  FINGERPRINT=$(FINGERPRINT) THREADS=$(ECO_THREADS) scripts/signoff_checks.sh || status=1; \
 	exit $$status
+
+# Hand-off views of the metal revision
+eco-views: eco-layout
+	$(MAKE) -f flow/Makefile FLOW_DIR=$(ECO_FLOW) BAND_LINES=$(BAND_LINES) THREADS=$(ECO_THREADS) revision-views
+
+eco-release: eco-views eco-signoff
+
+# Hand-off page of both revisions, from the views that make signoff wrote
+.PHONY: eco-handoff
+eco-handoff:
+	HANDOFF_RUN="$(RUN_NAME)" scripts/handoff.sh base:build/flow revision:$(ECO_FLOW)
+
+# Draw the used spares and the new wires of the metal change for the docs
+# A crash while reading the database ends openroad without a FAIL line, so one is added.
+.PHONY: eco-picture
+
+eco-picture:
+	mkdir -p build/picture
+	CHECK_ODB=$(ECO_FLOW)/final.odb PICTURE_DUMP=build/picture/eco_dump.txt openroad -threads 1 -exit scripts/eco_picture.tcl || \
+	  { status=$$?; echo "FAIL eco_picture: openroad ended with status $$status"; exit 1; }
+	PICTURE_DUMP=build/picture/eco_dump.txt PICTURE_OUTPUT=doc/eco_spares.png "$$PYTHON_EXE" scripts/eco_picture.py

@@ -55,7 +55,7 @@ HOLD_CHECK = for mode in func shift bist; do for corner in slow fast; do echo $$
 UNMATCHED = ! grep -E 'STA-0(349|351|354|361|363|366)'
 
 .PHONY: synth floorplan macros scan pdn place detail cts repair groute decap droute eco final views check early clean \
-  stream-gds
+  stream-gds revision-views
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -191,10 +191,20 @@ stream-gds:
 # SPEF and GDS
 views: $(FLOW_DIR)/views/brc_chip.lef
 
-$(FLOW_DIR)/views/brc_chip.lef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(SUMS)/views.sum
-	for view in slow:func fast:func typ:func typ:shift typ:bist typ:scan; do \
+define write_views
+	for view in $(1); do \
 	  CORNER=$${view%:*} MODE=$${view#*:} FLOW_DIR=$(FLOW_DIR) openroad -threads $(THREADS) -exit flow/scripts/views.tcl || exit 1; \
 	done 2>&1 | tee $(FLOW_DIR)/16_views.log
+endef
+
+$(FLOW_DIR)/views/brc_chip.lef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(SUMS)/views.sum
+	$(call write_views,slow:func fast:func typ:func typ:shift typ:bist typ:scan)
+
+# views of another final database, such as a metal change's, with no rebuild
+# A metal revision has no placement stage of its own, so its views leave out
+# the scan-inserted netlist.
+revision-views:
+	$(call write_views,slow:func fast:func typ:func typ:shift typ:bist)
 
 # floorplan and scan targets
 check: $(FLOW_DIR)/7_detail.odb

@@ -367,18 +367,8 @@ verdict scan_enable [expr {$enabled == $scan_total}] "scan_en reaches $enabled o
 set tech [[ord::get_db] getTech]
 set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} {
-        incr high_wires
-      }
-    }
-  }
-}
+source [file join [file dirname [info script]] routing_layers.tcl]
+set high_wires [high_wire_shapes $block]
 verdict routing_layers [expr {$lowest eq "Metal2" && $highest eq "Metal5" && $high_wires == 0}] \
   "signals on $lowest to $highest, $high_wires signal shapes above Metal5"
 

@@ -52,6 +52,7 @@ for mode in func shift; do
   done
 done
 check tm2_spacing "$PYTHON_EXE" scripts/check_tm2_spacing.py "$FLOW_DIR/final.gds"
+check routing_layers env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_routing.tcl
 check pinout scripts/check_pinout.sh "$FLOW_DIR/final.odb"
 
 # Write the base fingerprint that a metal change starts from, or hold a

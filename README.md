@@ -145,7 +145,13 @@ It installs what it needs, then runs `make ci`: the reference model's tests, the
 | `make fingerprint` | writes the base fingerprint of the final layout (`scripts/fingerprint.sh`) to `build/fingerprint/base.txt` |
 | `make check-fingerprint` | compares the final layout with the released base's fingerprint, `signoff/fingerprint/brc_chip_base.txt`, and fails on any difference |
 | `make eco-bench` | applies `eco/rtl.patch` and `eco/tb.patch` (release 1.4's band-closed interrupt) to copies in `build/eco/src` and runs the bench on them through `signoff/brc_chip_eco.toml` |
-| `make signoff` | everything from a clean checkout to the filled GDS and the views, the whole `signoff run signoff/brc_chip.toml -j THREADS --record`, then `scripts/signoff_checks.sh` (the fit of release 1.4's change on the tree stage, spares, decap, utilization, clocks at slow and fast in func and shift with the release targets, TopMetal2 spacing, pinout, the base fingerprint, scan shift, BIST and BIST power on the final netlist); fails where any of them fails |
+| `make eco-layout` | compares the rebuilt base with the committed fingerprint, takes release 1.4's spares (`scripts/eco_fit.tcl`), wires the change, moves revision bits 0 and 1, routes and fills (`flow/scripts/metal_eco.tcl`) and streams the sealed GDS to `build/eco/flow` |
+| `make eco-views` | the metal revision's hand-off views in `build/eco/flow/views/` (as `make views`, without the scan-inserted netlist) |
+| `make eco-signoff` | `signoff run signoff/brc_chip_eco.toml -j ECO_THREADS --record` on the metal revision, then `scripts/signoff_checks.sh` with `LAYOUT=revision` |
+| `make eco-picture` | draws `doc/eco_spares.png`, the spares that the metal change took and its new wires, from the metal revision's database |
+| `make eco-handoff` | lists the views of both revisions with their checksums in `doc/handoff.rst`, after `make signoff` |
+| `make base-signoff` | the whole `signoff run signoff/brc_chip.toml -j BASE_JOBS --record` on the base, then `scripts/signoff_checks.sh` (the fit of release 1.4's change on the tree stage, spares, decap, utilization, clocks at slow and fast in func and shift with the release targets, TopMetal2 spacing, signal routing layers, pinout, the base fingerprint, scan shift, BIST and BIST power on the final netlist) |
+| `make signoff` | both revisions from a clean checkout: the base's filled GDS and views, then `make base-signoff` (8 jobs) beside `make eco-views eco-signoff` (7 threads); fails where any check fails |
 
 Each flow stage reruns when the checksum of its scripts and inputs changes, not their dates. `signoff run signoff/brc_chip.toml -D flow_dir=DIR` judges a build in another folder.
 
