@@ -203,12 +203,27 @@ proc buffered_nets {net} {
   return $nets
 }
 
-proc net_point {net} {
-  global regfile_centre
+# A copy takes the change's loads only where its driver stays within the
+# fanout limit of the constraints (set_max_fanout 8), since a metal change
+# cannot add a buffer.
+set max_fanout 8
+proc load_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc net_point {net added} {
+  global regfile_centre max_fanout
   set best {}
-  set best_net $net
+  set best_net ""
   set best_distance 1e9
   foreach copy [buffered_nets $net] {
+    if {[load_count $copy] + $added > $max_fanout} continue
     foreach iterm [$copy getITerms] {
       set point [centre [$iterm getInst]]
       set gap [distance $point $regfile_centre]
@@ -219,7 +234,20 @@ proc net_point {net} {
       }
     }
   }
+  if {$best_net eq ""} {
+    fail_fit "no copy of [$net getName] has room for $added more loads within a fanout of $max_fanout"
+  }
   return [list $best $best_net]
+}
+
+# Count the loads that the change adds to each source
+set added_loads [dict create]
+foreach {name kind pins} $eco_cells {
+  dict for {pin source} $pins {
+    if {[lindex $source 0] ne "cell"} {
+      dict incr added_loads $source
+    }
+  }
 }
 
 set tapped {}
@@ -234,7 +262,7 @@ foreach {name kind pins} $eco_cells {
       lappend joins($source_name) [list cell $name]
     } else {
       set net [source_net $source]
-      lassign [net_point $net] point tap
+      lassign [net_point $net [dict get $added_loads $source]] point tap
       lappend joins($name) [list point $point]
       if {$tap ne $net && ![dict exists $tapped $source]} {
         dict set tapped $source [list $net $tap $point]
@@ -248,8 +276,8 @@ foreach {key cell} $eco_moves {
 
 dict for {source tap} $tapped {
   lassign $tap net copy point
-  puts [format "  tap %s on %s, its buffered copy nearest the register file, at (%.1f, %.1f)" \
-    [$net getName] [$copy getName] {*}$point]
+  puts [format "  tap %s on %s, its buffered copy nearest the register file with room for %d loads, at (%.1f, %.1f)" \
+    [$net getName] [$copy getName] [dict get $added_loads $source] {*}$point]
 }
 
 # Find the register file's clock root

@@ -139,8 +139,28 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 puts [format "revision 0x%02x on the kept tie cells, 0x%02x after the change" $kept_revision $revision]
 
-# Clear the changed nets' wires and the metal fill
+# Check the fanout of the changed nets
+# A metal change cannot add a buffer, so a net over the constraints' limit
+# (set_max_fanout 8) stops the stage; scripts/eco_fit.tcl taps a copy with room.
 set changed_nets [lsort -unique $changed_nets]
+set crowded {}
+foreach net $changed_nets {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    lappend crowded "[$net getName] ($loads)"
+  }
+}
+if {[llength $crowded] > 0} {
+  fail "[llength $crowded] changed nets drive over 8 loads: [join $crowded {, }]"
+}
+puts "[llength $changed_nets] changed nets, each within a fanout of 8"
+
+# Clear the changed nets' wires and the metal fill
 set cleared 0
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
