@@ -142,15 +142,21 @@ puts [format "revision 0x%02x on the kept tie cells, 0x%02x after the change" $k
 # Check the fanout of the changed nets
 # A metal change cannot add a buffer, so a net over the constraints' limit
 # (set_max_fanout 8) stops the stage; scripts/eco_fit.tcl taps a copy with room.
+# A group's tie net holds every tied spare input and carries a constant, so
+# it is left out.
 set changed_nets [lsort -unique $changed_nets]
 set crowded {}
 foreach net $changed_nets {
   set loads [llength [$net getBTerms]]
+  set tied 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr loads
+    } elseif {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
     }
   }
+  if {$tied} continue
   if {$loads > 8} {
     lappend crowded "[$net getName] ($loads)"
   }
@@ -158,7 +164,7 @@ foreach net $changed_nets {
 if {[llength $crowded] > 0} {
   fail "[llength $crowded] changed nets drive over 8 loads: [join $crowded {, }]"
 }
-puts "[llength $changed_nets] changed nets, each within a fanout of 8"
+puts "[llength $changed_nets] changed nets, each within a fanout of 8 but for the tie nets"
 
 # Clear the changed nets' wires and the metal fill
 set cleared 0
