@@ -40,10 +40,13 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # clock-domain crossings
+# The Gray pointer's top bit equals the binary pointer's, so synthesis keeps
+# one register for both and names it after either; release 1.3's netlist
+# names the read side's rd_bin[4].
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_rx_port.fifo.wr_gray", "u_core.u_rx_port.fifo.rd_gray"]
-reason = "input FIFO pointers in Gray code, each bit through a two-stage synchronizer"
+from = ["u_core.u_rx_port.fifo.wr_gray", "u_core.u_rx_port.fifo.rd_gray", "u_core.u_rx_port.fifo.rd_bin[4]"]
+reason = "input FIFO pointers in Gray code, each bit through a two-stage synchronizer; rd_bin[4] is the read pointer's top bit, shared by its Gray and binary forms"
 
 [[crossing]]
 scheme = "synchroniser"
