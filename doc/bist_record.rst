@@ -11,14 +11,14 @@ power of the run, taken from the simulated activity of every cell pin.
 Netlist and models
 ------------------
 
-The runs below are on the final netlist of run 16, the release run of
-release 1.2, which
-the flow writes from the routed, filled and extracted database, at
-``BAND_LINES`` = 24 with four band-buffer macros. They ran as part of
-``make signoff`` (``scripts/signoff_checks.sh``). The netlist holds the
-datapath clock gate, the clock tree, the repair and shift-hold
-buffers, the spare groups, the antenna diodes, the decap and filler cells and
-the ``test_mode`` gates at each scan end.
+The runs below are on the final netlist of run 18, the release run of
+release 1.3, which the flow writes from the routed, filled and extracted
+database, at ``BAND_LINES`` = 24 with four band-buffer macros. They ran as
+part of ``make signoff`` (``scripts/signoff_checks.sh``). The netlist holds
+the datapath clock gate, the clock tree, the repair and shift-hold buffers,
+the 83 spare groups of release 1.3 with their 166 spare flip-flops on the scan
+chains, the revision tie cells, the antenna diodes, the decap and filler cells
+and the ``test_mode`` gates at each scan end.
 
 .. list-table::
    :header-rows: 1
@@ -27,12 +27,13 @@ the ``test_mode`` gates at each scan end.
    * - Item
      - Value
    * - Netlist
-     - ``build/flow/final.v`` of run 16, the release run of release 1.2 (MD5
-       ``1bdcc1992ea2390607b227b65d529aae``), 7,708 flip-flops
+     - ``build/flow/final.v`` of run 18, the release run of release 1.3 (MD5
+       ``173a6d7dd9996f545d3c4fa7a5ee1dac``), 7,874 flip-flops, 166 of them
+       spares
    * - Database
-     - ``build/flow/final.odb`` of run 16 (MD5 ``8fbcc1e5ac4c53e3f7656da9c51b7e42``)
+     - ``build/flow/final.odb`` of run 18 (MD5 ``5d3fc9b77f3f249d56d6bc2cf0c50701``)
    * - Parasitics
-     - ``build/flow/final.spef`` of run 16 (MD5 ``40ccce9a195afc1ae55b602c7f732f80``)
+     - ``build/flow/final.spef`` of run 18 (MD5 ``7215c4aec0ee585f5130643d555c4b8a``)
    * - Standard cells
      - functions from the PDK's typical Liberty, converted by
        ``tests/gates/make_netlist_models.sh``, zero delay
@@ -249,8 +250,8 @@ netlist differ in their instance count. It then reads ``power_mw`` and
 ``build/signoff/brc_chip/report.json``) and fails if the highest group draws
 more than the workload.
 
-Every window annotated 204,779 of 204,779 pins. Power is in mW, with the
-extracted parasitics of run 16's final layout, from the check that
+Every window annotated 204,642 of 204,642 pins. Power is in mW, with the
+extracted parasitics of run 18's final layout, from the check that
 ``make signoff`` ran.
 
 .. list-table::
@@ -265,43 +266,54 @@ extracted parasitics of run 16's final layout, from the check that
      - Total
      - SRAM share
    * - Group 1
-     - 4.545
-     - 1.072
-     - 6.761
+     - 5.300
+     - 1.028
+     - 7.805
      - 21.479
      - 6.579
-     - 40.435
-     - 53.1%
+     - 42.190
+     - 50.9%
    * - Group 2
-     - 4.544
-     - 1.073
-     - 6.761
+     - 5.302
+     - 1.030
+     - 7.805
      - 21.479
      - 6.570
-     - 40.427
-     - 53.1%
+     - 42.185
+     - 50.9%
    * - Group 3
-     - 4.588
-     - 1.053
-     - 6.778
+     - 5.356
+     - 1.014
+     - 7.822
      - 8.911
      - 6.570
-     - 27.900
-     - 31.9%
+     - 29.674
+     - 30.0%
    * - Whole hold
-     - 4.477
-     - 1.067
-     - 6.768
+     - 5.237
+     - 1.026
+     - 7.812
      - 6.173
      - 6.573
-     - 25.056
-     - 24.6%
+     - 26.817
+     - 23.0%
 
 The datapath clock gates close for the whole hold, so the clock tree draws
-6.8 mW where it drew 45 mW in run 7 (9.7 mW in run 13, whose default tree
-had 2,389 clock cells against run 16's 1,582), and the flip-flops 4.5 mW
-where they drew 33 mW. The pads still draw 6.6 mW, mostly for ``out_clk``, which keeps
-running into its 10 pF load.
+7.8 mW where it drew 45 mW in run 7 (9.7 mW in run 13, whose default tree had
+2,389 clock cells against 1,582 in run 16's planned tree), and the flip-flops
+5.3 mW where they drew 33 mW. The pads still draw 6.6 mW, mostly for
+``out_clk``, which keeps running into its 10 pF load.
+
+Each group draws about 1.8 mW more than in run 16 (group 1 rose from 40.435
+to 42.190 mW). The whole rise is in the flip-flops (4.545 to 5.300 mW in
+group 1) and the clock tree (6.761 to 7.805 mW), while the SRAM and pad
+figures are unchanged and the logic draws 0.04 mW less. It comes from the
+spare flip-flops. The clock check on the final layout counts 952 registers on
+the ungated branches of ``clk`` where run 16 had 786, with the gated count
+unchanged at 6,514, and 11,139 pins on the clock network against 10,895. The
+ungated branches keep running while the datapath gates are closed, and the
+166 spares on them are clocked through the whole hold. The rise in the
+flip-flop figure comes to about 4.5 uW for each of them.
 
 The SRAM figures are the same as in run 7: a band-buffer macro in BIST draws
 9.387 mW; the four macros of group 3 draw 0.420 (``decoder``), 0.420
@@ -311,16 +323,19 @@ energy by the probability that MEN is high as well as by the clock's toggle
 rate, and over the whole hold both are about a third of their value within
 the macro's own group. Judge BIST power by the group windows.
 
-The comparison with the workload of run 16's whole sign-off run::
+The comparison with the workload of run 18's whole sign-off run::
 
-   bist_power: workload power 77.831 mW, of it SRAM macros 11.175 mW (from /work/rel6/build/signoff/brc_chip/report.json)
-   bist_power: group1  40.435 mW, ratio 0.52 to the workload; SRAM macros 21.479 mW, ratio 1.92
-   bist_power: group2  40.427 mW, ratio 0.52 to the workload; SRAM macros 21.479 mW, ratio 1.92
-   bist_power: group3  27.900 mW, ratio 0.36 to the workload; SRAM macros 8.911 mW, ratio 0.80
-   bist_power: PASS, the highest group (band0+band1) draws 40.435 mW, 0.52 of the workload's 77.831 mW
+   bist_power: workload power 79.382 mW, of it SRAM macros 11.175 mW (from /work/rel8/build/signoff/brc_chip/report.json)
+   bist_power: group1  42.190 mW, ratio 0.53 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group2  42.185 mW, ratio 0.53 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group3  29.674 mW, ratio 0.37 to the workload; SRAM macros 8.911 mW, ratio 0.80
+   bist_power: PASS, the highest group (band0+band1) draws 42.190 mW, 0.53 of the workload's 79.382 mW
 
-The ratio rose from run 13's 0.41 because the planned tree took 28 mW out of
-the workload's clock power and only 3 mW out of BIST's.
+The ratio rose from run 13's 0.41 to run 16's 0.52 because the planned tree
+took 28 mW out of the workload's clock power and only 3 mW out of BIST's. In
+run 18 the workload rose by 1.6 mW as well (77.831 to 79.382 mW, with the
+clock network at 26.41 mW against 25.61 mW), so the ratio moved only to
+0.53.
 
 In run 7, before the clock gate, the same comparison failed on the figures::
 
@@ -363,7 +378,7 @@ Not shown
 ---------
 
 The runs check function without delays, so they say nothing about timing in
-the ``bist`` mode, which the sign-off run judges (setup +0.224 ns and hold
-+0.052 ns in run 16). The power is a zero-delay estimate without glitches, at
-the typical corner, and it rests on the typical Liberty of the SRAMs, so it
-is an estimate.
+the ``bist`` mode, which the sign-off run judges (setup +0.333 ns at the slow
+corner and hold +0.064 ns at the fast corner in run 18). The power is a
+zero-delay estimate without glitches, at the typical corner, and it rests on
+the typical Liberty of the SRAMs, so it is an estimate.

@@ -406,8 +406,9 @@ metal-only change.
        list with masters, origins and orientations, and the GDS's base
        layers), committed with its generator, at a pinned thread count, and
        the metal change stops where the rebuild differs.
-     - ``scripts/fingerprint.sh --compare`` at the start of the metal change,
-       seen to fail once on a changed input
+     - ``scripts/fingerprint.sh --compare`` at the start of the metal change;
+       run 18's fingerprint is committed, and the comparison fails on a copy
+       of run 18's database with one filler cell moved (run 18's record)
    * - F5
      - The 1024x32 macro is 685.5 by 385.4 um. With groups at the middles of
        its edges and at its corners, a point on the long axis 117 um from the

@@ -105,11 +105,13 @@ controller and collars run on ``clk`` itself.
 
 The ``clk`` tree is a planned trunk from the pad to six region taps, with a
 datapath gate beside each tap and leaf trees below them (``doc/floorplan.rst``,
-Clock tree). On run 16's final layout the ``clk`` registers see the clock at
-2.654 to 3.042 ns after the pad at slow (mean 2.826 ns) and 1.114 to 1.299 ns
-at fast (mean 1.204 ns), in ``func`` and ``shift`` alike. Each SRAM port's
-clock leads its read registers by about 0.6 to 0.7 ns at slow, except the
-decoder's state SRAM, whose clock lands with the registers. The hand-off
+Clock tree). On run 18's final layout the ``clk`` registers see the clock at
+2.680 to 3.140 ns after the pad at slow (mean 2.899 ns) and 1.133 to 1.351 ns
+at fast (mean 1.238 ns). The range is the same in ``shift``, where the mean
+is 3 ps earlier at both corners. The latest register and the spread of
+0.461 ns at slow are within release 1.3's limits of 3.5 ns and 0.5 ns. Each
+SRAM port's clock leads its read registers by 0.66 to 0.78 ns at slow, except
+the decoder's state SRAM, whose clock lands with the registers. The hand-off
 Liberty views are written from the layout with propagated clocks, so their
 port arcs include this latency.
 
@@ -319,48 +321,51 @@ specification's 2% at 1.25 times the peak load.
      - Run
    * - Power, total
      - typical (1.20 V, 25 C), ``func``, workload window
-     - 77.83 mW
-     - 16
+     - 79.38 mW
+     - 18
    * - Power, clock tree
      - as above
-     - 25.61 mW
-     - 16
+     - 26.41 mW
+     - 18
    * - Power, sequential cells
      - as above
-     - 30.77 mW
-     - 16
+     - 31.51 mW
+     - 18
    * - Power, SRAM macros
      - as above
      - 11.17 mW
-     - 16
+     - 18
    * - Power, pads
      - as above
      - 7.19 mW
-     - 16
+     - 18
    * - Power, combinational cells
      - as above
      - 3.09 mW
-     - 16
+     - 18
    * - IR drop, VDD
      - typical, at the workload power, pad current left out
-     - 0.46% of 1.2 V (5.5 mV)
-     - 16
+     - 0.40% of 1.2 V (4.8 mV)
+     - 18
    * - IR drop, VSS
      - as above
-     - 0.52% of 1.2 V (6.2 mV)
-     - 16
+     - 0.53% of 1.2 V (6.4 mV)
+     - 18
    * - BIST power, band-buffer group
      - typical (1.20 V, 25 C), ``bist``, first group window
-     - 40.44 mW
-     - 16
+     - 42.19 mW
+     - 18
 
 Every figure in the table is an estimate, because the power views of the SRAM
 macros are abstract. The BIST figure is also a zero-delay estimate without
-glitches. The table holds the figures of run 16, the release run of release
-1.2, from its whole sign-off run and its BIST power check on the final
-netlist. The workload's clock-tree power fell from run 13's 53.50 mW to
-25.61 mW with the planned tree of release 1.2, which has 1,582 clock cells
-where run 13's default tree had 2,389, most of them ``sg13g2_buf_16``.
+glitches. The table holds the figures of run 18, the release run of release
+1.3, from its whole sign-off run and its BIST power check on the final
+netlist. The BIST figure is 0.53 of the workload's power. The workload's
+clock-tree power fell from run 13's 53.50 mW to 25.61 mW with the planned
+tree of release 1.2, which has 1,582 clock cells where run 13's default tree
+had 2,389, most of them ``sg13g2_buf_16``. In run 18 the same tree also
+clocks the 166 spare flip-flops of release 1.3 and draws 26.41 mW, within
+release 1.3's limit of 32 mW.
 
 Memory BIST
 -----------
@@ -377,9 +382,8 @@ core reset is released. ``clk`` must keep running, and so must ``ring_clk``
 if you watch the result pads or read BIST during the run. The macros are
 tested in groups, the band-buffer macros two at a time and then the other four
 together. With four band-buffer macros the run takes 30,810 ``clk`` cycles
-(291 us), as simulated on the final netlist of run 16, the release run of
-release 1.2, in
-:doc:`bist_record`.
+(291 us), as simulated on the final netlist of run 18, the release run of
+release 1.3, in :doc:`bist_record`.
 
 ``bist_done`` rises at the end of the run, and ``bist_fail`` rises with it if
 any read differed. Both pads hold their value until the next start or the
@@ -467,23 +471,50 @@ No cell may be added, moved, resized or removed, and the base layers stay as
 they are. The changed layout is signed off as the base is, with its own
 ``[frozen]`` table for the base layers, pins, pin order and outline.
 
+Release 1.4, the band-closed interrupt with revision 0x02
+(:doc:`interface`), is the first change of this kind and is planned on run
+18's layout. It is not yet released, so a chip of release 1.3 reads revision
+0x01.
+
 Open items
 ----------
 
-The chip is not signed off. Run 16, the release run of release 1.2, ends
-SIGNOFF OPEN and leaves the following open; ``signoff/pending`` holds each
-with its figure and cause.
+The chip is not signed off. Run 18, the release run of release 1.3, was
+built by ``make signoff`` from a clean checkout of commit ``19b415b``, and its
+final layout is byte for byte that of the development build before it. The
+sign-off command ends SIGNOFF FAIL with 27 checks passed, the crossing check
+failed and two checks open. Every check of ``scripts/signoff_checks.sh``
+passes on the final layout.
+
+The crossing check fails on one register. The top bit of the input FIFO's
+read pointer is the same in its Gray and binary forms, so synthesis keeps one
+register for both. Release 1.3's netlist names it
+``u_core.u_rx_port.fifo.rd_bin[4]``, where release 1.2's named it
+``rd_gray[4]``, and the synchroniser entry of the crossing list (``rd_gray``
+and ``wr_gray``) no longer matched it. The bit still reaches the ``in_clk``
+side through its two-stage synchroniser
+(``u_core.u_rx_port.fifo.rd_pointer_sync``). The crossing list in
+``signoff/brc_chip.common.toml`` now names ``rd_bin[4]`` in that entry, with
+the reason, and the layout is unchanged. ``signoff run signoff/brc_chip.toml
+--only crossings`` on run 18's build then passes 12 of 12 items. No whole
+sign-off run has been made with the new list.
+
+Two checks stay open, and ``signoff/pending`` holds each with its figure and
+cause:
 
 - The testbench catches 23 of 30 mutants (76.7%), against 85%. The seven
-  survivors change nothing at the ports.
+  survivors are those of release 1.2 and change nothing at the ports.
 - The routing-layer check counts the bond-pad pins of the 58 signal ports on
-  TopMetal2 as wiring above Metal5, although no routed signal wire lies above
-  Metal5 (a fault of the check, listed as such).
-- The routed utilization is 50.94%, under the specification's 51 to 53%,
-  after the planned clock tree gave back cell area; no cell is added to hold
-  the figure.
-- The ``bist`` mode's SDC view is the same file as ``func``'s, since BIST
-  runs on the functional clocks and pins; this is by design.
+  TopMetal2 as wiring above Metal5, although the same check measures 0 um
+  of signal wire on TopMetal1 and TopMetal2 (a fault of the check, listed as
+  such).
+
+The routed utilization, under the specification's band in release 1.2, is
+51.02% in run 18 (2,565,810 um2 of cells and macros in a 5,029,226 um2 core),
+within 51.0 to 53.0%, because the spare flip-flops and spare cells of
+release 1.3 add to the cell area. The ``bist`` mode's SDC view is the same
+file as ``func``'s, since BIST runs on the functional clocks and pins. This
+is by design.
 
 Release 1.1 copies a full-width typical line in 80 cycles (release 1.0: 88),
 as the specification's formula states. Its pins, their order and the outline

@@ -22,7 +22,8 @@ repeats run 15 from empty in a fresh clone with the routed ECO's setup margin
 raised, and is the release run of release 1.2. Run 17, the first release run
 of release 1.3 from a fresh clone, stopped in detailed routing; its figures
 are the flow's own at the global-route repair, and its record also holds the
-development build that carried the fix to a final layout.
+development build that carried the fix to a final layout. Run 18, from a
+fresh clone, is the release run of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +278,13 @@ development build that carried the fix to a final layout.
      - not reached
      - not measured
      - :doc:`r17_release_1_3`
+   * - 18
+     - 24
+     - release run of release 1.3 from a clean clone; whole sign-off run with ``--record``, SIGNOFF FAIL on the crossing list alone (the FIFO read pointer's top bit renamed ``rd_bin[4]`` by synthesis), corrected after the run
+     - +0.333
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 0.989
+     - :doc:`r18_release_1_3`

@@ -18,6 +18,7 @@ read_items() {
   local number=0 line key value
   while IFS= read -r line; do
     number=$((number + 1))
+    [[ $line == "#"* ]] && continue
     if [[ $line =~ ^(instances|dbu|layer\ [^ ]+\ [0-9]+/[0-9]+)\ (.+)$ ]]; then
       key=${BASH_REMATCH[1]}
       value=${BASH_REMATCH[2]}
@@ -80,7 +81,11 @@ if ! "$PYTHON_EXE" "$scripts/fingerprint.py" "$gds" "$layers"; then
   fail "scripts/fingerprint.py did not finish on $gds"
 fi
 grep -q '^layer ' "$layers" || fail "scripts/fingerprint.py wrote no base layers for $gds"
-{ echo "instances $count $sum"; cat "$layers"; } > "$output"
+{
+  echo "# Base fingerprint of $odb and $gds, written by scripts/fingerprint.sh"
+  echo "instances $count $sum"
+  cat "$layers"
+} > "$output"
 echo "wrote $output and $instances in $SECONDS s"
 [ -n "$committed" ] || exit 0
 
