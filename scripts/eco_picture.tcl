@@ -18,22 +18,7 @@ if {$block eq "NULL"} {
 }
 puts "eco_picture: read $odb"
 
-# Convert a box to um
-proc microns {box} {
-  return [format "%.3f %.3f %.3f %.3f" [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-}
-
-# Grow a box to cover another
-proc extend {outline box} {
-  if {$outline eq ""} {
-    return $box
-  }
-  lassign $outline left bottom right top
-  lassign $box box_left box_bottom box_right box_top
-  return [list [expr {min($left, $box_left)}] [expr {min($bottom, $box_bottom)}] \
-    [expr {max($right, $box_right)}] [expr {max($top, $box_top)}]]
-}
+source [file join [file dirname [info script]] picture_boxes.tcl]
 
 # Sort the cells
 # The output net of a spare tie cell is its group's tie net.
@@ -46,7 +31,7 @@ set tie_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  set box [microns [$inst getBBox]]
+  set box [microns [$inst getBBox] 3]
   if {[$master isBlock]} {
     lappend lines "macro $name $box"
     incr macro_count
@@ -172,7 +157,7 @@ proc wire_lines {kind net} {
         incr vias
         continue
       }
-      lappend lines "$kind [$net getName] [[$shape getTechLayer] getName] [microns $shape]"
+      lappend lines "$kind [$net getName] [[$shape getTechLayer] getName] [microns $shape 3]"
     }
   }
   return [list $lines $vias]
@@ -241,15 +226,15 @@ proc put {line} {
   puts $::f $line
   incr ::written
 }
-put "die - [microns [$block getDieArea]]"
-put "core - [microns [$block getCoreArea]]"
+put "die - [microns [$block getDieArea] 3]"
+put "core - [microns [$block getCoreArea] 3]"
 put "regfile u_core.u_regfile [format {%.3f %.3f %.3f %.3f} {*}$regfile]"
 foreach group $groups {
   put "group $group [format {%.3f %.3f %.3f %.3f} {*}$outline($group)]"
 }
 foreach entry $used {
   lassign $entry inst role group
-  put "$role [$inst getName] [[$inst getMaster] getName] $group [microns [$inst getBBox]]"
+  put "$role [$inst getName] [[$inst getMaster] getName] $group [microns [$inst getBBox] 3]"
 }
 foreach line $lines {
   put $line

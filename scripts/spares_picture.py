@@ -3,7 +3,8 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from picture_view import styled_view
 
 dump = os.environ["PICTURE_DUMP"]
 output = os.environ["PICTURE_OUTPUT"]
@@ -211,33 +212,7 @@ for text in (f"{counts['group']} spare groups", f"{counts['flop']} spare flip-fl
     legend_y -= 20 * scale
 
 # Draw
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("text-color", "#000000")
-view.set_config("cell-box-visible", "false")
-view.show_layout(layout, False)
-view.max_hier()
-view.clear_layers()
-for kind, _text, fill, frame, hollow, width in STYLES:
-    node = lay.LayerPropertiesNode()
-    node.source = f"{layout.get_info(layers[kind]).layer}/0@1"
-    node.fill_color = fill
-    node.frame_color = frame
-    node.dither_pattern = 1 if hollow else 0
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
-
-# Draw the text origins in white
-# The view marks each text's origin with a dot in the layer's colour, which
-# lands between the words of a centred label. The text itself takes the
-# text colour set above.
-text_node = lay.LayerPropertiesNode()
-text_node.source = "100/0@1"
-text_node.frame_color = 0xFFFFFF
-text_node.fill_color = 0xFFFFFF
-view.insert_layer(view.end_layers(), text_node)
+view = styled_view(layout, layers, STYLES, text_layer)
 
 # Fit the die, the legend and the panel into the picture
 area = db.DBox(die.left - margin, panel.bottom - margin, die.left - margin + WIDTH * scale, die.top + 30 * scale)

@@ -14,22 +14,7 @@ if {[catch {read_db $odb} message]} {
 set block [ord::get_db_block]
 puts "spares_picture: read $odb"
 
-# Convert a box to um
-proc microns {box} {
-  return [format "%.2f %.2f %.2f %.2f" [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-}
-
-# Grow a box to cover another
-proc extend {outline box} {
-  if {$outline eq ""} {
-    return $box
-  }
-  lassign $outline left bottom right top
-  lassign $box box_left box_bottom box_right box_top
-  return [list [expr {min($left, $box_left)}] [expr {min($bottom, $box_bottom)}] \
-    [expr {max($right, $box_right)}] [expr {max($top, $box_top)}]]
-}
+source [file join [file dirname [info script]] picture_boxes.tcl]
 
 # Sort the cells
 set lines {}
