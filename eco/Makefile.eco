@@ -65,8 +65,8 @@ eco-layout: eco-base
 eco-signoff: eco-layout eco-synth
 	status=0; \
 	signoff run $(ECO_CONFIG) -D eco_source=$(ECO_SOURCE) -j $(ECO_THREADS) --record --out build/signoff/brc_chip_eco || status=1; \
-	LAYOUT=revision FLOW_DIR=$(ECO_FLOW) SIGNOFF_OUT=build/signoff/brc_chip_eco CHECK_LOGS=build/signoff/checks_eco \
-	  FINGERPRINT=$(FINGERPRINT) THREADS=$(ECO_THREADS) scripts/signoff_checks.sh || status=1; \
+	LAYOUT=revision SPARE_REVISION=$(ECO_REVISION) FLOW_DIR=$(ECO_FLOW) SIGNOFF_OUT=build/signoff/brc_chip_eco \
+	  CHECK_LOGS=build/signoff/checks_eco FINGERPRINT=$(FINGERPRINT) THREADS=$(ECO_THREADS) scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
 # Hand-off views of the metal revision

@@ -464,6 +464,15 @@ if {[llength $broken] > 0} {
 }
 
 # Check each revision bit's kept and spare tie cells
+# SPARE_REVISION names the revision that a metal change has wired.
+set expected ""
+if {[info exists ::env(SPARE_REVISION)] && $::env(SPARE_REVISION) ne ""} {
+  if {![string is integer -strict $::env(SPARE_REVISION)] || $::env(SPARE_REVISION) < 0 || $::env(SPARE_REVISION) > 255} {
+    puts "FAIL spare_revision: SPARE_REVISION '$::env(SPARE_REVISION)' is not a byte"
+    exit 1
+  }
+  set expected [expr {$::env(SPARE_REVISION)}]
+}
 set revision 0
 set missing_bits {}
 set revision_rows {}
@@ -499,15 +508,28 @@ for {set bit 0} {$bit < 8} {incr bit} {
   lassign $values kept_value spare_value
   if {$kept_value eq "-"} {
     lappend revision_faults "bit $bit kept cell is [[$kept getMaster] getName]"
-  } elseif {$kept_value == 1} {
-    set revision [expr {$revision | (1 << $bit)}]
   }
   if {$kept_value eq $spare_value} {
     lappend revision_faults "bit $bit pair holds one value"
   }
 
-  # Read the kept net and its loads
-  set kept_net [output_net $kept]
+  # Take the cell that must drive the bit
+  # A base drives every bit from its kept cell; a metal revision moves the
+  # bits that differ from the base to the spare cell beside it.
+  set driver $kept
+  set idle $spare
+  set driver_name kept
+  if {$expected ne "" && $kept_value ne "-" && (($expected >> $bit) & 1) != $kept_value} {
+    set driver $spare
+    set idle $kept
+    set driver_name spare
+  }
+  if {[[$driver getMaster] getName] eq "sg13g2_tiehi"} {
+    set revision [expr {$revision | (1 << $bit)}]
+  }
+
+  # Read the driving net and its loads
+  set kept_net [output_net $driver]
   set kept_loads {}
   set net_name -
   if {$kept_net ne "NULL"} {
@@ -515,13 +537,13 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set net_name [$kept_net getName]
   }
   if {[llength $kept_loads] == 0} {
-    lappend revision_faults "bit $bit kept cell drives no load"
+    lappend revision_faults "bit $bit $driver_name cell drives no load"
   }
   set spare_free 1
-  foreach iterm [$spare getITerms] {
+  foreach iterm [$idle getITerms] {
     if {[$iterm isOutputSignal] && ![free_output $iterm]} {
       set spare_free 0
-      lappend revision_faults "bit $bit spare cell drives [[$iterm getNet] getName]"
+      lappend revision_faults "bit $bit [expr {$driver_name eq "kept" ? "spare" : "kept"}] cell drives [[$iterm getNet] getName]"
     }
   }
 
@@ -555,7 +577,14 @@ for {set bit 0} {$bit < 8} {incr bit} {
   lappend load_rows [format "%3d  %s" $bit [some $pins 3]]
 }
 set revision_faults [concat $revision_faults $far_pairs]
-set id_text [format "ID\[7:0\] = 0x%02X from the kept tie cells" $revision]
+if {$expected eq ""} {
+  set id_text [format "ID\[7:0\] = 0x%02X from the kept tie cells" $revision]
+} else {
+  set id_text [format "ID\[7:0\] = 0x%02X from the tie cells, revision 0x%02X expected" $revision $expected]
+  if {$revision != $expected} {
+    lappend revision_faults [format "the tie cells give 0x%02X" $revision]
+  }
+}
 if {[llength $missing_bits] > 0} {
   set id_text "ID\[7:0\] unread, bits [join $missing_bits {, }] lack a kept tie cell"
 }

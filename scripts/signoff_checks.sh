@@ -15,6 +15,13 @@ case $LAYOUT in
   *) echo "FAIL: LAYOUT must be base or revision, not '$LAYOUT'"; exit 1 ;;
 esac
 THREADS=${THREADS:-4}
+
+# A metal revision names the revision that its tie cells must give
+SPARE_REVISION=${SPARE_REVISION:-}
+if [ "$LAYOUT" = revision ] && [ -z "$SPARE_REVISION" ]; then
+  echo "FAIL: a revision layout needs SPARE_REVISION, the revision it wires"
+  exit 1
+fi
 mkdir -p "$LOGS"
 export FLOW_DIR
 
@@ -41,7 +48,7 @@ if [ "$LAYOUT" = base ]; then
 fi
 
 # Check the layout
-check spares env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_spares.tcl
+check spares env CHECK_ODB=$FLOW_DIR/final.odb SPARE_REVISION=$SPARE_REVISION openroad -exit scripts/check_spares.tcl
 check decap env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_decap.tcl
 check utilization env CHECK_ODB=$FLOW_DIR/final.odb openroad -exit scripts/check_final.tcl
 for mode in func shift; do
