@@ -69,7 +69,7 @@ views:
 
 # pinout page and hand-off list from the final database
 # RUN_NAME names the run in the pinout and hand-off pages
-RUN_NAME ?= run 18, the release run of release 1.3
+RUN_NAME ?= run 19, the release run of release 1.4
 pinout:
 	CHECK_ODB=build/flow/final.odb PINOUT_RUN="$(RUN_NAME)" openroad -exit scripts/pinout.tcl
 

@@ -155,7 +155,7 @@ It installs what it needs, then runs `make ci`: the reference model's tests, the
 | `make eco-picture` | draws `doc/eco_spares.png`, the spares that the metal change took and its new wires, from the metal revision's database |
 | `make eco-handoff` | lists the views of both revisions with their checksums in `doc/handoff.rst`, after `make signoff` |
 | `make base-signoff` | the whole `signoff run signoff/brc_chip.toml -j BASE_JOBS --record` on the base, then `scripts/signoff_checks.sh` (the fit of release 1.4's change on the tree stage, spares, decap, utilization, clocks at slow and fast in func and shift with the release targets, TopMetal2 spacing, signal routing layers, pinout, the base fingerprint, scan shift, BIST and BIST power on the final netlist) |
-| `make signoff` | both revisions from a clean checkout: the base's filled GDS and views, then `make base-signoff` (8 jobs) beside `make eco-views eco-signoff` (7 threads); fails where any check fails |
+| `make signoff` | both revisions from a clean checkout: the base's filled GDS and views, then `make base-signoff` (8 jobs) beside `make eco-views eco-signoff` (7 threads); fails where any check fails. Each sign-off run holds about 14 GB in its main process besides its tools, so two side by side need more than this 47 GB machine has: add swap first (a 32 GB swap file served) |
 
 Each flow stage reruns when the checksum of its scripts and inputs changes, not their dates. `signoff run signoff/brc_chip.toml -D flow_dir=DIR` judges a build in another folder.
 
