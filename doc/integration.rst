@@ -496,8 +496,10 @@ side through its two-stage synchroniser
 (``u_core.u_rx_port.fifo.rd_pointer_sync``). The crossing list in
 ``signoff/brc_chip.common.toml`` now names ``rd_bin[4]`` in that entry, with
 the reason, and the layout is unchanged. ``signoff run signoff/brc_chip.toml
---only crossings`` on run 18's build then passes 12 of 12 items. No whole
-sign-off run has been made with the new list.
+--only crossings`` on run 18's build then passes 12 of 12 items, and the
+whole sign-off command run again on that build ends SIGNOFF OPEN with 29
+checks passed and the two rows below open. No release run from a clean
+checkout has yet used the new list.
 
 Two checks stay open, and ``signoff/pending`` holds each with its figure and
 cause:

@@ -20,9 +20,10 @@ The sign-off command ended ``SIGNOFF FAIL`` on one check, the clock-domain
 crossings, which found the input FIFO's read pointer under a register name
 that the crossing list did not hold. The layout itself meets every release
 1.3 target, and every other check passed or is open on a listed row. The
-crossing list was corrected after the run (below), and the crossing check
-then passed on run 18's build, but the whole sign-off run was not repeated,
-so release 1.3 is built and not signed off.
+crossing list was corrected after the run (below). The sign-off command run
+again on run 18's unchanged build then ended ``SIGNOFF OPEN`` with only the
+mutants and routing tool rows open, but that is not a release run from a
+clean checkout, so release 1.3 is built and not signed off.
 
 Spare plan as built
 -------------------
@@ -126,6 +127,16 @@ now names ``rd_bin[4]`` with that reason. The crossing check run again on run
 flow_dir=...``) passes 12 of 12. The partial trials of the development builds
 had not included this check, and the fault came to light only in the whole
 run.
+
+The whole sign-off command was then run again on run 18's unchanged build
+from commit ``15557f5`` (``-D flow_dir=...``, 8 jobs, without ``--record``),
+beside the metal change's trial, and ended::
+
+   SIGNOFF OPEN brc_chip (not signed off): 29 passed; open: mutants, routing; not applicable: rebuilt, levels, faults
+
+Its record check held all 23 recorded figures within 2% of run 18's rows in
+``runs/signoff.csv``. This is a second judgement of run 18's layout, not a
+release run from a clean checkout.
 
 The routing check's tool row was run again within run 18's whole run and
 counts the same 58 bond-pad pins on TopMetal2, with 0 um of routed TopMetal1
@@ -370,21 +381,32 @@ with spare diodes in one round::
 A partial sign-off run on it (``--only`` equiv, rtl, frozen, goals, antenna,
 routing, structure, electrical, slack, clocks, drc, crossings, placement)
 passed structure, placement, antenna, crossings (with the corrected list),
-equiv, electrical (28 of 28), slack (57 of 57), frozen (4 of 4) and clocks.
-The goals count the two revision spare tie cells, unconnected in the base,
+equiv, electrical (28 of 28), slack (57 of 57, setup +0.333 ns and hold
++0.057 ns), frozen (4 of 4), clocks, rtl and drc (3 of 3); routing was open on
+the tool row. The goals count the two revision spare tie cells, unconnected in the base,
 as added and the two kept tie cells as removed, because the command counts
 only instances with a connected pin; the frozen check's instance lists are
 the same, and the two rows are listed in ``signoff/pending`` as a fault of
 the count. ``doc/eco_spares.png`` was drawn from this trial by ``make
 eco-picture``; the release of the change is release 1.4's run.
 
+The project's own checks of a metal revision were run one by one on the
+second trial's layout: the scan shift and cut simulations and BIST on its
+netlist, the spare check with ``SPARE_REVISION=0x02`` (ID[7:0] = 0x02 from
+the tie cells; it fails without the revision and on the base with it), decap,
+utilization, the signal routing layers (58,433 routed nets, none above
+Metal5), TopMetal2 spacing, the pinout and the base fingerprint all passed.
+The clock checks and BIST power read the sign-off run's report and were not
+run on it.
+
 What was not done
 -----------------
 
-- The whole sign-off run was not repeated after the crossing list was
-  corrected, so release 1.3 has no signed-off verdict: the run ended
-  ``SIGNOFF FAIL`` on crossings alone, and the check passes on its build
-  only by a run of that check.
+- Run 18's ``make signoff`` ended ``SIGNOFF FAIL`` on crossings alone. The
+  sign-off command run again on the same build with the corrected list ended
+  ``SIGNOFF OPEN`` on the two listed rows, but no release run from a clean
+  checkout has been made with the corrected list, so release 1.3 has no
+  release verdict of that kind.
 - The worst setup path ends on a 1.62 ns slew from an ``sg13g2_o21ai_1``
   that drives about 104 fF; it meets timing and the kit's limits, and was
   left as it is.

@@ -4,7 +4,7 @@ The band rotation codec (BRC) decodes compressed portrait bands from a printer's
 
 ![Run 18's final database: SRAM macros in blue with their names, each unit's flip-flop region in its own colour, other logic in grey, pads in dark grey (make picture)](doc/layout.png)
 
-The design is **not signed off**. Release 1.3, the ECO-ready base, was built by its release run, run 18 (commit `19b415b`, runs/r18_release_1_3.rst), from a clean clone with one `make signoff`. Its layout meets every release 1.3 target and every project check passes, but the sign-off command ended SIGNOFF FAIL on the clock-domain crossing list alone: synthesis kept the input FIFO read pointer's top bit, which its Gray and binary forms share, under the name `rd_bin[4]`, which the list did not hold. The list was corrected after the run and the crossing check passes on run 18's build, but the whole sign-off run was not repeated. Mutants (23 of 30) and the routing layer check's tool row stay open, both listed in `signoff/pending`. The hand-off views, `doc/handoff.rst`, `doc/pinout.rst`, `doc/bist_record.rst` and `doc/integration.rst` describe run 18's layout, and its base fingerprint is committed as `signoff/fingerprint/brc_chip_base.txt`.
+The design is **not signed off**. Release 1.3, the ECO-ready base, was built by its release run, run 18 (commit `19b415b`, runs/r18_release_1_3.rst), from a clean clone with one `make signoff`. Its layout meets every release 1.3 target and every project check passes, but the sign-off command ended SIGNOFF FAIL on the clock-domain crossing list alone: synthesis kept the input FIFO read pointer's top bit, which its Gray and binary forms share, under the name `rd_bin[4]`, which the list did not hold. The list was corrected after the run, and the sign-off command run again on run 18's unchanged build ended SIGNOFF OPEN with 29 checks passed, but no release run from a clean checkout has yet used the corrected list. Mutants (23 of 30) and the routing layer check's tool row stay open, both listed in `signoff/pending`. The hand-off views, `doc/handoff.rst`, `doc/pinout.rst`, `doc/bist_record.rst` and `doc/integration.rst` describe run 18's layout, and its base fingerprint is committed as `signoff/fingerprint/brc_chip_base.txt`.
 
 Release 1.4, the metal-only change that adds the band-closed interrupt and revision 0x02, is on main and not released. It has been tried on a development build whose layout is run 18's byte for byte (runs/r18_release_1_3.rst, Release 1.4's change on this base); its release run builds both revisions with one `make signoff`.
 
@@ -97,7 +97,7 @@ Every row is release 1.3's, from run 18, the release run (runs/r18_release_1_3.r
 | Cells | about 32,000 (ceiling 64,000) | 57,916 cells after synthesis (57,848), 43,914 of them counted by the size check, which passes | run 18's sign-off run |
 | Setup, slow, 1.08 V, 125 C, 5% OCV | met in func, shift and bist | +0.333 ns (func and bist; +0.224), over the +0.10 target; shift +12.379 ns | run 18's sign-off run |
 | Hold, every corner | met | +0.057 ns worst (shift, fast; +0.052); func and bist +0.064 ns at fast | run 18's sign-off run |
-| Clock-domain crossings | every crossing with a listed scheme and its structure | one unlisted in run 18, the FIFO read pointer's top bit renamed `rd_bin[4]` by synthesis; 12 of 12 on run 18's build after the list was corrected, by that check alone | run 18's sign-off run, `signoff run --only crossings` |
+| Clock-domain crossings | every crossing with a listed scheme and its structure | one unlisted in run 18, the FIFO read pointer's top bit renamed `rd_bin[4]` by synthesis; 12 of 12 on run 18's build after the list was corrected, in the sign-off command run again on that build (SIGNOFF OPEN) | run 18's sign-off run and its repeat |
 | Clock-pin slew | 150 ps at typical (sign-off); 150 ps at every pin of the tree at slow and fast (own check) | the sign-off clocks check passes (27 of 27); own check over every pin of the tree: worst 0.148 ns at slow and 0.090 ns at fast (0.141 and 0.081) | run 18's sign-off run, `scripts/check_clocks.tcl` |
 | Port registers near the clock mean | sign-off 0.5 ns; own check 2% of the period or 300 ps | the sign-off clocks check passes; own check, `clk`: within 0.063 ns at slow and 0.019 ns at fast, with no ECO delay buffer (0.030 and 0.007 ns) | run 18's sign-off run, `scripts/check_clocks.tcl` |
 | Clock insertion delay and skew, `clk` | release 1.2: latest at most 3.5 ns, spread at most 0.5 ns at slow | 2.680 to 3.140 ns, 0.461 ns over all registers at slow in func and shift (2.654 to 3.042, 0.387); 1.133 to 1.351 ns at fast | run 18, `scripts/check_clocks.tcl` |
