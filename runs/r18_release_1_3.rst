@@ -390,14 +390,17 @@ the same, and the two rows are listed in ``signoff/pending`` as a fault of
 the count. ``doc/eco_spares.png`` was drawn from this trial by ``make
 eco-picture``; the release of the change is release 1.4's run.
 
-The project's own checks of a metal revision were run one by one on the
-second trial's layout: the scan shift and cut simulations and BIST on its
-netlist, the spare check with ``SPARE_REVISION=0x02`` (ID[7:0] = 0x02 from
-the tie cells; it fails without the revision and on the base with it), decap,
-utilization, the signal routing layers (58,433 routed nets, none above
-Metal5), TopMetal2 spacing, the pinout and the base fingerprint all passed.
-The clock checks and BIST power read the sign-off run's report and were not
-run on it.
+``scripts/signoff_checks.sh`` with ``LAYOUT=revision`` and
+``SPARE_REVISION=0x02``, on the second trial's layout and the partial run's
+report, passed 13 of its 15 checks: the spare check (ID[7:0] = 0x02 from the
+tie cells; it fails without the revision, and on the base with it), decap,
+utilization, three of the four clock checks, TopMetal2 spacing, the signal
+routing layers (58,433 routed nets, none above Metal5), the pinout, the base
+fingerprint, the scan shift and cut simulations and BIST. The clock check at
+slow in ``func`` met every target it could read (latest 3.141 ns, spread
+0.461 ns, port registers 0.063 ns, setup +0.333 ns, hold +0.057 ns) and
+failed on the clock power, and BIST power failed, because the partial run's
+report holds no power figure.
 
 What was not done
 -----------------
