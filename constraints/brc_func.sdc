@@ -90,11 +90,13 @@ set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 set_max_delay -ignore_clock_latency 9.43 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Bound the input FIFO pointers and resets to one destination period, because
-# in_clk is asynchronous to clk and every crossing ends in a synchronizer.
+# Bound the input FIFO pointers and resets to one clk period, because in_clk
+# is asynchronous to clk and every crossing ends in a synchronizer. A Gray
+# pointer can step on consecutive edges of the clock that moves it, so the
+# read pointer into in_clk takes the clk period rather than the in_clk one.
 set_max_delay -ignore_clock_latency 9.43 -from [get_clocks in_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks in_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 18.86 -from [get_clocks clk] -to [get_clocks in_clk]
+set_max_delay -ignore_clock_latency 9.43 -from [get_clocks clk] -to [get_clocks in_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks in_clk]
 
 # Bound the ring handshake and its held data to one destination period,

@@ -629,6 +629,13 @@ module brc_decoder
         unsettled <= 1'b0;
       end
 
+      // Drop a line left unsettled when an image ends. The coder does not
+      // run again before the next image's first line, so the flag would
+      // otherwise count against that image's band.
+      if (finish_now || (event_ready && event_kind == EVENT_HEADER)) begin
+        unsettled <= 1'b0;
+      end
+
       // Count the finished line
       if (line_advance) begin
         line_y <= line_y + 16'd1;
