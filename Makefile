@@ -9,11 +9,11 @@ SIGNOFF_CONFIG := signoff/brc_chip.toml
 FLOW := $(MAKE) -f flow/Makefile BAND_LINES=$(BAND_LINES) THREADS=$(THREADS)
 
 .PHONY: ci model-test cases unit bench coverage mutants xcheck synth place check-floorplan early final views pinout \
-  check-pinout frozen-start handoff picture spares-picture clock-picture clock-inventory signoff base-signoff clean \
+  check-crossings check-pinout frozen-start handoff picture spares-picture clock-picture clock-inventory signoff base-signoff clean \
   fingerprint check-fingerprint
 
 # checks run on every landing
-ci: model-test unit bench coverage xcheck place check-floorplan early
+ci: model-test unit bench coverage xcheck eco-proof place check-floorplan check-crossings early
 
 # reference model
 model-test:
@@ -56,6 +56,10 @@ place:
 
 check-floorplan:
 	$(FLOW) check
+
+# Gray pointer bounds in the functional constraints, on the placed design
+check-crossings: place
+	FLOW_DIR=build/flow openroad -threads 1 -exit scripts/check_crossings.tcl
 
 early:
 	$(FLOW) early

@@ -49,8 +49,13 @@ eco-synth: eco-source
 	  VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*_pkg.sv | tr '\n' ' ')$$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*.sv | grep -v _pkg.sv | tr '\n' ' ')" \
 	  synth 2>&1 | tee $(ECO_FLOW)/1_synth.log
 
+# Prove the gate-level change against the patched register file's functions
+.PHONY: eco-proof
+eco-proof:
+	eco/band_irq_check.sh eco/band_irq.tcl
+
 # Take the spares nearest the register file, wire the change, route it and stream it
-eco-layout: eco-base
+eco-layout: eco-base eco-proof
 	CHECK_ODB=build/flow/final.odb ECO_SELECTION=$(ECO_FLOW)/selection.tcl \
 	  openroad -exit scripts/eco_fit.tcl 2>&1 | tee $(ECO_FLOW)/eco_fit.log
 	FLOW_DIR=build/flow ECO_DIR=$(ECO_FLOW) ECO_REVISION=$(ECO_REVISION) ECO_SELECTION=$(ECO_FLOW)/selection.tcl \

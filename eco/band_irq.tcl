@@ -23,6 +23,7 @@ set eco_registers {
   request_write  u_core.u_ring_port.request_write
   data6          u_core.u_ring_port.request_data[6]
   band_close     u_core.u_decoder.band_close
+  core_block     u_core.u_reset_ctrl.core_block
 }
 
 # List the new cells by name, spare kind and pin sources
@@ -39,14 +40,19 @@ lappend eco_cells pair_n          nand3_1   {A {cell upper_zero} B {cell middle_
 lappend eco_cells pair_write      nor2_1    {A {cell pair_n} B {cell write_access_n}}
 lappend eco_cells address0_n      inv_2     {A {q address0}}
 
+# Hold both new bits clear while the core is held in reset
+lappend eco_cells core_run        inv_2     {A {q core_block}}
+
 # Set STATUS[6] on a band close over its clear
 lappend eco_cells clear_n         nand3_1   {A {cell pair_write} B {cell address0_n} C {q data6}}
-lappend eco_cells status_next     a21o_1    {A1 {cell status6} A2 {cell clear_n} B1 {q band_close}}
+lappend eco_cells status_kept     a21o_1    {A1 {cell status6} A2 {cell clear_n} B1 {q band_close}}
+lappend eco_cells status_next     and2_1    {A {cell status_kept} B {cell core_run}}
 lappend eco_cells status6         sdfrbpq_1 {D {cell status_next} RESET_B {reset status}}
 
 # Load IRQ_ENABLE[6]
 lappend eco_cells enable_load     and2_1    {A {cell pair_write} B {q address0}}
-lappend eco_cells enable_next     mux2_1    {A0 {cell irq_enable6} A1 {q data6} S {cell enable_load}}
+lappend eco_cells enable_kept     mux2_1    {A0 {cell irq_enable6} A1 {q data6} S {cell enable_load}}
+lappend eco_cells enable_next     and2_1    {A {cell enable_kept} B {cell core_run}}
 lappend eco_cells irq_enable6     sdfrbpq_1 {D {cell enable_next} RESET_B {reset status}}
 
 # Add the seventh interrupt term

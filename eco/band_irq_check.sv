@@ -14,6 +14,7 @@ module band_irq_next #(
   input  logic [STATUS_BITS-1:0] status,
   input  logic [STATUS_BITS-1:0] status_set,
   input  logic [STATUS_BITS-1:0] irq_enable,
+  input  logic                   core_block,
   input  logic [1:0]             soft_reset,
   input  logic [7:0]             revision,
   input  logic [2:0]             bist_state,
@@ -39,8 +40,16 @@ module band_irq_next #(
 
   // Update STATUS and IRQ_ENABLE
   assign status_clear = (write_access && request_address == 7'h02) ? request_data[STATUS_BITS-1:0] : '0;
-  assign status_next  = (status & ~status_clear) | status_set;
-  assign irq_enable_next = (write_access && request_address == 7'h03) ? request_data[STATUS_BITS-1:0] : irq_enable;
+  always_comb begin
+    status_next = (status & ~status_clear) | status_set;
+    irq_enable_next = (write_access && request_address == 7'h03) ? request_data[STATUS_BITS-1:0] : irq_enable;
+
+    // Clear the band-closed bit and its enable while the core is held in reset
+    if (STATUS_BITS == 7 && core_block) begin
+      status_next[STATUS_BITS-1] = 1'b0;
+      irq_enable_next[STATUS_BITS-1] = 1'b0;
+    end
+  end
   assign status_irq_next = |(status & irq_enable);
 
   // Select the read value
@@ -76,6 +85,7 @@ module band_irq_check (
   input  logic [5:0]  status_set,
   input  logic        band_close,
   input  logic [6:0]  irq_enable,
+  input  logic        core_block,
   input  logic [1:0]  soft_reset,
   input  logic [7:0]  revision,
   input  logic [2:0]  bist_state,
@@ -115,6 +125,7 @@ module band_irq_check (
     .status          (status[5:0]),
     .status_set      (status_set),
     .irq_enable      (irq_enable[5:0]),
+    .core_block      (core_block),
     .soft_reset      (soft_reset),
     .revision        (revision),
     .bist_state      (bist_state),
@@ -141,6 +152,7 @@ module band_irq_check (
     .status          (status),
     .status_set      ({band_close, status_set}),
     .irq_enable      (irq_enable),
+    .core_block      (core_block),
     .soft_reset      (soft_reset),
     .revision        (revision),
     .bist_state      (bist_state),
@@ -170,6 +182,7 @@ module band_irq_check (
     .q_address6        (request_address[6]),
     .q_data6           (request_data[6]),
     .q_band_close      (band_close),
+    .q_core_block      (core_block),
     .q_respond         (respond),
     .q_status6         (status[6]),
     .q_irq_enable6     (irq_enable[6]),

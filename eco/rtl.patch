@@ -46,7 +46,20 @@ Release 1.4 register file: STATUS[6] band closed, IRQ_ENABLE[6:0] and revision 0
        end
  
        if (write_access && request_address == ADDR_BIST && request_data[0] && !bist_running) begin
-@@ -214,10 +216,10 @@
+@@ -182,6 +184,12 @@
+         tbl_wr_data  <= request_data;
+         table_addr   <= table_addr + 9'd1;
+       end
++
++      // Clear the band-closed bit and its enable with the core
++      if (core_in_reset) begin
++        status[STATUS_BAND_CLOSED]     <= 1'b0;
++        irq_enable[STATUS_BAND_CLOSED] <= 1'b0;
++      end
+     end
+   end
+ 
+@@ -214,10 +222,10 @@
          read_value[1:0] = {input_soft_reset, core_soft_reset};
        end
        ADDR_STATUS: begin
