@@ -85,7 +85,7 @@ Release 1.4 testbench: band-closed interrupt and ID 0x42524302
      ring_write(REG_IRQ_ENABLE, 32'h0);
      ring_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE cleared");
      ring_write(REG_TABLE_ADDR, 32'hFFFF_FFFF);
-@@ -2068,6 +2095,141 @@
+@@ -2068,6 +2095,212 @@
      sweep_line_change();
    endtask
  
@@ -123,7 +123,28 @@ Release 1.4 testbench: band-closed interrupt and ID 0x42524302
 +    set = value[STATUS_IMAGE_DONE];
 +  endtask
 +
-+  // ID, reset values, W1C and irq of band_closed, and a clear in the cycle of the band close
++  // Compare a register like ring_expect, but report a mismatch and go on, so that a fault after
++  // the core reset hides none after BIST
++  task automatic check_register(input logic [6:0] address, input logic [31:0] mask, input logic [31:0] expected,
++                                input string what);
++    logic [31:0] value;
++    ring_read(address, value);
++    $display("%0t ns: band_closed: %s reads 0x%08h", $realtime, what, value);
++    if ((value & mask) != (expected & mask)) begin
++      miss($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h",
++                     what, address, value, expected, mask));
++    end
++  endtask
++
++  // Check irq once a change of STATUS or IRQ_ENABLE has reached the pad
++  task automatic check_irq(input logic expected, input string what);
++    repeat (6) @(posedge ring_clk);
++    $display("%0t ns: band_closed: irq %0b %s", $realtime, irq, what);
++    if (irq !== expected) miss($sformatf("irq is %0b %s", irq, what));
++  endtask
++
++  // ID, reset values, W1C and irq of band_closed, a clear in the cycle of the band close, and
++  // the return of band_closed and its enable to 0 on each reset
 +  task automatic run_band_closed();
 +    int          white_note;
 +    int          low;
@@ -133,6 +154,7 @@ Release 1.4 testbench: band-closed interrupt and ID 0x42524302
 +    real         cycles;
 +    real         offset_ns;
 +    logic [31:0] value;
++    longint      limit;
 +
 +    watchdog_ns = 3.0e6;
 +    clocks_configured = 1;
@@ -222,12 +244,61 @@ Release 1.4 testbench: band-closed interrupt and ID 0x42524302
 +    ring_expect(REG_STATUS, 32'h7F, 32'h0, "STATUS after the chip reset");
 +    ring_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after the chip reset");
 +    if (irq) fail("irq is 1 after the chip reset");
++
++    // A core reset returns band_closed and IRQ_ENABLE[6] to 0 and keeps the other bits
++    $display("%0t ns: band_closed: core reset", $realtime);
++    ring_write(REG_IRQ_ENABLE, 32'h7F);
++    expect_image(white_note);
++    send_image(white_note);
++    wait_output(100000, 200);
++    ring_expect(REG_STATUS, 32'h7F, END_BITS, "STATUS before the core reset");
++    soft_reset(CONTROL_CORE_RESET);
++    check_alive("the core reset");
++    ring_expect(REG_COUNT, 32'hFFFF_FFFF, 32'h0, "COUNT after the core reset");
++    check_register(REG_STATUS, 32'h7F, 32'h1 << STATUS_IMAGE_DONE, "STATUS after the core reset");
++    check_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3F, "IRQ_ENABLE after the core reset");
++    check_irq(1'b1, "with image_done set and enabled after the core reset");
++    ring_write(REG_STATUS, 32'h1 << STATUS_IMAGE_DONE);
++    check_irq(1'b0, "after the core reset and a clear of STATUS.image_done");
++
++    // Set band_closed and its enable again for BIST
++    $display("%0t ns: band_closed: BIST", $realtime);
++    ring_write(REG_IRQ_ENABLE, 32'h7F);
++    expect_image(white_note);
++    send_image(white_note);
++    wait_output(100000, 200);
++    ring_expect(REG_STATUS, 32'h7F, END_BITS, "STATUS before BIST");
++    ring_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h7F, "IRQ_ENABLE before BIST");
++
++    // Run BIST, which holds the core in reset and sends 0xFFFF at its end
++    u_out.strict = 0;
++    u_out.reset_possible = 1;
++    u_out.expect_sync = 1;
++    u_out.strict_after_sync = 1;
++    ring_write(REG_BIST, 32'h1);
++    ring_expect(REG_BIST, 32'h7, 32'h1, "BIST running");
++    limit = clk_cycles() + 40000;
++    while (!bist_done) begin
++      poll();
++      if (clk_cycles() > limit) fail("bist_done never rose");
++    end
++    if (bist_fail) fail("bist_fail on good memories");
++    check_alive("BIST");
++    u_out.reset_possible = 0;
++
++    // BIST returns both to 0 as well
++    ring_expect(REG_COUNT, 32'hFFFF_FFFF, 32'h0, "COUNT after BIST");
++    check_register(REG_STATUS, 32'h7F, (32'h1 << STATUS_IMAGE_DONE) | (32'h1 << STATUS_BIST_DONE), "STATUS after BIST");
++    check_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3F, "IRQ_ENABLE after BIST");
++    check_irq(1'b1, "with image_done and bist_done set and enabled after BIST");
++    ring_write(REG_STATUS, (32'h1 << STATUS_IMAGE_DONE) | (32'h1 << STATUS_BIST_DONE));
++    check_irq(1'b0, "after BIST and a clear of STATUS.image_done and bist_done");
 +  endtask
 +
    initial begin
      real period;
      $timeformat(-9, 1, "", 0);
-@@ -2092,6 +2254,7 @@
+@@ -2092,6 +2325,7 @@
        "ring":      run_ring();
        "stalls":    run_stalls();
        "fill":      run_fill();
