@@ -186,9 +186,31 @@ foreach {key cell} $eco_moves {
 # centroid, because a new branch can join it anywhere along its route. Repair
 # buffers carry a register's value further, so their output nets count as
 # the same signal and can be tapped too. A new cell is placed at its spare.
+proc buffer_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|clkbuf|dlygate)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# Start from the tree's root, because the leaf net of a register's reset or
+# a repaired D net can be full while another copy of the same signal has room.
 proc buffered_nets {net} {
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+  set nets [list [buffer_root $net]]
+  for {set index 0} {$index < [llength $nets] && $index < 4096} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
