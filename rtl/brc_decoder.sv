@@ -221,6 +221,7 @@ module brc_decoder
   logic          rd_ahead;
   logic [LW-1:0] copy_source;
   logic          source_ok;
+  logic          written_valid;
   logic [LW-1:0] written_line;
   logic [6:0]    written_word;
 
@@ -873,8 +874,9 @@ module brc_decoder
   // how far the source line has come. Once the copied line's own writes have
   // begun, its source is complete.
   assign copy_source = rd_ahead ? write_line : above_line;
-  assign source_ok = ((written_line == copy_source) && (written_word >= copy_issue))
-                  || (!rd_ahead && written_line == write_line);
+  assign source_ok = written_valid
+                  && (((written_line == copy_source) && (written_word >= copy_issue))
+                      || (!rd_ahead && written_line == write_line));
   assign copy_read = (state == COPY) && !finishing && (above_valid || rd_ahead)
                   && (copy_issue <= last_word) && source_ok
                   && (3'(copy_pending) + queue_count < 3'(QUEUE_DEPTH));
@@ -933,12 +935,18 @@ module brc_decoder
     end
   end
 
-  // Note the last word written
+  // Note the last word written in this image
+  // A header forgets the previous image's last write, which can name the
+  // same line of the same half when that image closed no band.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      written_valid <= 1'b0;
       written_line <= '0;
       written_word <= '0;
+    end else if (event_ready && event_kind == EVENT_HEADER) begin
+      written_valid <= 1'b0;
     end else if (dec_wr_valid && dec_wr_ready) begin
+      written_valid <= 1'b1;
       written_line <= dec_wr_line;
       written_word <= dec_wr_word;
     end
