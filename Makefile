@@ -27,7 +27,7 @@ unit:
 	$(MAKE) -f tests/unit/Makefile.infra infra-unit
 	$(MAKE) -f tests/unit/Makefile.top top-unit
 	$(MAKE) -f tests/unit/Makefile.bandbuf all
-	$(MAKE) -f tests/unit/Makefile.decoder run
+	for lines in 24 32 48; do $(MAKE) -f tests/unit/Makefile.decoder run BAND_LINES=$$lines || exit 1; done
 	$(MAKE) -f tests/unit/Makefile.encoder all
 
 # top-level bench through the sign-off command

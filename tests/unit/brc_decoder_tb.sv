@@ -2,15 +2,17 @@
 
 `timescale 1ps / 1ps
 
-module brc_decoder_tb;
+module brc_decoder_tb #(
+  parameter int BAND_LINES = 32
+);
 
-  localparam int BAND_LINES = 32;
   localparam int LW = $clog2(2 * BAND_LINES);
   localparam int LINE_WORDS = 80;
   localparam int MAX_EXPECT = 1 << 20;
   localparam int MAX_STREAM = 1 << 20;
-  localparam int MAX_BANDS = 256;
+  localparam int MAX_BANDS = 1024;
   localparam int SETTLE_CYCLES = 600;
+  localparam int IDLE_STATE = 0;
   localparam int COPY_STATE = 6;
 
   // Clocks and resets
@@ -151,6 +153,7 @@ module brc_decoder_tb;
   int failures = 0;
   int bands_seen = 0;
   int images_seen = 0;
+  int images_dropped = 0;
   int errors_seen = 0;
   int first_decision = -1;
   int last_decision = 0;
@@ -269,13 +272,23 @@ module brc_decoder_tb;
     int base;
     logic [63:0] got;
     logic [63:0] want;
+    int image;
+    image = images_seen + images_dropped;
     if (bands_seen >= band_count) begin
-      $error("band closed beyond the %0d expected bands", band_count);
+      $error("band closed in image %0d with %0d lines, beyond the %0d expected bands", image,
+             band_close_lines, band_count);
       failures++;
       return;
     end
     base = band_base[bands_seen];
     descriptor = expect_words[base - 1];
+
+    // Match the band to its image
+    if (int'(descriptor[63:48]) != image) begin
+      $error("band %0d closed in image %0d with %0d lines, the model's next band is in image %0d",
+             bands_seen, image, band_close_lines, descriptor[63:48]);
+      failures++;
+    end
     width = int'(descriptor[12:0]);
     lines = int'(descriptor[29:24]);
     words = (width + 63) / 64;
@@ -356,6 +369,11 @@ module brc_decoder_tb;
 
   task automatic core_reset();
     $display("[%0d] core reset", cycle);
+
+    // Count an open image, which the core reset drops without ending it
+    if (int'(dut.state) != IDLE_STATE) begin
+      images_dropped++;
+    end
     @(negedge clk);
     src_block = 1'b1;
     @(negedge clk);
@@ -451,6 +469,9 @@ module brc_decoder_tb;
     $readmemh(stream_file, stream);
     $readmemh(expect_file, expect_words);
     band_count = int'(expect_words[0]);
+    if (band_count > MAX_BANDS) begin
+      $fatal(1, "%0d expected bands, the bench holds %0d", band_count, MAX_BANDS);
+    end
     images_expected = int'(expect_words[1]);
     errors_expected = int'(expect_words[2]);
     measure_first = int'(expect_words[3][31:16]);

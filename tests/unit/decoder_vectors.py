@@ -10,8 +10,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(ROOT / "tests"))
 
-from model.brc_model import (Markers, chip, encode_image, image_header,  # noqa: E402
-                             line_words, stream_words)
+from model.brc_model import (Markers, chip, decode_template_lines, encode_image,  # noqa: E402
+                             image_header, line_words, stream_words, word_bytes)
+from model.qm_coder import ByteFeed, QmDecoder  # noqa: E402
 from gen_cases import halftone_rows, random_rows, text_like  # noqa: E402
 
 # Stream commands, in bit 16 of a stream entry
@@ -224,6 +225,76 @@ def reset_vector(band_lines):
     return vector
 
 
+class CountingDecoder(QmDecoder):
+    """Decoder that counts the symbols it has decided."""
+
+    def __init__(self, states, feed):
+        self.decided = 0
+        super().__init__(states, feed)
+
+    def decode(self, cx):
+        self.decided += 1
+        return super().decode(cx)
+
+
+def cut_lines(words, width, height, tx):
+    """Lines kept and lines fully decided from the cut words of a one-stripe image
+    without typical prediction."""
+    rows = []
+    decoder = None
+    try:
+        decoder = CountingDecoder(bytearray(1024), ByteFeed(word_bytes(words), 8))
+        decode_template_lines(decoder, rows, 0, height, width, tx, 0, 0)
+    except EOFError:
+        pass
+    decided = decoder.decided // width if decoder else 0
+    return len(rows), decided
+
+
+def unsettled_vector(band_lines):
+    generator = random.Random(9)
+    vector = Vector("unsettled_reset", band_lines)
+
+    # Images that end with no line, by ABORT and by a reset after two data bytes
+    pixels = random_rows(generator, 20, 5, 0.5)
+    aborted = image_words(pixels, 20, 5, 5, 2, 0, Markers(abort_before=0))
+    pixels = random_rows(generator, 20, 5, 0.5)
+    stopped = image_words(pixels, 20, 5, 5, 2, 0)[:5]
+    pixels = text_like(generator, 30, 4)
+    after = image_words(pixels, 30, 4, 4, 3, 1)
+
+    # Cut images at every word after the header. Only images with a cut that
+    # leaves a line decided but not settled are used, since a word-wide port
+    # reaches that state in few images, and the run needs ten such cuts.
+    images = 0
+    cuts = 0
+    pending = 0
+    for _ in range(200):
+        if pending >= 10:
+            break
+        pixels = random_rows(generator, 40, 10, 0.5)
+        words = image_words(pixels, 40, 10, 10, 2, 0)
+        counts = [cut_lines(words[:cut], 40, 10, 2) for cut in range(4, len(words) + 1)]
+        if all(decided == kept for kept, decided in counts):
+            continue
+        images += 1
+        for cut in range(4, len(words) + 1):
+            kept, decided = counts[cut - 4]
+            cuts += 1
+            pending += int(decided > kept)
+            vector.words(words[:cut])
+            vector.port_reset()
+            vector.words(aborted)
+            vector.words(stopped)
+            vector.port_reset()
+            vector.words(after)
+    if pending < 10:
+        raise SystemExit(f"unsettled_reset: only {pending} cuts leave a decided line unsettled")
+    print(f"vector unsettled_reset: {images} images cut in {cuts} places, "
+          f"{pending} of them with a decided line not yet settled")
+    return vector
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, type=pathlib.Path)
@@ -232,7 +303,8 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     vectors = model_vectors(args.band_lines)
     vectors += [corner_vector(args.band_lines), marker_vector(args.band_lines),
-                error_vector(args.band_lines), reset_vector(args.band_lines)]
+                error_vector(args.band_lines), reset_vector(args.band_lines),
+                unsettled_vector(args.band_lines)]
     for vector in vectors:
         vector.write(args.out)
 
