@@ -153,7 +153,11 @@ traces on the board comes out of the budget.
      - output delay 0 to 8.5 ns
      - ``in_ready`` is stable 8.5 ns before the next ``in_clk`` edge, which
        must cover the trace and the host's setup time. It changes no earlier
-       than the edge, so the host's hold time must be 0 ns or less.
+       than the edge, so the host's hold time must be 0 ns or less. The
+       exception is a reset of the input port: when CONTROL[0], CONTROL[1] or
+       a BIST start asserts it, ``in_ready`` is cleared asynchronously a few
+       gate delays after a ``clk`` edge, at any point of the ``in_clk``
+       cycle, and ``rst_n`` clears it at once.
    * - ``out_valid``, ``out_data[15:0]``
      - ``out_clk`` rise
      - output delay 0 to 8.5 ns
@@ -222,9 +226,10 @@ synchroniser, so that delay depends on the phase of ``ring_clk`` to ``clk``.
      - 1 ``clk`` cycle. A write of 1 followed by a write of 0 over the ring
        always lasts longer.
      - The input port and FIFO, parser, decoder, band-buffer control,
-       transposer, filter, both encoders, the output stage and COUNT. The
-       register file, the ring port, the BIST controller, ``out_clk`` and the
-       SRAM contents are kept.
+       transposer, filter, both encoders, the output stage, COUNT and, from
+       revision 0x02, STATUS[6] and IRQ_ENABLE[6]. The rest of the register
+       file, the ring port, the BIST controller, ``out_clk`` and the SRAM
+       contents are kept.
      - Asserts on the second ``clk`` edge after the bit is set and is
        released on the fourth ``clk`` edge after it clears. The ``in_clk``
        side follows two ``in_clk`` edges later.
@@ -254,7 +259,9 @@ Bring-up
    ``clk`` cycles after ``clk`` runs. Keep ``test_mode`` and ``scan_en`` low.
 2. Release ``rst_n``. The first word on the output port is 0xFFFF.
 3. Read ID (0x00) over the ring. It returns 0x42524301.
-4. If you want a memory test, run BIST as described below.
+4. If you want a memory test, run BIST as described below. From before the
+   BIST write until ``in_ready`` rises again, offer no input word and do not
+   sample ``in_ready``.
 5. Write 0 to TABLE_ADDR (0x05), then the 512 words of the deterministic
    prediction table to TABLE_DATA (0x06). Load the table again after every
    BIST run.
@@ -302,6 +309,10 @@ Errors and recovery
    * - A hung or unknown state
      - Write 1 then 0 to CONTROL[0]. Everything except the register file and
        the ring restarts, and the first output word is 0xFFFF.
+
+Before you write CONTROL or BIST, stop offering input words and stop sampling
+``in_ready``, and resume once ``in_ready`` rises again. The reset that the
+write asserts clears ``in_ready`` at any point of an ``in_clk`` cycle.
 
 Power and IR drop
 -----------------

@@ -100,8 +100,10 @@ Input port
 ``in_valid`` and ``in_data`` are sampled, and ``in_ready`` is launched, on the
 rising edge of ``in_clk``. A word is transferred on a rising edge of ``in_clk``
 at which ``in_valid`` and ``in_ready`` are both 1. While ``in_valid`` is 1 and
-``in_ready`` is 0 you must hold the word. The host drives its inputs at most
-8.5 ns after the edge and samples ``in_ready`` with the same budget.
+``in_ready`` is 0 you must hold the word. A reset of the input port cancels the
+word on offer: from the reset on, you may drop ``in_valid`` or change
+``in_data``. The host drives its inputs at most 8.5 ns after the edge and
+samples ``in_ready`` with the same budget.
 
 ``in_ready`` is 0 while either side of the input FIFO is in reset, and for the
 first ``in_clk`` edges after the release until both sides are running. It is
@@ -129,9 +131,13 @@ same edge. A word is transferred on a rising edge of ``out_clk`` at which
 core reset drops it. The engine controller drives ``out_ready`` at most 8.5 ns
 after the rising edge of ``out_clk``.
 
-``out_clk`` runs from the release of the chip reset on. A chip reset lets the
-current high phase finish and holds ``out_clk`` low. A soft core reset and BIST
-leave ``out_clk`` running and hold ``out_valid`` low.
+``out_clk`` runs from the release of the chip reset on. After ``rst_n`` falls,
+``out_clk`` still toggles on the first two ``clk`` edges and is held low from
+the third, and after power-up it is unknown until then. A chip reset of the
+minimum two cycles therefore holds ``out_clk`` low only on the edges after
+``rst_n`` rises. ``out_clk`` never makes a short pulse, and ``out_valid`` is 0
+throughout the reset. A soft core reset and BIST leave ``out_clk`` running and
+hold ``out_valid`` low.
 
 Register ring
 -------------
@@ -166,8 +172,8 @@ responses. Send the next request only
 after the response has ended: its first bit may be sampled on the
 ``ring_clk`` edge that ends the response's last bit, or later. A request that
 starts earlier is dropped without a response, and STATUS.ring_overrun is set.
-So is a second ``ring_sync_in`` pulse inside a request, which is otherwise
-ignored.
+A second ``ring_sync_in`` pulse inside a request sets STATUS.ring_overrun; the
+request is still taken and answered.
 
 Registers
 ---------
@@ -202,8 +208,8 @@ Registers
    * - 0x04
      - BIST
      - W, R
-     - write [0] = 1 starts; read [0] running, [1] done, [2] failed,
-       [16 + k] macro k failed
+     - write [0] = 1 starts, and the response to that write reads [0] = 1;
+       read [0] running, [1] done, [2] failed, [16 + k] macro k failed
    * - 0x05
      - TABLE_ADDR
      - RW
@@ -226,9 +232,9 @@ a revision adds read 0 and ignore writes on an earlier revision.
 Revision 0x02 adds STATUS[6], band closed. It is set on every band close,
 the event that COUNT[31:16] counts, and like the other STATUS bits it is
 sticky, cleared by writing 1, and set when a band closes in the cycle of its
-clear. IRQ_ENABLE[6] enables it onto ``irq``. Both return to 0 on a core
-reset, and the firmware can then pace the host by bands from the interrupt
-in place of polling COUNT.
+clear. IRQ_ENABLE[6] enables it onto ``irq``. STATUS[6] and IRQ_ENABLE[6]
+return to 0 on a core reset and during BIST. The firmware can pace the host by
+bands from the interrupt in place of polling COUNT.
 
 Unused addresses read 0 and ignore writes, and so does a write to a read-only
 register. STATUS bits are sticky; writing 1 clears a bit, and an event in the
@@ -269,8 +275,18 @@ Shared resources and their outcome
    * - TABLE_DATA write while the differential encoder has a band open, or
        during a core reset
      - Refused: the table is unchanged, TABLE_ADDR does not move, and
-       STATUS.write_refused is set. Load the table while the output is idle,
-       after reset or BIST.
+       STATUS.write_refused is set. The encoder has a band open from the
+       band's first line pair to its flush. With ``BAND_LINES`` = 24 that
+       starts at most 142 ``clk`` cycles after the band closes (COUNT[31:16]
+       counts it) if the encoder is idle then. It ends while at most 58 of the
+       band's differential payload words remain to leave the output port, plus
+       one for each byte of a run of data bytes 0xFF (0x00 after a carry) that
+       the encoder still holds then. A write is always taken while every
+       closed band has left the output port and no core reset is in progress.
+       At other times it may be refused or taken, except that a write in the
+       cycle in which the encoder opens a band is lost: the table is
+       unchanged, but TABLE_ADDR moves on and STATUS.write_refused stays 0.
+       Load the table while the output is idle, after reset or BIST.
    * - BIST start while an image is in progress
      - BIST starts at once and holds the core in reset. The image and every
        band in the buffer are lost; 0xFFFF is the first output word after the
@@ -324,10 +340,16 @@ After ``rst_n`` rises
 
 - ``out_clk`` first rises on the fifth ``clk`` edge, and the first word
   offered on the output port is 0xFFFF;
-- ``in_ready`` rises once both sides of the input FIFO are out of reset, within
-  4 ``clk`` and 4 ``in_clk`` cycles;
+- ``in_ready`` rises on the third ``in_clk`` edge after the ``in_clk`` side
+  leaves reset, because the write side of the input FIFO has a two-stage
+  release of its own. That is up to 2 ``clk`` cycles plus 5 ``in_clk`` cycles
+  after ``rst_n`` rises, and the two counts add;
 - the ring port takes a request that starts 2 ``ring_clk`` cycles after the
   release or later.
+
+After CONTROL[0] or CONTROL[1] clears, and at the end of BIST, ``in_ready``
+rises by the same rule, up to 4 ``clk`` cycles plus 5 ``in_clk`` cycles after
+the ``clk`` edge at which the bit clears or the run ends.
 
 The input port is cleared asynchronously, so ``in_ready`` can fall late in an
 ``in_clk`` cycle when a reset asserts, and a word offered in that cycle may be

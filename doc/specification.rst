@@ -191,7 +191,8 @@ An illegal header field, an unknown marker, a marker other than SDNORM, SDRST
 or ABORT at the end of a stripe, or a NEWLEN anywhere else is a stream error.
 STATUS.stream_error is set, the image ends as if ABORT had been read, and the
 parser accepts and drops every further word until an input-port reset or a
-core reset.
+core reset. An illegal header starts no image: it sets STATUS.stream_error
+alone, and neither STATUS.image_ended nor COUNT[15:0] counts it.
 
 Decoder
 -------
@@ -405,10 +406,11 @@ context has twelve bits, bit 11 first:
           h(y-1,x-1), h(y-1,x), h(y-1,x+1), h(y-1,x+2), h(y,x-1), h(y,x-2) }
 
 Typical prediction works on line pairs. At the start of every even line 2j a
-symbol T(j) is coded with context 0xFFF. T(j) is 1 when, for every i whose 3x3
-neighbourhood in Lo (lines j-1 to j+1, pixels i-1 to i+1) has one colour c,
-every pixel of R in lines 2j, 2j+1 and pixels 2i, 2i+1 is c. T(j) is coded for
-the last pair too, even if its odd line does not exist.
+symbol T(j) is coded with context 0xFFF, which shares its state with pixel
+context 0xFFF. T(j) is 1 when, for every i whose 3x3 neighbourhood in Lo (lines
+j-1 to j+1, pixels i-1 to i+1) has one colour c, every pixel of R in lines 2j,
+2j+1 and pixels 2i, 2i+1 is c. T(j) is coded for the last pair too, even if its
+odd line does not exist.
 
 Pixels are coded line by line from x = 0. A pixel is skipped when T(j) is 1
 and the neighbourhood of L(j,i) has one colour. Otherwise a pixel with both y
@@ -477,26 +479,29 @@ Throughput
 The decoder codes one pixel every two cycles on a dense halftone and copies a
 typical line at 64 pixels a cycle. A full-width line of 5,120 coded pixels
 therefore takes 10,240 cycles, and the decoder may spend about 10 cycles more
-per line on the typical-prediction symbol, the line change and the band
-change. Over two consecutive full-width dense bands, counted from the first
-pixel of the first to the last pixel of the second, it reaches at least 499.5
-pixels per 1,000 cycles, which is 53 Mpixel/s at 106 MHz. A letter page at 600
-dpi (5,100 by 6,600 pixels) then takes 0.64 s.
+per line on the typical-prediction symbol, the line change and the band change.
+Over two consecutive full-width dense bands, counted from the first pixel of
+the first to the last pixel of the second, with no stripe end inside the two
+bands, it reaches at least 499.5 pixels per 1,000 cycles, which is 53 Mpixel/s
+at 106 MHz. A letter page at 600 dpi (5,100 by 6,600 pixels) then takes 0.64 s.
+Each stripe end adds its cost from the table of line changes below.
 
 A line starts in the cycle in which its first word is read (a typical line) or
-its first pixel is decided (a coded line). With N = ceil(W/64) words a line,
-consecutive typical lines in one band and stripe take exactly
+its first pixel is decided (a coded line). With N = ceil(W/64) words a line
+and M = ``BAND_MACROS``, consecutive typical lines in one band and stripe take
+exactly
 
 .. code-block:: text
 
-   max(N, 4) cycles, plus 1 where N >= 7 and N mod 4 = 3
+   max(N, 4) cycles, plus 1 where N > M and N mod M = 3
 
-from the start of one line to the start of the next. A full-width line of 80
-words therefore takes 80 cycles, 64 pixels a cycle, whether the transposer is
-idle or reads the other half. Across the line change the read of word w and
-the write of word w - 3 keep their distance, so with four band-buffer macros
-no macro is asked for twice in one cycle. Where N mod 4 = 3, the first read of
-the next line meets the write of word N - 3 in macro 0 and waits one cycle.
+from the start of one line to the start of the next. With eight macros, for
+example, 7 words take 7 cycles, 11 words 12 and 19 words 20. A full-width line
+of 80 words takes 80 cycles, 64 pixels a cycle, whether the transposer is idle
+or reads the other half. Across the line change the read of word w and the
+write of word w - 3 keep their distance, so no macro is asked for twice in one
+cycle. Where N > M and N mod M = 3, the first read of the next line meets the
+write of word N - 3 in macro 0 and waits one cycle.
 
 The other line changes keep an overhead. The table gives each as the time from
 the start of the typical line before the change to the start of the line
@@ -509,7 +514,7 @@ after it, with the coder's bytes and the next half available.
    * - Change after a typical line of N words
      - Cycles to the next line's start
    * - into a coded line
-     - N + 6
+     - N + 5
    * - into the next band, the next half free
      - N + 7
    * - stripe end with SDNORM, the marker and the next stripe's first bytes
@@ -563,10 +568,19 @@ Clocks
 ``in_clk`` and ``ring_clk`` are asynchronous to ``clk``. Every crossing goes
 through a two-flip-flop synchroniser, a Gray-coded FIFO pointer, or held data
 qualified by a synchronised handshake. The constraints bound each crossing by
-``set_max_delay -ignore_clock_latency`` of at most one destination period.
+``set_max_delay -ignore_clock_latency``. The bits of a Gray-coded pointer are
+bounded by at most one period of the clock that moves the pointer, because the
+other side reads the pointer correctly only while the delays of its bits differ
+by less than that period. The input FIFO's read pointer, which can step on
+every ``clk`` edge, is therefore bounded by 9.43 ns into ``in_clk``, as its
+write pointer is into ``clk``. Every other crossing is bounded by at most one
+destination period.
 
-The ``out_clk`` divider has no asynchronous clear. The chip reset clears it on
-a ``clk`` edge, so ``out_clk`` always completes its high phase and stops low.
+The ``out_clk`` divider has no asynchronous clear. Its clear is ``rst_n``
+through a two-flip-flop synchroniser on ``clk``, so ``out_clk`` still toggles
+on the first two ``clk`` edges after ``rst_n`` falls and is held low from the
+third. It never makes a short pulse. What the output port shows meanwhile is
+in :doc:`interface`.
 
 Clock gates
 ~~~~~~~~~~~
@@ -625,12 +639,15 @@ synchroniser in each clock domain. Two register bits give soft resets.
      - Clears
      - Keeps
    * - ``rst_n`` (chip)
-     - everything, including the ``out_clk`` divider on a ``clk`` edge
+     - everything (the ``out_clk`` divider from the third ``clk`` edge after
+       ``rst_n`` falls)
      -
    * - CONTROL[0] (core)
      - input port, FIFO, parser, decoder, band buffer control, transposer,
-       filter, encoders, output stage; ``out_valid`` goes low
-     - register file, ring crossing, reset bits, BIST controller, ``out_clk``
+       filter, encoders, output stage, COUNT and, from revision 0x02,
+       STATUS[6] and IRQ_ENABLE[6]; ``out_valid`` goes low
+     - the rest of the register file, ring crossing, reset bits, BIST
+       controller, ``out_clk``
    * - CONTROL[1] (input port)
      - input port, FIFO (both sides), parser (back to its header state, stream
        error cleared); the decoder ends its image as ABORT would
