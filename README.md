@@ -70,11 +70,13 @@ The setup target took two routed attempts. Run 15, the first release run, read +
 
 ## RTL freeze
 
-The RTL was frozen at commit `e3ea227`, the RTL of run 7. After freeze an RTL change needs a reason from a report, a review or a failing test. Three have been made since, all in `rtl/` and all covered by the unit benches, the bench and the four-state check:
+The RTL was frozen at commit `e3ea227`, the RTL of run 7. After freeze an RTL change needs a reason from a report, a review or a failing test. Five have been made since, all in `rtl/` and all covered by the unit benches, the bench and the four-state check:
 
 - Every BIST collar keeps its own registers beside its macro (`26d8b24`), because flat synthesis had merged them into one expect register whose fan-out across the die missed setup (run 8's ECO report, RSZ-0075).
 - A datapath clock gate closes while BIST holds the core in reset (`10fccdc`), because BIST drew 107.53 mW against the workload's 96.751 mW (run 7's BIST power report).
 - ID[7:0] comes from one kept tie cell a bit behind `rtl/brc_revision.sv` (`9c4f02f`), because synthesis had folded the revision byte into the register file's read logic, so a metal-only change could not give a revised part its own revision (the review of the ECO-ready base, rows F1 to F5 of `doc/design_review.rst`). ID still reads 0x42524301.
+- The decoder clears its unsettled-line flag when an image ends or a header starts the next (`1f4779c`), because an image ended by an input-port reset with its last line decided but not settled left the flag set, and the next image that ended before its coder ran closed a band of 63 lines (the decoder unit bench's `unsettled_reset` run).
+- The decoder forgets the previous image's last band-buffer write at a header (`dc1f792`), because a copy could take that write as proof that its source word was written and read a word still in the write queue (the decoder unit bench at 48 lines). At chip level the band buffer takes every write at once, so the bench on the whole chip did not show it.
 
 The core and die outline is frozen with it, sized so that run 7's routed cell and macro area (2,614,704 um2) fills 52% of the core:
 
