@@ -675,7 +675,7 @@ The mix was tried on the first planned metal change, a band-closed interrupt
 that change gate by gate, with every net found from a register's name, and
 ``scripts/eco_fit.tcl`` counts it on the tree stage's database against the
 groups within 400 um of the register file's registers. It needs two
-flip-flops and 18 gates:
+flip-flops and 19 gates:
 
 .. list-table::
    :header-rows: 1
@@ -703,9 +703,10 @@ flip-flops and 18 gates:
      - 2
      - address bit 0, core block
    * - ``sg13g2_xor2_1``, ``sg13g2_nand2_1``, ``sg13g2_nor3_1``,
-       ``sg13g2_mux2_1``, ``sg13g2_a22oi_1``
+       ``sg13g2_mux2_1``, ``sg13g2_a22oi_1``, ``sg13g2_buf_4``
      - 1 each
-     - access, write access, address decode, enable, read select
+     - access, write access, address decode, enable, read select, a copy
+       of request data bit 6 that also takes over its register's scan load
 
 The release record gives the count on its own tree stage, with the groups
 drawn from and what each keeps. The change's logic is proved against the

@@ -40,18 +40,23 @@ lappend eco_cells pair_n          nand3_1   {A {cell upper_zero} B {cell middle_
 lappend eco_cells pair_write      nor2_1    {A {cell pair_n} B {cell write_access_n}}
 lappend eco_cells address0_n      inv_2     {A {q address0}}
 
+# Copy request data bit 6 for its two new loads
+# Its register's net is at the fanout limit of 8 on the final layout, so the
+# buffer also takes over the register's scan load, which leaves the net at 8.
+lappend eco_cells data6_copy      buf_4     {A {q data6}}
+
 # Hold both new bits clear while the core is held in reset
 lappend eco_cells core_run        inv_2     {A {q core_block}}
 
 # Set STATUS[6] on a band close over its clear
-lappend eco_cells clear_n         nand3_1   {A {cell pair_write} B {cell address0_n} C {q data6}}
+lappend eco_cells clear_n         nand3_1   {A {cell pair_write} B {cell address0_n} C {cell data6_copy}}
 lappend eco_cells status_kept     a21o_1    {A1 {cell status6} A2 {cell clear_n} B1 {q band_close}}
 lappend eco_cells status_next     and2_1    {A {cell status_kept} B {cell core_run}}
 lappend eco_cells status6         sdfrbpq_1 {D {cell status_next} RESET_B {reset status}}
 
 # Load IRQ_ENABLE[6]
 lappend eco_cells enable_load     and2_1    {A {cell pair_write} B {q address0}}
-lappend eco_cells enable_kept     mux2_1    {A0 {cell irq_enable6} A1 {q data6} S {cell enable_load}}
+lappend eco_cells enable_kept     mux2_1    {A0 {cell irq_enable6} A1 {cell data6_copy} S {cell enable_load}}
 lappend eco_cells enable_next     and2_1    {A {cell enable_kept} B {cell core_run}}
 lappend eco_cells irq_enable6     sdfrbpq_1 {D {cell enable_next} RESET_B {reset status}}
 
@@ -69,4 +74,9 @@ lappend eco_cells response_next   a21o_1    {A1 {q respond} A2 {cell read_bit} B
 set eco_moves {
   status_irq     irq_next
   response_data6 response_next
+}
+
+# Move loads of a source to a new buffer, by pin name
+set eco_load_moves {
+  {q data6} SCD data6_copy
 }

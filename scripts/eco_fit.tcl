@@ -22,6 +22,9 @@ foreach name {eco_registers eco_cells eco_moves} {
     fail_fit "$change sets no $name"
   }
 }
+if {![info exists eco_load_moves]} {
+  set eco_load_moves {}
+}
 puts "fitting $change on $odb"
 read_db $odb
 set block [ord::get_db_block]
@@ -239,13 +242,24 @@ proc load_count {net} {
   return $loads
 }
 
-proc net_point {net added} {
+proc moved_loads {net pin} {
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin} {
+      lappend moved $iterm
+    }
+  }
+  return $moved
+}
+
+proc net_point {net added {freed_pin ""}} {
   global regfile_centre max_fanout
   set best {}
   set best_net ""
   set best_distance 1e9
   foreach copy [buffered_nets $net] {
-    if {[load_count $copy] + $added > $max_fanout} continue
+    set freed [expr {$freed_pin eq "" ? 0 : [llength [moved_loads $copy $freed_pin]]}]
+    if {[load_count $copy] - $freed + $added > $max_fanout} continue
     foreach iterm [$copy getITerms] {
       set point [centre [$iterm getInst]]
       set gap [distance $point $regfile_centre]
@@ -272,7 +286,17 @@ foreach {name kind pins} $eco_cells {
   }
 }
 
+# A source whose loads move to a new buffer frees their places on its net
+set freed_pins [dict create]
+foreach {source pin cell} $eco_load_moves {
+  if {![dict exists $new_cells $cell]} {
+    fail_fit "loads of $source move to $cell, which is not a new cell"
+  }
+  dict set freed_pins $source $pin
+}
+
 set tapped {}
+set source_taps [dict create]
 foreach {name kind pins} $eco_cells {
   set joins($name) {}
 }
@@ -284,7 +308,9 @@ foreach {name kind pins} $eco_cells {
       lappend joins($source_name) [list cell $name]
     } else {
       set net [source_net $source]
-      lassign [net_point $net [dict get $added_loads $source]] point tap
+      set freed_pin [expr {[dict exists $freed_pins $source] ? [dict get $freed_pins $source] : ""}]
+      lassign [net_point $net [dict get $added_loads $source] $freed_pin] point tap
+      dict set source_taps $source $tap
       lappend joins($name) [list point $point]
       if {$tap ne $net && ![dict exists $tapped $source]} {
         dict set tapped $source [list $net $tap $point]
@@ -294,6 +320,24 @@ foreach {name kind pins} $eco_cells {
 }
 foreach {key cell} $eco_moves {
   lappend joins($cell) [list point [centre $register($key)]]
+}
+
+# Find the loads that move to a new buffer on the tapped nets
+set load_moves {}
+foreach {source pin cell} $eco_load_moves {
+  if {![dict exists $source_taps $source]} {
+    fail_fit "loads of $source move to $cell, but no new cell takes $source"
+  }
+  set tap [dict get $source_taps $source]
+  set moved [moved_loads $tap $pin]
+  if {[llength $moved] == 0} {
+    fail_fit "no $pin pin on [$tap getName] to move to $cell"
+  }
+  foreach iterm $moved {
+    lappend load_moves [list [[$iterm getInst] getName] $pin $cell [$tap getName]]
+    lappend joins($cell) [list point [centre [$iterm getInst]]]
+    puts [format "  move %s of %s from %s to %s" $pin [[$iterm getInst] getName] [$tap getName] $cell]
+  }
 }
 
 dict for {source tap} $tapped {
@@ -739,6 +783,7 @@ if {[info exists ::env(ECO_SELECTION)]} {
   }
   puts $file "}"
   puts $file "set eco_moves [list [lmap {key cell} $eco_moves {list [$register($key) getName] $cell [[[$register($key) findITerm D] getNet] getName]}]]"
+  puts $file "set eco_load_moves [list $load_moves]"
   close $file
   puts "wrote the selection to $::env(ECO_SELECTION)"
 }

@@ -115,6 +115,23 @@ foreach move $eco_moves {
   puts "  moved $register_name D from $old_name to [$output_net($cell) getName]"
 }
 
+# Move the loads that a new buffer takes over
+foreach move $eco_load_moves {
+  lassign $move inst_name pin cell old_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    fail "no instance $inst_name for a load move"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $old_name} {
+    fail "$inst_name $pin is not on $old_name, as the selection expects"
+  }
+  lappend changed_nets [$iterm getNet] $output_net($cell)
+  $iterm disconnect
+  $iterm connect $output_net($cell)
+  puts "  moved $inst_name $pin from $old_name to [$output_net($cell) getName]"
+}
+
 # Move the revision bits that change
 # Each bit's net leaves its kept tie cell for the spare of the other value
 # beside it.
