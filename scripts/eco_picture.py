@@ -305,8 +305,8 @@ def group_candidates(shown):
         middle = shown.center().y - height / 2
         yield db.DPoint(shown.left - 6 * scale - width, middle), None
         yield db.DPoint(shown.right + 6 * scale, middle), None
-        for step in range(4):
-            for left in (shown.left, shown.right - width):
+        for step in range(16):
+            for left in (shown.left, shown.right - width, shown.left - width, shown.right):
                 yield db.DPoint(left, shown.top + (4 + step * 16) * scale), None
                 yield db.DPoint(left, shown.bottom - (4 + step * 16) * scale - height), None
     return candidates
