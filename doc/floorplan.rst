@@ -675,7 +675,7 @@ The mix was tried on the first planned metal change, a band-closed interrupt
 that change gate by gate, with every net found from a register's name, and
 ``scripts/eco_fit.tcl`` counts it on the tree stage's database against the
 groups within 400 um of the register file's registers. It needs two
-flip-flops and 19 gates:
+flip-flops and 18 gates:
 
 .. list-table::
    :header-rows: 1
@@ -692,21 +692,22 @@ flip-flops and 19 gates:
      - event over clear, seventh ``irq`` term, read bit 6
    * - ``sg13g2_and2_1``
      - 3
-     - enable load, clear of each bit while the core is held in reset
+     - enable load, clear of each bit while the core is held in reset (from
+       the Q pin of ``core_block``, which resets to 1 and so holds its
+       complement)
    * - ``sg13g2_nor2_1``
      - 3
      - address decode, write select, read select
    * - ``sg13g2_nand3_1``
      - 2
      - address decode, clear
-   * - ``sg13g2_inv_2``
-     - 2
-     - address bit 0, core block
    * - ``sg13g2_xor2_1``, ``sg13g2_nand2_1``, ``sg13g2_nor3_1``,
-       ``sg13g2_mux2_1``, ``sg13g2_a22oi_1``, ``sg13g2_buf_4``
+       ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_a22oi_1``,
+       ``sg13g2_buf_4``
      - 1 each
-     - access, write access, address decode, enable, read select, a copy
-       of request data bit 6 that also takes over its register's scan load
+     - access, write access, address decode, address bit 0, enable, read
+       select, a copy of request data bit 6 that also takes over its
+       register's scan load
 
 The release record gives the count on its own tree stage, with the groups
 drawn from and what each keeps. The change's logic is proved against the

@@ -26,6 +26,11 @@ set eco_registers {
   core_block     u_core.u_reset_ctrl.core_block
 }
 
+# Name the registers whose flip-flop holds the complement
+# A register that resets to 1 is built from a flip-flop that resets to 0,
+# with its D and Q inverted, so the Q pin carries the register's complement.
+set eco_inverted {core_block}
+
 # List the new cells by name, spare kind and pin sources
 set eco_cells {}
 
@@ -46,18 +51,17 @@ lappend eco_cells address0_n      inv_2     {A {q address0}}
 lappend eco_cells data6_copy      buf_4     {A {q data6}}
 
 # Hold both new bits clear while the core is held in reset
-lappend eco_cells core_run        inv_2     {A {q core_block}}
-
+# The Q pin of core_block is high while the core runs.
 # Set STATUS[6] on a band close over its clear
 lappend eco_cells clear_n         nand3_1   {A {cell pair_write} B {cell address0_n} C {cell data6_copy}}
 lappend eco_cells status_kept     a21o_1    {A1 {cell status6} A2 {cell clear_n} B1 {q band_close}}
-lappend eco_cells status_next     and2_1    {A {cell status_kept} B {cell core_run}}
+lappend eco_cells status_next     and2_1    {A {cell status_kept} B {q core_block}}
 lappend eco_cells status6         sdfrbpq_1 {D {cell status_next} RESET_B {reset status}}
 
 # Load IRQ_ENABLE[6]
 lappend eco_cells enable_load     and2_1    {A {cell pair_write} B {q address0}}
 lappend eco_cells enable_kept     mux2_1    {A0 {cell irq_enable6} A1 {cell data6_copy} S {cell enable_load}}
-lappend eco_cells enable_next     and2_1    {A {cell enable_kept} B {cell core_run}}
+lappend eco_cells enable_next     and2_1    {A {cell enable_kept} B {q core_block}}
 lappend eco_cells irq_enable6     sdfrbpq_1 {D {cell enable_next} RESET_B {reset status}}
 
 # Add the seventh interrupt term

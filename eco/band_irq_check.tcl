@@ -27,9 +27,12 @@ foreach {name kind pins} $eco_cells {
     lappend flops $name
   }
 }
+if {![info exists eco_inverted]} {
+  set eco_inverted {}
+}
 set inputs {}
 proc wire {source} {
-  global flops inputs
+  global flops inputs eco_inverted
   lassign $source type name
   switch $type {
     q - d {
@@ -47,6 +50,9 @@ proc wire {source} {
   }
   if {$wire ni $inputs} {
     lappend inputs $wire
+  }
+  if {$type eq "q" && $name in $eco_inverted} {
+    return "(~$wire)"
   }
   return $wire
 }

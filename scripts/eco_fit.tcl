@@ -82,6 +82,23 @@ foreach {key name} $eco_registers {
   puts [format "  %-15s %s at (%.1f, %.1f)" $key [$register($key) getName] {*}[centre $register($key)]]
 }
 
+# Hold each register's polarity to the change's list
+# Synthesis builds a register that resets to 1 ($_DFF_PN1_, $_DFFE_PN1P_) from
+# a flip-flop that resets to 0 with D and Q inverted, so its Q pin carries the
+# complement, and the change must say so in eco_inverted.
+if {![info exists eco_inverted]} {
+  set eco_inverted {}
+}
+foreach {key name} $eco_registers {
+  set preset [regexp {\$_[A-Z]+_[NP][NP]1[NP]?_$} [$register($key) getName]]
+  if {$preset && $key ni $eco_inverted} {
+    fail_fit "register $key ([$register($key) getName]) resets to 1, so its Q pin is its complement, and eco_inverted does not list it"
+  }
+  if {!$preset && $key in $eco_inverted} {
+    fail_fit "eco_inverted lists $key, but [$register($key) getName] resets to 0"
+  }
+}
+
 # Centre the search on the register file's registers
 set points {}
 set regfile_names {}
