@@ -105,13 +105,13 @@ controller and collars run on ``clk`` itself.
 
 The ``clk`` tree is a planned trunk from the pad to six region taps, with a
 datapath gate beside each tap and leaf trees below them (``doc/floorplan.rst``,
-Clock tree). On run 18's final layout the ``clk`` registers see the clock at
-2.680 to 3.140 ns after the pad at slow (mean 2.899 ns) and 1.133 to 1.351 ns
-at fast (mean 1.238 ns). The range is the same in ``shift``, where the mean
-is 3 ps earlier at both corners. The latest register and the spread of
-0.461 ns at slow are within release 1.3's limits of 3.5 ns and 0.5 ns. Each
-SRAM port's clock leads its read registers by 0.66 to 0.78 ns at slow, except
-the decoder's state SRAM, whose clock lands with the registers. The hand-off
+Clock tree). On run 19's final layout the ``clk`` registers see the clock at
+2.729 to 3.245 ns after the pad at slow (mean 3.028 ns) and 1.161 to 1.386 ns
+at fast (mean 1.291 ns). The range is the same in ``shift``, where the mean
+is 3 to 6 ps earlier. The latest register is within release 1.3's limit of
+3.5 ns, but the spread of 0.515 ns at slow is over its 0.5 ns. Each SRAM
+port's clock leads its read registers by 0.51 to 0.79 ns at slow, except the
+decoder's state SRAM, whose clock lands with the registers. The hand-off
 Liberty views are written from the layout with propagated clocks, so their
 port arcs include this latency.
 
@@ -332,50 +332,50 @@ specification's 2% at 1.25 times the peak load.
      - Run
    * - Power, total
      - typical (1.20 V, 25 C), ``func``, workload window
-     - 79.38 mW
-     - 18
+     - 80.04 mW
+     - 19
    * - Power, clock tree
      - as above
-     - 26.41 mW
-     - 18
+     - 26.95 mW
+     - 19
    * - Power, sequential cells
      - as above
-     - 31.51 mW
-     - 18
+     - 31.57 mW
+     - 19
    * - Power, SRAM macros
      - as above
      - 11.17 mW
-     - 18
+     - 19
    * - Power, pads
      - as above
      - 7.19 mW
-     - 18
+     - 19
    * - Power, combinational cells
      - as above
-     - 3.09 mW
-     - 18
+     - 3.17 mW
+     - 19
    * - IR drop, VDD
      - typical, at the workload power, pad current left out
-     - 0.40% of 1.2 V (4.8 mV)
-     - 18
+     - 0.39% of 1.2 V (4.7 mV)
+     - 19
    * - IR drop, VSS
      - as above
-     - 0.53% of 1.2 V (6.4 mV)
-     - 18
+     - 0.57% of 1.2 V (6.8 mV)
+     - 19
    * - BIST power, band-buffer group
      - typical (1.20 V, 25 C), ``bist``, first group window
-     - 42.19 mW
-     - 18
+     - 42.46 mW
+     - 19
 
 Every figure in the table is an estimate, because the power views of the SRAM
 macros are abstract. The BIST figure is also a zero-delay estimate without
-glitches. The table holds the figures of run 18, the release run of release
-1.3, from its whole sign-off run and its BIST power check on the final
-netlist. The BIST figure is 0.53 of the workload's power. The workload's
+glitches. The table holds the figures of run 19, from its whole sign-off run
+and its BIST power check on the final netlist. The BIST figure is 0.53 of the
+workload's power. The workload's
 clock-tree power fell from run 13's 53.50 mW to 25.61 mW with the planned
 tree of release 1.2, which has 1,582 clock cells where run 13's default tree
-had 2,389, most of them ``sg13g2_buf_16``. In run 18 the same tree also
-clocks the 166 spare flip-flops of release 1.3 and draws 26.41 mW, within
+had 2,389, most of them ``sg13g2_buf_16``. In run 19 the same tree also
+clocks the 166 spare flip-flops of release 1.3 and draws 26.95 mW, within
 release 1.3's limit of 32 mW.
 
 Memory BIST
@@ -393,8 +393,8 @@ core reset is released. ``clk`` must keep running, and so must ``ring_clk``
 if you watch the result pads or read BIST during the run. The macros are
 tested in groups, the band-buffer macros two at a time and then the other four
 together. With four band-buffer macros the run takes 30,810 ``clk`` cycles
-(291 us), as simulated on the final netlist of run 18, the release run of
-release 1.3, in :doc:`bist_record`.
+(291 us), as simulated on the final netlist of run 19 in
+:doc:`bist_record`.
 
 ``bist_done`` rises at the end of the run, and ``bist_fail`` rises with it if
 any read differed. Both pads hold their value until the next start or the
@@ -469,6 +469,15 @@ differently.
   ``spare_<g>_low`` to the new nets and joining its output, which is left
   open in the base. Draw from several groups, so that every group keeps a
   flip-flop and gates for the next change.
+- A register that resets to 1 is built from a flip-flop that resets to 0,
+  with its D and Q inverted, so its Q pin carries the register's complement.
+  Synthesis names it ``<register>$_DFF_PN1_`` (or ``$_DFFE_PN1P_``), and
+  ``scripts/eco_fit.tcl`` stops where a change reads one without listing it
+  in ``eco_inverted``.
+- A net already at the fanout limit of 8 reaches new loads through a spare
+  ``sg13g2_buf_4`` that also takes over one of the net's scan loads (an SCD
+  pin), which leaves the net at 8. The change names such a move in
+  ``eco_load_moves``.
 - A new net that breaks the kit's antenna ratio joins one of its group's two
   unconnected ``sg13g2_antennanp`` diodes, or its long run moves to the layer
   that joins its driver.
@@ -483,37 +492,31 @@ they are. The changed layout is signed off as the base is, with its own
 ``[frozen]`` table for the base layers, pins, pin order and outline.
 
 Release 1.4, the band-closed interrupt with revision 0x02
-(:doc:`interface`), is the first change of this kind and is planned on run
-18's layout. It is not yet released, so a chip of release 1.3 reads revision
-0x01.
+(:doc:`interface`), is the first change of this kind. It is built on run
+19's layout by ``make signoff`` from ``eco/band_irq.tcl``, with 2 spare
+flip-flops and 18 spare gates from groups 24, 59 and 66. A chip of release
+1.3 reads revision 0x01.
 
 Open items
 ----------
 
-The chip is not signed off. Run 18, the release run of release 1.3, was
-built by ``make signoff`` from a clean checkout of commit ``19b415b``, and its
-final layout is byte for byte that of the development build before it. The
-sign-off command ends SIGNOFF FAIL with 27 checks passed, the crossing check
-failed and two checks open. Every check of ``scripts/signoff_checks.sh``
-passes on the final layout.
+The chip is not signed off. Run 19 lays out the base again with two decoder
+repairs and the 9.43 ns bound on the input FIFO's read pointer into
+``in_clk``, and builds the metal revision on it. On the base the sign-off
+command ends SIGNOFF OPEN with 28 checks passed in every mode and corner and
+two rows open, and ``scripts/signoff_checks.sh`` passes 14 of its 16 checks.
 
-The crossing check fails on one register. The top bit of the input FIFO's
-read pointer is the same in its Gray and binary forms, so synthesis keeps one
-register for both. Release 1.3's netlist names it
-``u_core.u_rx_port.fifo.rd_bin[4]``, where release 1.2's named it
-``rd_gray[4]``, and the synchroniser entry of the crossing list (``rd_gray``
-and ``wr_gray``) no longer matched it. The bit still reaches the ``in_clk``
-side through its two-stage synchroniser
-(``u_core.u_rx_port.fifo.rd_pointer_sync``). The crossing list in
-``signoff/brc_chip.common.toml`` now names ``rd_bin[4]`` in that entry, with
-the reason, and the layout is unchanged. ``signoff run signoff/brc_chip.toml
---only crossings`` on run 18's build then passes 12 of 12 items, and the
-whole sign-off command run again on that build ends SIGNOFF OPEN with 29
-checks passed and the two rows below open. No release run from a clean
-checkout has yet used the new list.
+The two failing checks are the project's own clock check at slow in ``func``
+and ``shift``, which run 18's layout passed. The spread over the ``clk``
+registers is 0.515 ns against 0.5 ns, three pins of the ungated east tree
+read 0.155 to 0.167 ns of slew against 0.150 ns, and the routed ECO delayed
+one port register of that tree with a clock buffer, where release 1.2's
+target allows none. The sign-off command's own clock check, at typical,
+passes. Run 19's placement is routability-driven, because its global routes
+needed it, and the tree on it has not yet been tuned.
 
-Two checks stay open, and ``signoff/pending`` holds each with its figure and
-cause:
+Two rows of the sign-off stay open, and ``signoff/pending`` holds each with
+its figure and cause:
 
 - The testbench catches 23 of 30 mutants (76.7%), against 85%. The seven
   survivors are those of release 1.2 and change nothing at the ports.
@@ -522,10 +525,23 @@ cause:
   of signal wire on TopMetal1 and TopMetal2 (a fault of the check, listed as
   such).
 
-The routed utilization, under the specification's band in release 1.2, is
-51.02% in run 18 (2,565,810 um2 of cells and macros in a 5,029,226 um2 core),
-within 51.0 to 53.0%, because the spare flip-flops and spare cells of
-release 1.3 add to the cell area. The ``bist`` mode's SDC view is the same
+On the metal revision the sign-off command ends SIGNOFF OPEN with 27 checks
+passed and the same two rows open, with the goals' counts of added and
+removed cells as a third: the command counts only instances with a connected
+pin, so the revision tie cells whose outputs move count as two added and two
+removed, though every cell stays as in the base. ``signoff/pending`` lists it
+as a fault of the check. Its own checks fail on the clock figures above,
+since the change leaves the tree as it is, and pass the other 14.
+
+A TABLE_DATA write in the cycle in which the differential encoder opens a
+band is lost: the table is unchanged, but TABLE_ADDR moves on and
+STATUS.write_refused stays 0 (:doc:`interface`, Shared resources). The RTL
+is unchanged here. Load the table while the output is idle, after reset or
+BIST, as that row says.
+
+The routed utilization is 51.14% in run 19 (2,572,109 um2 of cells and
+macros in a 5,029,226 um2 core), within 51.0 to 53.0%, because the spare
+flip-flops and spare cells of release 1.3 add to the cell area. The ``bist`` mode's SDC view is the same
 file as ``func``'s, since BIST runs on the functional clocks and pins. This
 is by design.
 

@@ -23,7 +23,10 @@ raised, and is the release run of release 1.2. Run 17, the first release run
 of release 1.3 from a fresh clone, stopped in detailed routing; its figures
 are the flow's own at the global-route repair, and its record also holds the
 development build that carried the fix to a final layout. Run 18, from a
-fresh clone, is the release run of release 1.3.
+fresh clone, is the release run of release 1.3. Run 19 lays out the base
+again with two decoder repairs and a tighter crossing bound, in a development
+checkout whose build folder started empty, and builds the metal revision on
+it; its sign-off run judges both.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +291,13 @@ fresh clone, is the release run of release 1.3.
      - 0
      - 0.989
      - :doc:`r18_release_1_3`
+   * - 19
+     - 24
+     - the repaired base and its metal revision (revision 0x02), routability-driven placement; whole sign-off runs with ``--record`` on both, base SIGNOFF OPEN (mutants, routing tool row), own clock check failing on the spread (0.515 ns), three clock pins at slow and one ECO clock delay buffer
+     - +0.218
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 0.995
+     - :doc:`r19_repairs`
