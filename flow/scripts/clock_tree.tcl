@@ -532,6 +532,66 @@ foreach net [$block getNets] {
 }
 puts "tree nets split with $split buffers"
 
+# Give registers that skip a tree level a leaf buffer of their own
+# The tree builder leaves a cluster of one sink without a leaf buffer, and a
+# sparse cluster's registers may hang on an upper level beside the leaf
+# buffers of its other clusters, so their clocks arrive a buffer early. Run
+# 19's routes had two such registers of the west gated tree at 2.729 and
+# 2.735 ns, against 2.844 ns for the earliest behind a leaf buffer, and ten on
+# the east ungated tree at 2.826 to 2.945 ns, against 3.037 ns for that
+# tree's mean; a port register among them took a delay buffer in the ECO.
+# The registers on a tree net that also drives buffers go, in groups of up to
+# 8 within 60 um along x, behind an sg13g2_buf_8 at each group's centre, the
+# cell of the tree's leaves.
+set leveled 0
+set leveled_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      incr buffers
+    } elseif {[string match sg13g2_*df* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers [list [lindex [iterm_location $iterm] 0] $iterm]
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} continue
+  set registers [lsort -real -index 0 $registers]
+  while {[llength $registers] > 0} {
+    set first [iterm_location [lindex $registers 0 1]]
+    set group {}
+    set rest {}
+    foreach item $registers {
+      lassign [iterm_location [lindex $item 1]] x y
+      if {[llength $group] < 8 && abs($x - [lindex $first 0]) + abs($y - [lindex $first 1]) <= 60} {
+        lappend group [lindex $item 1]
+      } else {
+        lappend rest $item
+      }
+    }
+    set registers $rest
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+      lappend pins [sta_pin $iterm]
+      lassign [iterm_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    insert_driver $net $pins sg13g2_buf_8 [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] \
+      clk_level_$leveled
+    incr leveled
+    incr leveled_registers [llength $pins]
+  }
+}
+puts "$leveled_registers registers that skipped a tree level put behind $leveled leaf buffers"
+
 # Legalize the tree and time it
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -554,7 +614,12 @@ estimate_parasitics -placement
 # reaches it clear within 700 um, through an sg13g2_buf_8 or sg13g2_buf_16
 # halfway along. Either way the group keeps its levels. Of those nets it
 # takes the one whose estimated arrival is nearest the arrival it leaves, if
-# that is within 0.05 ns. A group of buffers that no such net takes gets a
+# that is within 0.05 ns. A net of another branch (another region's ungated
+# root, or another gate clone) takes a group only through a buffer, and that
+# buffer becomes a branch of its own, delayed to the target with the others:
+# run 19's tree moved three spare flip-flops of the column's south ungated
+# branch to the west one before the branches were delayed, and on the routes
+# they arrived at 2.768 to 2.819 ns against that branch's 3.145 ns. A group of buffers that no such net takes gets a
 # buffer of its own, fed along the shortest path round the macros in stages
 # of at most 700 um, and its subtree a level more. A group of registers that
 # no such net takes is left to the electrical ECO, which feeds it on the
@@ -633,6 +698,24 @@ proc tree_root {net} {
     }
   }
 }
+# A tree net's branch: the region's ungated root buffer or the first cell
+# above it that is not a buffer (a gate clone or a multiplexer)
+proc tree_branch {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clk_ungated_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+}
 proc movable_load {iterm} {
   set master [[$iterm getInst] getMaster]
   if {[$master isBlock]} {
@@ -697,6 +780,7 @@ dict for {name entry} $tree_nets {
 puts "[llength $groups] groups of tree loads behind a macro from their drivers"
 
 set moved_groups 0
+set crossed {}
 set fed_groups 0
 set detoured_groups 0
 set left_groups 0
@@ -728,6 +812,7 @@ foreach item $groups {
     set through [expr {$length > 150}]
     if {$length > 700 || $other_depth != $depth - $through} continue
     if {$other_loads + ($through ? 1 : [llength $group]) > 8} continue
+    if {!$through && [tree_branch [$block findNet $other]] ne [tree_branch [$block findNet $name]]} continue
     set cost [expr {abs($other_arrival + ($through ? 0.07 : 0.0) - $arrival)}]
     if {$cost <= 0.05 && $cost < $best_cost} {
       set best $other
@@ -745,6 +830,9 @@ foreach item $groups {
       set buffer [insert_driver $net $pins $cell $middle clk_detour_$fed_groups]
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $target
+      if {[tree_branch $target] ne [tree_branch $net]} {
+        lappend crossed $buffer
+      }
       dict set tree_nets $best [lreplace [dict get $tree_nets $best] 3 3 [expr {[lindex [dict get $tree_nets $best] 3] + 1}]]
       incr fed_groups
     } else {
@@ -857,6 +945,12 @@ foreach region [dict keys $ungated_roots] {
 set latest 0.0
 foreach branch $branches {
   set latest [expr {max($latest, [mean_arrival [lindex $branch 2]])}]
+}
+foreach buffer $crossed {
+  set registers [registers_below [[$buffer findITerm X] getNet]]
+  if {[llength $registers] > 0} {
+    lappend branches [list moved_[$buffer getName] [$buffer findITerm A] $registers 0.0 0.0]
+  }
 }
 foreach iterm $macro_gates {
   set gate_inst [$iterm getInst]
