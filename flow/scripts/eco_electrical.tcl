@@ -424,6 +424,69 @@ proc blocked {a_x a_y b_x b_y} {
   }
   return [list 1 0 0]
 }
+# A path of corner points: its length, whether it crosses a macro, and the
+# point halfway along it
+proc path_length {points} {
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + [manhattan {*}$from {*}$to]}]
+  }
+  return $length
+}
+proc path_crosses {points} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    foreach box $::macro_boxes {
+      lassign $box left bottom right top
+      if {max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc path_middle {points} {
+  set left [expr {[path_length $points] / 2.0}]
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set leg [manhattan {*}$from {*}$to]
+    if {$left <= $leg} {
+      set fraction [expr {$leg > 0 ? $left / $leg : 0.0}]
+      return [list [expr {round([lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction)}] \
+        [expr {round([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction)}]]
+    }
+    set left [expr {$left - $leg}]
+  }
+  return [lindex $points end]
+}
+
+# The shortest path between two points that crosses no macro: an L either
+# way, or one that runs past a side of a macro 10 um off it; the straight L
+# where there is none
+proc clear_route {a_x a_y b_x b_y} {
+  set candidates [list [list [list $a_x $a_y] [list $a_x $b_y] [list $b_x $b_y]] \
+    [list [list $a_x $a_y] [list $b_x $a_y] [list $b_x $b_y]]]
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    foreach x [list [expr {$left - 10000}] [expr {$right + 10000}]] {
+      lappend candidates [list [list $a_x $a_y] [list $x $a_y] [list $x $b_y] [list $b_x $b_y]]
+    }
+    foreach y [list [expr {$bottom - 10000}] [expr {$top + 10000}]] {
+      lappend candidates [list [list $a_x $a_y] [list $a_x $y] [list $b_x $y] [list $b_x $b_y]]
+    }
+  }
+  set best [lindex $candidates 0]
+  set best_length 1e18
+  foreach path $candidates {
+    if {[path_crosses $path]} continue
+    set length [path_length $path]
+    if {$length < $best_length} {
+      set best $path
+      set best_length $length
+    }
+  }
+  return $best
+}
 proc clock_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -531,21 +594,10 @@ while {[llength $far_pins] > 0} {
     continue
   }
 
-  # The point halfway along the path, on the leg that holds it
+  # The point halfway along the path
   lassign [dict get $leaves $best] leaf_root leaf_x leaf_y loads
-  lassign $best_corner corner_x corner_y
   set half [expr {$best_distance / 2.0}]
-  set first_leg [manhattan $leaf_x $leaf_y $corner_x $corner_y]
-  if {$half <= $first_leg} {
-    set fraction [expr {$first_leg > 0 ? $half / $first_leg : 0.0}]
-    set middle_x [expr {round($leaf_x + ($corner_x - $leaf_x) * $fraction)}]
-    set middle_y [expr {round($leaf_y + ($corner_y - $leaf_y) * $fraction)}]
-  } else {
-    set second_leg [expr {$best_distance - $first_leg}]
-    set fraction [expr {($half - $first_leg) / $second_leg}]
-    set middle_x [expr {round($corner_x + ($x - $corner_x) * $fraction)}]
-    set middle_y [expr {round($corner_y + ($y - $corner_y) * $fraction)}]
-  }
+  lassign [path_middle [list [list $leaf_x $leaf_y] $best_corner [list $x $y]]] middle_x middle_y
 
   # Take the pins off their leaves onto the new buffer
   # The pins can sit on different leaves, so the buffer is made by hand.
@@ -600,63 +652,82 @@ puts "fed far registers through $feed_buffers buffers, disconnected $disconnecte
 
 # Split the clock nets that read over 150 ps at slow
 # The tree stage meets the clock slew limit on placement estimates, but on
-# run 15's routes an upper net of the east region's gated tree, routed round
-# an SRAM, and a stage of the ring clock's trunk read 0.151 to 0.161 ns at
-# slow. Each clock net with a load over the limit on this stage's extraction
-# gets an sg13g2_buf_16 that takes every load. On a trunk stage, with one
-# load, it stands halfway along, so that each wire is half as long; on a tree
-# net it stands at the centre of the loads, so that the driver sees one light
-# load at the end of its long wire (the east tree's net runs round an SRAM,
-# whose middle is no place for a buffer). Nets driven by a pad are left to
-# the tree stage, and so are the nets rewired above, whose extracted wires no
-# longer hold.
+# the routes a tree net whose wire runs round an SRAM can read over it: run
+# 15 had an upper net of the east region's gated tree and a stage of the ring
+# clock's trunk at 0.151 to 0.161 ns, and run 19 two upper nets of the east
+# ungated tree at 0.162 and 0.170 ns. The loads of each such net, antenna
+# diodes left out, are taken in clusters of loads within 150 um of the one
+# farthest from the driver, and every cluster gets an sg13g2_buf_16 of its
+# own, so that each load gains the same one buffer. A cluster more than
+# 150 um from the driver has its buffer halfway along the shortest path to it
+# that runs clear of the macros, as the router's wire does, so that the long
+# wire is cut in two; a nearer one has it at its centre. Run 19's stage put one
+# buffer at the centre of all the loads, which left the two far ones of a net
+# at 0.155 ns, and left a net whose loads' centre lay beside its driver as it
+# was, with one load 420 um away at 0.167 ns. Nets driven by a pad are left
+# to the tree stage, and so are the nets rewired above, whose extracted wires
+# no longer hold.
 set clock_buffers 0
+set split_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [dict exists $rewired [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
   set loads {}
   set worst 0.0
-  set sum_x 0.0
-  set sum_y 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
-    lappend loads $pin
+    if {[is_diode $iterm]} continue
     lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    lappend loads [list [manhattan $x $y $driver_x $driver_y] $x $y $pin]
   }
   if {$worst <= 0.15 || [llength $loads] == 0} continue
-  set x [expr {round($sum_x / [llength $loads])}]
-  set y [expr {round($sum_y / [llength $loads])}]
-  lassign [$driver getAvgXY] found driver_x driver_y
-  if {[llength $loads] == 1} {
-    set x [expr {round(($driver_x + $x) / 2)}]
-    set y [expr {round(($driver_y + $y) / 2)}]
-  } elseif {abs($x - $driver_x) + abs($y - $driver_y) < 150000} {
-    # A buffer at the loads' centre would stand beside the driver and only add its delay
-    puts [format "left clock net %s as it is, %d loads, worst %.3f ns: the loads' centre lies beside its driver" \
-      [$net getName] [llength $loads] $worst]
-    continue
+  set loads [lsort -real -decreasing -index 0 $loads]
+  set clusters 0
+  while {[llength $loads] > 0} {
+    lassign [lindex $loads 0] distance seed_x seed_y
+    set pins {}
+    set rest {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $loads {
+      lassign $item distance x y pin
+      if {[manhattan $x $y $seed_x $seed_y] <= 150000} {
+        lappend pins $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      } else {
+        lappend rest $item
+      }
+    }
+    set loads $rest
+    set x [expr {round($sum_x / [llength $pins])}]
+    set y [expr {round($sum_y / [llength $pins])}]
+    if {[manhattan $x $y $driver_x $driver_y] > 150000 || [llength $pins] == 1} {
+      lassign [path_middle [clear_route $driver_x $driver_y $x $y]] x y
+    }
+    set buffer_name eco_clock_buf_$clock_buffers
+    if {[llength $pins] > 1} {
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name
+    }
+    set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+    $new_net setSigType CLOCK
+    set buffer [[$new_net getFirstOutput] getInst]
+    place_near $buffer $x $y
+    incr clock_buffers
+    incr clusters
   }
-  set buffer_name eco_clock_buf_$clock_buffers
-  if {[llength $loads] > 1} {
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $loads \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name
-  } else {
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name
-  }
-  set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
-  $new_net setSigType CLOCK
-  set buffer [[$new_net getFirstOutput] getInst]
-  puts [format "split clock net %s, %d loads, worst %.3f ns, with %s" [$net getName] [llength $loads] $worst [$buffer getName]]
-  place_near $buffer $x $y
-  incr clock_buffers
+  puts [format "split clock net %s, worst %.3f ns, into %d clusters with a buffer each" [$net getName] $worst $clusters]
+  incr split_nets
 }
-puts "split $clock_buffers clock nets"
+puts "split $split_nets clock nets with $clock_buffers buffers"
 
 
 # Legalize, route and put the decap back
