@@ -11,8 +11,8 @@ power of the run, taken from the simulated activity of every cell pin.
 Netlist and models
 ------------------
 
-The runs below are on the final netlist of run 19, which lays out release
-1.3's base again with the decoder repairs, which the flow writes from the routed, filled and extracted
+The runs below are on the final netlist of run 20, which lays out release
+1.3's base again with the decoder repairs and a rebalanced clock tree, which the flow writes from the routed, filled and extracted
 database, at ``BAND_LINES`` = 24 with four band-buffer macros. They ran as
 part of ``make signoff`` (``scripts/signoff_checks.sh``). The netlist holds
 the datapath clock gate, the clock tree, the repair and shift-hold buffers,
@@ -27,13 +27,13 @@ and the ``test_mode`` gates at each scan end.
    * - Item
      - Value
    * - Netlist
-     - ``build/flow/final.v`` of run 19 (MD5
-       ``9464c1f6afad299e93858558329ae4e2``), 7,875 flip-flops, 166 of them
+     - ``build/flow/final.v`` of run 20 (MD5
+       ``641853ef2e5aac9d3eed50213dbd63dd``), 7,875 flip-flops, 166 of them
        spares
    * - Database
-     - ``build/flow/final.odb`` of run 19 (MD5 ``680812a89e8c9e1c3e59bb0f1b84a8d0``)
+     - ``build/flow/final.odb`` of run 20 (MD5 ``2a9a9edb20e3a4b4670429502ed1a0b5``)
    * - Parasitics
-     - ``build/flow/final.spef`` of run 19 (MD5 ``c0c0ce0806a53bbb1b30a8ddc2c947a5``)
+     - ``build/flow/final.spef`` of run 20 (MD5 ``bf31e17d730a91b139295edfdf26c6f1``)
    * - Standard cells
      - functions from the PDK's typical Liberty, converted by
        ``tests/gates/make_netlist_models.sh``, zero delay
@@ -250,8 +250,8 @@ netlist differ in their instance count. It then reads ``power_mw`` and
 ``build/signoff/brc_chip/report.json``) and fails if the highest group draws
 more than the workload.
 
-Every window annotated 205,455 of 205,455 pins. Power is in mW, with the
-extracted parasitics of run 19's final layout, from the check that
+Every window annotated 205,535 of 205,535 pins. Power is in mW, with the
+extracted parasitics of run 20's final layout, from the check that
 ``make signoff`` ran.
 
 .. list-table::
@@ -266,40 +266,40 @@ extracted parasitics of run 19's final layout, from the check that
      - Total
      - SRAM share
    * - Group 1
-     - 5.277
-     - 1.105
-     - 8.022
+     - 5.281
+     - 1.107
+     - 8.118
      - 21.479
      - 6.579
-     - 42.463
-     - 50.6%
+     - 42.565
+     - 50.5%
    * - Group 2
-     - 5.280
-     - 1.094
-     - 8.022
+     - 5.284
+     - 1.096
+     - 8.118
      - 21.479
      - 6.570
-     - 42.445
-     - 50.6%
+     - 42.546
+     - 50.5%
    * - Group 3
-     - 5.329
-     - 1.072
-     - 8.039
+     - 5.331
+     - 1.073
+     - 8.135
      - 8.911
      - 6.570
-     - 29.920
-     - 29.8%
+     - 30.020
+     - 29.7%
    * - Whole hold
-     - 5.213
-     - 1.093
-     - 8.029
+     - 5.216
+     - 1.094
+     - 8.125
      - 6.173
      - 6.573
-     - 27.078
-     - 22.8%
+     - 27.179
+     - 22.7%
 
 The datapath clock gates close for the whole hold, so the clock tree draws
-8.0 mW where it drew 45 mW in run 7 (9.7 mW in run 13, whose default tree had
+8.1 mW where it drew 45 mW in run 7 (9.7 mW in run 13, whose default tree had
 2,389 clock cells against 1,582 in run 16's planned tree), and the flip-flops
 5.3 mW where they drew 33 mW. The pads still draw 6.6 mW, mostly for
 ``out_clk``, which keeps running into its 10 pF load.
@@ -313,8 +313,9 @@ the ungated branches of ``clk`` where run 16 had 786, with the gated count
 unchanged at 6,514, and 11,139 pins on the clock network against 10,895. The
 ungated branches keep running while the datapath gates are closed, and the
 166 spares on them are clocked through the whole hold. The rise in the
-flip-flop figure comes to about 4.5 uW for each of them. Run 19's layout adds
-0.27 mW more (42.463 mW), 0.22 mW of it in the clock tree.
+flip-flop figure comes to about 4.5 uW for each of them. Run 19's layout added
+0.27 mW more (42.463 mW), 0.22 mW of it in the clock tree, and run 20's adds
+0.10 mW (42.565 mW), in the clock tree, whose leaf and split buffers it adds.
 
 The SRAM figures are the same as in run 7: a band-buffer macro in BIST draws
 9.387 mW; the four macros of group 3 draw 0.420 (``decoder``), 0.420
@@ -324,13 +325,13 @@ energy by the probability that MEN is high as well as by the clock's toggle
 rate, and over the whole hold both are about a third of their value within
 the macro's own group. Judge BIST power by the group windows.
 
-The comparison with the workload of run 19's whole sign-off run::
+The comparison with the workload of run 20's whole sign-off run::
 
-   bist_power: workload power 80.040 mW, of it SRAM macros 11.171 mW (from /work/main/build/signoff/brc_chip/report.json)
-   bist_power: group1  42.463 mW, ratio 0.53 to the workload; SRAM macros 21.479 mW, ratio 1.92
-   bist_power: group2  42.445 mW, ratio 0.53 to the workload; SRAM macros 21.479 mW, ratio 1.92
-   bist_power: group3  29.920 mW, ratio 0.37 to the workload; SRAM macros 8.911 mW, ratio 0.80
-   bist_power: PASS, the highest group (band0+band1) draws 42.463 mW, 0.53 of the workload's 80.040 mW
+   bist_power: workload power 80.253 mW, of it SRAM macros 11.172 mW (from /work/main/build/signoff/brc_chip/report.json)
+   bist_power: group1  42.565 mW, ratio 0.53 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group2  42.546 mW, ratio 0.53 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group3  30.020 mW, ratio 0.37 to the workload; SRAM macros 8.911 mW, ratio 0.80
+   bist_power: PASS, the highest group (band0+band1) draws 42.565 mW, 0.53 of the workload's 80.253 mW
 
 The ratio rose from run 13's 0.41 to run 16's 0.52 because the planned tree
 took 28 mW out of the workload's clock power and only 3 mW out of BIST's. In
@@ -379,7 +380,7 @@ Not shown
 ---------
 
 The runs check function without delays, so they say nothing about timing in
-the ``bist`` mode, which the sign-off run judges (setup +0.218 ns at the slow
-corner and hold +0.064 ns at the fast corner in run 19). The power is a
+the ``bist`` mode, which the sign-off run judges (setup +0.196 ns at the slow
+corner and hold +0.072 ns at the fast corner in run 20). The power is a
 zero-delay estimate without glitches, at the typical corner, and it rests on
 the typical Liberty of the SRAMs, so it is an estimate.

@@ -105,12 +105,12 @@ controller and collars run on ``clk`` itself.
 
 The ``clk`` tree is a planned trunk from the pad to six region taps, with a
 datapath gate beside each tap and leaf trees below them (``doc/floorplan.rst``,
-Clock tree). On run 19's final layout the ``clk`` registers see the clock at
-2.729 to 3.245 ns after the pad at slow (mean 3.028 ns) and 1.161 to 1.386 ns
-at fast (mean 1.291 ns). The range is the same in ``shift``, where the mean
-is 3 to 6 ps earlier. The latest register is within release 1.3's limit of
-3.5 ns, but the spread of 0.515 ns at slow is over its 0.5 ns. Each SRAM
-port's clock leads its read registers by 0.51 to 0.79 ns at slow, except the
+Clock tree). On run 20's final layout the ``clk`` registers see the clock at
+2.841 to 3.290 ns after the pad at slow (mean 3.033 ns) and 1.216 to 1.409 ns
+at fast (mean 1.292 ns). The range is the same in ``shift``, where the mean
+is 3 to 5 ps earlier. The latest register and the spread of 0.449 ns are
+within release 1.3's limits of 3.5 ns and 0.5 ns. Each SRAM
+port's clock leads its read registers by 0.52 to 0.82 ns at slow, except the
 decoder's state SRAM, whose clock lands with the registers. The hand-off
 Liberty views are written from the layout with propagated clocks, so their
 port arcs include this latency.
@@ -332,50 +332,50 @@ specification's 2% at 1.25 times the peak load.
      - Run
    * - Power, total
      - typical (1.20 V, 25 C), ``func``, workload window
-     - 80.04 mW
-     - 19
+     - 80.25 mW
+     - 20
    * - Power, clock tree
      - as above
-     - 26.95 mW
-     - 19
+     - 27.17 mW
+     - 20
    * - Power, sequential cells
      - as above
-     - 31.57 mW
-     - 19
+     - 31.56 mW
+     - 20
    * - Power, SRAM macros
      - as above
      - 11.17 mW
-     - 19
+     - 20
    * - Power, pads
      - as above
      - 7.19 mW
-     - 19
+     - 20
    * - Power, combinational cells
      - as above
-     - 3.17 mW
-     - 19
+     - 3.16 mW
+     - 20
    * - IR drop, VDD
      - typical, at the workload power, pad current left out
      - 0.39% of 1.2 V (4.7 mV)
-     - 19
+     - 20
    * - IR drop, VSS
      - as above
-     - 0.57% of 1.2 V (6.8 mV)
-     - 19
+     - 0.56% of 1.2 V (6.8 mV)
+     - 20
    * - BIST power, band-buffer group
      - typical (1.20 V, 25 C), ``bist``, first group window
-     - 42.46 mW
-     - 19
+     - 42.57 mW
+     - 20
 
 Every figure in the table is an estimate, because the power views of the SRAM
 macros are abstract. The BIST figure is also a zero-delay estimate without
-glitches. The table holds the figures of run 19, from its whole sign-off run
+glitches. The table holds the figures of run 20, from its whole sign-off run
 and its BIST power check on the final netlist. The BIST figure is 0.53 of the
 workload's power. The workload's
 clock-tree power fell from run 13's 53.50 mW to 25.61 mW with the planned
 tree of release 1.2, which has 1,582 clock cells where run 13's default tree
-had 2,389, most of them ``sg13g2_buf_16``. In run 19 the same tree also
-clocks the 166 spare flip-flops of release 1.3 and draws 26.95 mW, within
+had 2,389, most of them ``sg13g2_buf_16``. In run 20 the same tree also
+clocks the 166 spare flip-flops of release 1.3 and draws 27.17 mW, within
 release 1.3's limit of 32 mW.
 
 Memory BIST
@@ -393,7 +393,7 @@ core reset is released. ``clk`` must keep running, and so must ``ring_clk``
 if you watch the result pads or read BIST during the run. The macros are
 tested in groups, the band-buffer macros two at a time and then the other four
 together. With four band-buffer macros the run takes 30,810 ``clk`` cycles
-(291 us), as simulated on the final netlist of run 19 in
+(291 us), as simulated on the final netlist of run 20 in
 :doc:`bist_record`.
 
 ``bist_done`` rises at the end of the run, and ``bist_fail`` rises with it if
@@ -500,20 +500,16 @@ flip-flops and 18 spare gates from groups 24, 59 and 66. A chip of release
 Open items
 ----------
 
-The chip is not signed off. Run 19 lays out the base again with two decoder
-repairs and the 9.43 ns bound on the input FIFO's read pointer into
-``in_clk``, and builds the metal revision on it. On the base the sign-off
-command ends SIGNOFF OPEN with 28 checks passed in every mode and corner and
-two rows open, and ``scripts/signoff_checks.sh`` passes 14 of its 16 checks.
-
-The two failing checks are the project's own clock check at slow in ``func``
-and ``shift``, which run 18's layout passed. The spread over the ``clk``
-registers is 0.515 ns against 0.5 ns, three pins of the ungated east tree
-read 0.155 to 0.167 ns of slew against 0.150 ns, and the routed ECO delayed
-one port register of that tree with a clock buffer, where release 1.2's
-target allows none. The sign-off command's own clock check, at typical,
-passes. Run 19's placement is routability-driven, because its global routes
-needed it, and the tree on it has not yet been tuned.
+The chip is not signed off. Run 20 lays out the base with two decoder
+repairs, the 9.43 ns bound on the input FIFO's read pointer into ``in_clk``
+and a rebalanced clock tree, and builds the metal revision on it.
+``scripts/signoff_checks.sh`` passes all 16 of its checks on the base, the
+clock check at slow and fast included. The sign-off command ends SIGNOFF FAIL
+on the base on one pin: in ``shift`` at slow, the hold buffer ``hold31194``,
+which drives a scan link of about 980 um across the band-buffer column, sees
+332.1 fF against its 300 fF limit. The electrical ECO lists the pins over
+their limits in ``func``, where case analysis holds the scan path, so it did
+not see this one. Every other check passes in every mode and corner.
 
 Two rows of the sign-off stay open, and ``signoff/pending`` holds each with
 its figure and cause:
@@ -525,13 +521,12 @@ its figure and cause:
   of signal wire on TopMetal1 and TopMetal2 (a fault of the check, listed as
   such).
 
-On the metal revision the sign-off command ends SIGNOFF OPEN with 27 checks
-passed and the same two rows open, with the goals' counts of added and
-removed cells as a third: the command counts only instances with a connected
-pin, so the revision tie cells whose outputs move count as two added and two
-removed, though every cell stays as in the base. ``signoff/pending`` lists it
-as a fault of the check. Its own checks fail on the clock figures above,
-since the change leaves the tree as it is, and pass the other 14.
+On the metal revision the sign-off command ends SIGNOFF FAIL on the same pin, with 26 checks passed, with the
+same two rows open and the goals' counts of added and removed cells as a
+third: the command counts only instances with a connected pin, so the
+revision tie cells whose outputs move count as two added and two removed,
+though every cell stays as in the base. ``signoff/pending`` lists it as a
+fault of the check. Its own checks pass all 15.
 
 A TABLE_DATA write in the cycle in which the differential encoder opens a
 band is lost: the table is unchanged, but TABLE_ADDR moves on and
@@ -539,7 +534,7 @@ STATUS.write_refused stays 0 (:doc:`interface`, Shared resources). The RTL
 is unchanged here. Load the table while the output is idle, after reset or
 BIST, as that row says.
 
-The routed utilization is 51.14% in run 19 (2,572,109 um2 of cells and
+The routed utilization is 51.16% in run 20 (2,572,873 um2 of cells and
 macros in a 5,029,226 um2 core), within 51.0 to 53.0%, because the spare
 flip-flops and spare cells of release 1.3 add to the cell area. The ``bist`` mode's SDC view is the same
 file as ``func``'s, since BIST runs on the functional clocks and pins. This

@@ -26,7 +26,9 @@ development build that carried the fix to a final layout. Run 18, from a
 fresh clone, is the release run of release 1.3. Run 19 lays out the base
 again with two decoder repairs and a tighter crossing bound, in a development
 checkout whose build folder started empty, and builds the metal revision on
-it; its sign-off run judges both.
+it; its sign-off run judges both. Run 20 continues a copy of run 19's build
+from the clock tree stage with a rebalanced tree and a changed electrical ECO,
+and builds the metal revision on it; its sign-off run judges both.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +303,13 @@ it; its sign-off run judges both.
      - 0
      - 0.995
      - :doc:`r19_repairs`
+   * - 20
+     - 24
+     - run 19's base from the tree stage on, registers that skipped a tree level behind leaf buffers, moved groups delayed as branches, clock nets split by clusters; whole sign-off runs with ``--record`` on both, base SIGNOFF FAIL on one hold buffer's capacitance in ``shift`` at slow (332.1 fF against 300), every own check passing (clock spread 0.449 ns)
+     - +0.196
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 0.996
+     - :doc:`r20_clock_tree`

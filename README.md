@@ -2,13 +2,13 @@
 
 The band rotation codec (BRC) decodes compressed portrait bands from a printer's host controller, turns each band by 90 degrees and encodes it again as a half-resolution base layer and a differential layer for the engine controller. It is one IHP SG13G2 chip: a 106 MHz core of about 44,000 logic cells, eight SRAM macros and 78 pads, built here from SystemVerilog RTL through placement, the clock tree and routing with this repository's own flow after OpenROAD-flow-scripts synthesis.
 
-![Run 19's final database: SRAM macros in blue with their names, each unit's flip-flop region in its own colour, other logic in grey, pads in dark grey (make picture)](doc/layout.png)
+![Run 20's final database: SRAM macros in blue with their names, each unit's flip-flop region in its own colour, other logic in grey, pads in dark grey (make picture)](doc/layout.png)
 
-The design is **not signed off**. Run 19 (runs/r19_repairs.rst) lays out the base again with the repairs below and builds its metal revision, revision 0x02, on it. On the base the sign-off command ends SIGNOFF OPEN with 28 checks passed in every mode and corner and two rows open, mutants (23 of 30) and the routing layer check's tool row, both listed in `signoff/pending`. The project's own clock check fails on the new layout, where it passed on run 18's: the spread over the `clk` registers at slow is 0.515 ns against 0.5, three pins of the ungated east tree read up to 0.167 ns of slew at slow against 0.150, and the routed ECO left one clock delay buffer on a port register where release 1.2's target allows none. Every other own check passes on the base. On the metal revision the sign-off command ends SIGNOFF OPEN with 27 checks passed and three rows open, mutants, routing's tool row and the goals' two tool rows on added and removed cells, all listed; its own checks fail on the same clock figures, since the change leaves the base's tree as it is, and pass the other 14.
+The design is **not signed off**. Run 20 (runs/r20_clock_tree.rst) lays out run 19's repaired base again from the clock tree stage on, with a rebalanced tree, and builds its metal revision, revision 0x02, on it. The project's own checks now pass on the base, the clock check included (spread 0.449 ns at slow, no clock pin over 0.150 ns, no port-register delay buffer), where run 19's layout missed three clock targets. The sign-off command ends SIGNOFF FAIL on the base on one item that is not listed: in `shift` at slow, the hold buffer `hold31194`, an `sg13g2_dlygate4sd3_1` that drives a scan link about 980 um long across the band-buffer column, sees 332.1 fF against its 300 fF limit. The electrical ECO lists its misses in `func` alone, where the scan path is held by case analysis, so it never saw this pin. Every other check passes in every mode and corner (27 passed), and two rows stay open as listed in `signoff/pending`: mutants (23 of 30) and the routing layer check's tool row. On the metal revision the sign-off command ends SIGNOFF FAIL on the same pin, with 26 checks passed and three rows open as listed, mutants, routing's tool row and the goals' two tool rows on added and removed cells; its own checks pass all 15 (the same checks as the base's, with the comparison against the base fingerprint in place of its writing, and without the tree stage's spare count).
 
-## Repairs in run 19
+## Repairs in runs 19 and 20
 
-Run 19 (runs/r19_repairs.rst) lays the base out again with the repairs below and builds the metal revision on it. Each mend has a test that failed on the design before it.
+Run 19 (runs/r19_repairs.rst) laid the base out again with the repairs below and built the metal revision on it. Run 20 (runs/r20_clock_tree.rst) keeps run 19's placement and lays the base out again from the tree stage. Each mend has a test that failed on the design before it.
 
 | Fault | Mend | Test |
 |---|---|---|
@@ -19,25 +19,30 @@ Run 19 (runs/r19_repairs.rst) lays the base out again with the repairs below and
 
 Two flow changes came with the new layout. Global placement is routability-driven as well as timing-driven, because the repaired netlist's global routes otherwise detoured round the differential encoder's SRAM and the repair on them stalled at -1.815 ns. The metal change takes request data bit 6 through a spare `sg13g2_buf_4`, which also takes over that register's scan load, because on the new layout the register's net already drives its limit of 8 loads.
 
-Run 18's base, its fingerprint and release 1.4's metal change on it rebuild from commit `c18ff1a`. No ECO script or patch of run 18's layout is needed for the new one.
+Run 20 changes two flow stages, because run 19's layout missed three clock targets at slow (spread 0.515 ns, three tree pins up to 0.167 ns, one port-register delay buffer):
+
+- The tree stage puts each register that the tree builder left on a level above its leaf buffers behind a leaf buffer of its own (17 registers, 16 buffers), and a load group that it moves to another branch's net, through a buffer, is delayed to the target as a branch of its own.
+- The electrical ECO gives each cluster of a slow clock net's loads a buffer of its own, halfway along the path clear of the macros for a far cluster, so every load of the net gains the same one buffer.
+
+Run 19's base, its fingerprint and release 1.4's metal change on it rebuild from commit `6b0dc36`, run 18's from commit `c18ff1a`. No ECO script or patch of either layout is needed for run 20's.
 
 ## Release 1.4
 
-Release 1.4 is a metal-only change of release 1.3's base that adds STATUS[6], band closed, with IRQ_ENABLE[6] and revision 0x02 (`doc/interface.rst`, Registers). `eco/rtl.patch`, `eco/tb.patch` and the gate-level change `eco/band_irq.tcl` hold it, and `make signoff` builds it on the rebuilt base after comparing that base with `signoff/fingerprint/brc_chip_base.txt`. Run 19 builds it on the repaired base.
+Release 1.4 is a metal-only change of release 1.3's base that adds STATUS[6], band closed, with IRQ_ENABLE[6] and revision 0x02 (`doc/interface.rst`, Registers). `eco/rtl.patch`, `eco/tb.patch` and the gate-level change `eco/band_irq.tcl` hold it, and `make signoff` builds it on the rebuilt base after comparing that base with `signoff/fingerprint/brc_chip_base.txt`. Run 20 builds it on the repaired base.
 
-![Run 19's metal change: the spares it takes and its new wires (make eco-picture)](doc/eco_spares.png)
+![Run 20's metal change: the spares it takes and its new wires (make eco-picture)](doc/eco_spares.png)
 
-| Figure | Release 1.4 target | Run 19 | Verdict |
+| Figure | Release 1.4 target | Run 20 | Verdict |
 |---|---|---|---|
 | cells added, moved, resized or removed; base layers | none; unchanged | none (metal_eco.tcl's cell comparison; the goals' added and removed counts are the listed tool rows); the frozen check passes 4 of 4 | met |
-| spare flip-flops and gates taken | listed by name, with the nets they join | 2 flip-flops and 18 gates from groups 24, 59 and 66, listed in runs/r19_repairs.rst | met |
-| worst setup, `func` and `bist`, slow | at least +0.10 ns | +0.218 ns (the new logic's paths +4.228 ns and over) | met |
-| hold, every mode and corner | met | +0.064 ns | met |
-| clock spread and latest register, slow | within 0.5 ns and 3.5 ns | latest 3.245 ns, spread 0.515 ns: the base's tree, which the change does not touch | latest met, spread **missed** as on the base |
+| spare flip-flops and gates taken | listed by name, with the nets they join | 2 flip-flops and 18 gates from groups 24, 59 and 66, the same cells as on run 19's layout, listed in runs/r19_repairs.rst and runs/r20_clock_tree.rst | met |
+| worst setup, `func` and `bist`, slow | at least +0.10 ns | +0.196 ns (the new logic's paths +4.087 ns and over) | met |
+| hold, every mode and corner | met | +0.072 ns | met |
+| clock spread and latest register, slow | within 0.5 ns and 3.5 ns | latest 3.290 ns, spread 0.449 ns: the base's tree, which the change does not touch | met |
 | scan chains | four, within one flip-flop, with the used spare flip-flops on them | four chains of 1,969, 1,969, 1,969 and 1,968, both used spare flip-flops still on them; the shift simulation passes on the changed netlist and fails on a copy with one link cut | met |
 | ID | 0x42524302 | 0x42524302 from the moved tie cells of bits 0 and 1 | met |
 
-The change needs two flip-flops and 18 gates. Request data bit 6 reaches its loads through a spare `sg13g2_buf_4` that also takes over that register's scan load, because the register's net already drives 8 loads on run 19's layout. STATUS[6] and IRQ_ENABLE[6] are cleared while the core is held in reset from the Q pin of `core_block`, which holds the register's complement because the register resets to 1.
+The change needs two flip-flops and 18 gates. Request data bit 6 reaches its loads through a spare `sg13g2_buf_4` that also takes over that register's scan load, because the register's net already drives 8 loads on run 19's and run 20's layouts. STATUS[6] and IRQ_ENABLE[6] are cleared while the core is held in reset from the Q pin of `core_block`, which holds the register's complement because the register resets to 1.
 
 ## Release 1.3
 
@@ -46,27 +51,27 @@ Release 1.3 makes the base ready for a metal-only change (`doc/floorplan.rst`, S
 - 83 spare groups of 17 cells (272 um2 each): two `sg13g2_sdfrbpq_1`, eleven gates for the usual metal changes, a tie-low and a tie-high cell and two unconnected `sg13g2_antennanp`. They are fixed on their rows right after global placement; the 1024x32 macro's north side is seeded with seven of them, because its axis lies at the edge of the 200 um reach.
 - The spare flip-flops are sinks of the ungated `clk` tree and members of the four scan chains (1,969, 1,969, 1,968 and 1,968 flip-flops), with D low and reset inactive.
 - ID[7:0] comes from `rtl/brc_revision.sv`, one kept tie cell a bit and a spare of the other value beside it; equivalence and the RTL match pass on the final netlist with the spares and the tie cells.
-- No clock wire crosses an SRAM north to south, so after the tree builder each load that it left behind a macro, where the way round is over 250 um longer than the straight one, moves to a tree net of the same root that reaches it clear of the macros, keeping its levels (10 groups in run 18). The electrical ECO feeds a far register clock pin that still reads over 150 ps the same way, and the shift ECO's hold repair runs after it.
-- `scripts/eco_fit.tcl` counts release 1.4's change (2 flip-flops and 18 gates from groups 24, 59 and 66 on run 19's layout) against the groups within 400 um of the register file and passes with every group drawn from keeping a flip-flop and a gate; `scripts/check_spares.tcl` checks the groups, the spare flip-flops' clocks and chains and the revision cells; `scripts/fingerprint.sh` writes the base fingerprint and fails on a changed layout.
+- No clock wire crosses an SRAM north to south, so after the tree builder each load that it left behind a macro, where the way round is over 250 um longer than the straight one, moves to a tree net of the same root that reaches it clear of the macros, keeping its levels (10 groups in run 18 and in run 20); a net of another region's branch takes it only through a buffer, which is delayed to the target as a branch of its own. The electrical ECO feeds a far register clock pin that still reads over 150 ps the same way, and the shift ECO's hold repair runs after it.
+- `scripts/eco_fit.tcl` counts release 1.4's change (2 flip-flops and 18 gates from groups 24, 59 and 66 on run 20's layout) against the groups within 400 um of the register file and passes with every group drawn from keeping a flip-flop and a gate; `scripts/check_spares.tcl` checks the groups, the spare flip-flops' clocks and chains and the revision cells; `scripts/fingerprint.sh` writes the base fingerprint and fails on a changed layout.
 
-![Run 19's spare groups and revision tie cells (make spares-picture)](doc/spares.png)
+![Run 20's spare groups and revision tie cells (make spares-picture)](doc/spares.png)
 
-Release 1.3's targets, on run 18's final layout and on run 19's, which lays the base out again with the repairs above:
+Release 1.3's targets, on run 18's final layout, on run 19's, which lays the base out again with the repairs above, and on run 20's, which lays it out again from the tree stage:
 
-| Figure | Run 16 | Release 1.3 target | Run 18 | Run 19 | Run 19's verdict |
-|---|---|---|---|---|---|
-| spare groups with flip-flops | none | every group | 83 of 83 | 83 of 83 | met |
-| spare share of cell area; farthest point from a group | 1.95%; 199.8 um | 1.8 to 2.5%; at most 200 um | 2.28%; 199.9 um | 2.27%; 199.9 um | met |
-| spare flip-flops on the ungated tree and on the chains | none | all | 166 of 166 | 166 of 166 | met |
-| revision bits from kept tie cells | none | ID[7:0] | ID[7:0], reading 0x01 | ID[7:0], reading 0x01 | met |
-| latest `clk` register, slow | 3.042 ns | at most 3.5 ns | 3.140 ns | 3.245 ns | met |
-| spread over every `clk` register, slow, `func` and `shift` | 0.387 and 0.389 ns | at most 0.5 ns | 0.461 and 0.461 ns | 0.515 and 0.515 ns | **missed** |
-| port registers from their clock's mean, slow | 0.030 ns, no ECO delay buffer | at most 0.3 ns, with none | 0.063 ns, with none | 0.050 ns, with one | **missed** |
-| clock network power, workload, typical | 25.61 mW | at most 32 mW | 26.41 mW | 26.95 mW | met |
-| worst setup, `func` and `bist`, slow | +0.224 ns | at least +0.10 ns | +0.333 ns | +0.218 ns | met |
-| hold, every mode and corner | +0.052 ns | met | +0.057 ns | +0.064 ns | met |
+| Figure | Run 16 | Release 1.3 target | Run 18 | Run 19 | Run 20 | Run 20's verdict |
+|---|---|---|---|---|---|---|
+| spare groups with flip-flops | none | every group | 83 of 83 | 83 of 83 | 83 of 83 | met |
+| spare share of cell area; farthest point from a group | 1.95%; 199.8 um | 1.8 to 2.5%; at most 200 um | 2.28%; 199.9 um | 2.27%; 199.9 um | 2.27%; 199.9 um | met |
+| spare flip-flops on the ungated tree and on the chains | none | all | 166 of 166 | 166 of 166 | 166 of 166 | met |
+| revision bits from kept tie cells | none | ID[7:0] | ID[7:0], reading 0x01 | ID[7:0], reading 0x01 | ID[7:0], reading 0x01 | met |
+| latest `clk` register, slow | 3.042 ns | at most 3.5 ns | 3.140 ns | 3.245 ns | 3.290 ns | met |
+| spread over every `clk` register, slow, `func` and `shift` | 0.387 and 0.389 ns | at most 0.5 ns | 0.461 and 0.461 ns | 0.515 and 0.515 ns | 0.449 and 0.449 ns | met |
+| port registers from their clock's mean, slow | 0.030 ns, no ECO delay buffer | at most 0.3 ns, with none | 0.063 ns, with none | 0.050 ns, with one | 0.098 ns, with none | met |
+| clock network power, workload, typical | 25.61 mW | at most 32 mW | 26.41 mW | 26.95 mW | 27.17 mW | met |
+| worst setup, `func` and `bist`, slow | +0.224 ns | at least +0.10 ns | +0.333 ns | +0.218 ns | +0.196 ns | met |
+| hold, every mode and corner | +0.052 ns | met | +0.057 ns | +0.064 ns | +0.072 ns | met |
 
-In run 19 the `column ungated` registers alone spread from 2.768 to 3.245 ns at slow, three pins of the ungated east tree read 0.155 to 0.167 ns of slew at slow against the own check's 0.150 ns (the sign-off command's clock check, at typical, passes), and the routed ECO delayed one port register of that tree with one `sg13g2_buf_2`. Run 19's placement is routability-driven, which its global routes needed, and the tree on it was not tuned again; these are one attempt's figures, not yet listed as missed targets in `signoff/pending`.
+In run 19 the `column ungated` registers alone spread from 2.768 to 3.245 ns at slow, three pins of the ungated east tree read 0.155 to 0.167 ns of slew at slow against the own check's 0.150 ns (the sign-off command's clock check, at typical, passed), and the routed ECO delayed one port register of that tree with one `sg13g2_buf_2`. Run 20's tree changes (above) bring the spread to 0.449 ns, the worst tree pin to 0.143 ns and the port-register delay buffers to none; its latest registers (3.290 ns) are a leaf of the west gated tree that the tree stage feeds round the decoder's SRAM with a level more.
 
 In run 18 the spread was wider than run 16's because the electrical ECO split the trunk spoke to the column's north tap, which put one more buffer ahead of that whole region; the worst clock pin reads 0.148 ns against 0.150. Run 17 (runs/r17_release_1_3.rst), the first release run, stopped in detailed routing; three development builds after it fixed a hold miss behind the electrical ECO's clock splits, clock wires laid across SRAMs to loads behind them, an antenna ratio that no diode could mend and an SRAM output that the metal fill took over its limit.
 
@@ -76,11 +81,11 @@ Release 1.2 is commit `00794a8`, layout run 16 (runs/r16_release_1_2.rst). Its s
 
 - A trunk of `sg13g2_buf_16` runs from the pad to a hub in the south strip and on to one tap in each of six regions (west, east, north and south of the band-buffer column, and its two pin channels), in stages of at most 700 um along paths that cross no macro.
 - The datapath clock gate is cloned beside each tap, so gated and ungated registers share the trunk down to their region's tap. Equivalence and the RTL match pass on the netlist with the clones.
-- The tree builder builds only the leaf trees, of at most 8 sinks on `sg13g2_buf_8`, with `sg13g2_buf_16` above them. Each branch root is then delayed to its target at slow: the latest register branch, less each SRAM port's own interval (0.7 ns; none for the decoder's state SRAM), and less each clock multiplexer's own tree for `shift`.
+- The tree builder builds only the leaf trees, of at most 8 sinks on `sg13g2_buf_8`, with `sg13g2_buf_16` above them. A register that it leaves on a level above the leaf buffers gets a leaf buffer of its own. Each branch root is then delayed to its target at slow: the latest register branch, less each SRAM port's own interval (0.7 ns; none for the decoder's state SRAM), and less each clock multiplexer's own tree for `shift`.
 - Nothing is reconnected after the tree is built, no buffer pitch is fixed, and no blanket pass buffers clock wires. The electrical ECO splits a clock net only where its loads read over 150 ps at slow on the routes.
 - `scripts/check_clocks.tcl` reports the tree at slow and fast, in `func` and `shift` (gated, ungated and per region, each SRAM port's interval, port registers, the slew at every pin of the tree) and judges the release targets; `make clock-picture` and `make clock-inventory` draw and count the tree.
 
-![Run 18's clock tree over the floorplan, release 1.2's planned tree with release 1.3's spare flip-flops: trunk, taps, gate clones, SRAM port gates and leaf buffers (make clock-picture)](doc/clock_tree.png)
+![Run 20's clock tree over the floorplan, release 1.2's planned tree with release 1.3's spare flip-flops: trunk, taps, gate clones, SRAM port gates and leaf buffers (make clock-picture)](doc/clock_tree.png)
 
 Release 1.2's targets, on run 16's final layout (runs/r16_release_1_2.rst):
 
@@ -97,7 +102,7 @@ The setup target took two routed attempts. Run 15, the first release run, read +
 
 ## Earlier releases
 
-- Run 18, commit `19b415b` (runs/r18_release_1_3.rst), was release 1.3's release run from a clean clone. Its layout met every release 1.3 target, and the sign-off command ended SIGNOFF FAIL on the crossing list alone (the FIFO read pointer's top bit renamed `rd_bin[4]` by synthesis), corrected after the run. Run 19 replaces its layout with the repaired base.
+- Run 18, commit `19b415b` (runs/r18_release_1_3.rst), was release 1.3's release run from a clean clone. Its layout met every release 1.3 target, and the sign-off command ended SIGNOFF FAIL on the crossing list alone (the FIFO read pointer's top bit renamed `rd_bin[4]` by synthesis), corrected after the run. Runs 19 and 20 replace its layout with the repaired base.
 - Run 15, commit `8024cd5` (runs/r15_release_1_2.rst), was release 1.2's first release run: the same tree, and setup +0.060 ns against the +0.10 ns target.
 - Release 1.1 is commit `9033c92`, layout run 13 (runs/r13_release_1_1.rst): the typical-line copy at 80 cycles a full-width line; SIGNOFF OPEN with mutants and the routing tool row open. The electrical ECO change after it is in runs/r14_electrical_sites.rst.
 - Release 1.0 is commit `359a11c`, layout run 11 (runs/r11_release_run.rst): SIGNOFF OPEN with the same two rows; its copy took 88 cycles a line.
@@ -121,37 +126,37 @@ The core and die outline is frozen with it, sized so that run 7's routed cell an
 
 ## Targets and results
 
-Every row is run 19's base (runs/r19_repairs.rst) unless it says otherwise; run 18's figure stands in brackets where it differs.
+Every row is run 20's base (runs/r20_clock_tree.rst) unless it says otherwise; run 19's figure stands in brackets where it differs. Run 20 takes run 19's synthesis and placement, whose inputs it leaves unchanged, so the rows up to the cell count judge the same RTL and netlist again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decoder throughput, dense halftone | at least 499.5 pixels per 1000 cycles | 499.9 | bench `test=workload`, run 19's sign-off run |
-| Typical-line copy | 64 pixels a cycle (80 cycles a 5,120-pixel line) | 80.0 cycles a line with the transposer idle and busy; every width held to max(N, 4), plus one where N >= 7 and N mod 4 = 3 | bench `test=copy`, run 19's sign-off run |
-| Bench runs | all pass, on RTL and netlists | 16 of 16 on RTL; gatesim passes (22 of 22) on the synthesized and final netlists | run 19's sign-off run |
-| Coverage | 90% of lines and branches | 97.6% of lines, 95.6% of branches | run 19's sign-off run, and CI |
-| Mutants | 85% of 30, 70% of 20 in control | all: 23 of 30 (76.7%), open; control 18 of 20 (90%) | run 19's sign-off run |
-| Cells | about 32,000 (ceiling 64,000) | 58,100 cells after synthesis (57,916), 44,260 of them counted by the size check, which passes | run 19's sign-off run |
-| Setup, slow, 1.08 V, 125 C, 5% OCV | met in func, shift and bist | +0.218 ns (func and bist; +0.333), over the +0.10 target; shift +12.545 ns | run 19's sign-off run |
-| Hold, every corner | met | +0.064 ns worst (shift and func, fast; +0.057) | run 19's sign-off run |
-| Clock-domain crossings | every crossing with a listed scheme and its structure | 12 of 12; the read pointer into `in_clk` is bounded by 9.43 ns and met with +8.553 ns at slow | run 19's sign-off run |
-| Clock-pin slew | 150 ps at typical (sign-off); 150 ps at every pin of the tree at slow and fast (own check) | the sign-off clocks check passes (27 of 27, worst 107 ps at typical); own check: **3 pins over at slow, worst 0.167 ns** in the ungated east tree, 0.107 ns at fast (0.148 and 0.090) | run 19's sign-off run, `scripts/check_clocks.tcl` |
-| Port registers near the clock mean | sign-off 0.5 ns; own check 2% of the period or 300 ps | the sign-off clocks check passes; own check, `clk`: within 0.050 ns at slow and 0.019 ns at fast, but **with one ECO delay buffer** where release 1.2 allows none (0.063 and 0.019, none) | run 19's sign-off run, `scripts/check_clocks.tcl` |
-| Clock insertion delay and skew, `clk` | release 1.2: latest at most 3.5 ns, spread at most 0.5 ns at slow | 2.729 to 3.245 ns, **0.515 ns** over all registers at slow in func and shift (2.680 to 3.140, 0.461); 1.161 to 1.386 ns at fast | run 19, `scripts/check_clocks.tcl` |
-| Utilization, routed | 52% within one point | 51.14%, inside the band (51.02%) | run 19, `scripts/check_final.tcl` |
-| Spare cells | about 2%, every point within 200 um | 2.27%, 199.9 um, a spare flip-flop in every group (2.28%) | run 19, `scripts/check_spares.tcl` |
-| Decap | at least 60% of empty row sites | 76.5% (73.5%) | run 19, `scripts/check_decap.tcl` |
-| TopMetal2 wide-line spacing | 5 um where lines over 5 um run side by side for over 50 um | passes | run 19, `scripts/check_tm2_spacing.py` |
-| Signal routing layers | Metal2 to Metal5 | 0 signal shapes above Metal5 on 58,857 routed nets (the sign-off command's own count is the listed tool row) | run 19, `scripts/check_routing.tcl` |
-| IR drop | at most 1.6% per rail at the workload's power | VDD 0.39%, VSS 0.57% (6.84 mV) (0.40% and 0.53%), estimates on the SRAMs' abstract views | run 19's sign-off run |
-| Power, workload | reported | 80.04 mW at typical, of it clock 26.95, sequential 31.57, SRAM macros 11.17, pads 7.19, combinational 3.17 (estimates; 79.38) | run 19's sign-off run |
-| BIST power | below the workload's | 42.46 mW at typical while a band-buffer pair is under test, 0.53 of the workload's 80.04 mW (42.19 mW, 0.53) | `tests/gates` bist-power on run 19's final netlist |
-| Electrical | every pin within its limits | passes at every corner and mode (28 of 28) | run 19's sign-off run |
-| Antenna | clean | clean | run 19's sign-off run |
-| DRC | clean, no waiver | clean (3 of 3) | run 19's sign-off run |
-| LVS | clean | clean (27 of 27) | run 19's sign-off run |
-| Frozen pins, pin order and outline | release 1.0's | unchanged (3 of 3) | run 19's sign-off run |
-| Scan | four chains within one flip-flop, shift simulation on the final netlist | 4 chains of 1,969, 1,969, 1,969 and 1,968 with the 166 spare flip-flops on them; the shift simulation passes on run 19's final netlist, and fails on a copy with one link cut | `scripts/check_spares.tcl`, tests/gates |
-| Memory BIST | every macro, done and fail on pads, on the final netlist | passes on run 19's final netlist in 30,253 cycles; a stuck bit in the differential-state SRAM reports fail, mask bit 22 | doc/bist_record.rst |
+| Decoder throughput, dense halftone | at least 499.5 pixels per 1000 cycles | 499.9 | bench `test=workload`, run 20's sign-off run |
+| Typical-line copy | 64 pixels a cycle (80 cycles a 5,120-pixel line) | 80.0 cycles a line with the transposer idle and busy; every width held to max(N, 4), plus one where N >= 7 and N mod 4 = 3 | bench `test=copy`, run 20's sign-off run |
+| Bench runs | all pass, on RTL and netlists | 16 of 16 on RTL; gatesim passes (22 of 22) on the synthesized and final netlists | run 20's sign-off run |
+| Coverage | 90% of lines and branches | 97.6% of lines, 95.6% of branches | run 20's sign-off run, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | all: 23 of 30 (76.7%), open; control 18 of 20 (90%) | run 20's sign-off run |
+| Cells | about 32,000 (ceiling 64,000) | 58,100 cells after synthesis, 44,260 of them counted by the size check, which passes | run 20's sign-off run |
+| Setup, slow, 1.08 V, 125 C, 5% OCV | met in func, shift and bist | +0.196 ns (func and bist; +0.218), over the +0.10 target; shift +12.613 ns | run 20's sign-off run |
+| Hold, every corner | met | +0.072 ns worst (func and bist, fast; +0.064) | run 20's sign-off run |
+| Clock-domain crossings | every crossing with a listed scheme and its structure | 12 of 12; the read pointer into `in_clk` is bounded by 9.43 ns and met with +8.553 ns at slow | run 20's sign-off run |
+| Clock-pin slew | 150 ps at typical (sign-off); 150 ps at every pin of the tree at slow and fast (own check) | the sign-off clocks check passes (27 of 27, worst 100 ps at typical); own check: none over, worst 0.143 ns at slow and 0.091 ns at fast (3 pins over at slow, worst 0.167 ns) | run 20's sign-off run, `scripts/check_clocks.tcl` |
+| Port registers near the clock mean | sign-off 0.5 ns; own check 2% of the period or 300 ps | the sign-off clocks check passes; own check, `clk`: within 0.098 ns at slow and 0.029 ns at fast, with no ECO delay buffer (0.050 and 0.019, with one) | run 20's sign-off run, `scripts/check_clocks.tcl` |
+| Clock insertion delay and skew, `clk` | release 1.2: latest at most 3.5 ns, spread at most 0.5 ns at slow | 2.841 to 3.290 ns, 0.449 ns over all registers at slow in func and shift (2.729 to 3.245, 0.515); 1.216 to 1.409 ns at fast | run 20, `scripts/check_clocks.tcl` |
+| Utilization, routed | 52% within one point | 51.16%, inside the band (51.14%) | run 20, `scripts/check_final.tcl` |
+| Spare cells | about 2%, every point within 200 um | 2.27%, 199.9 um, a spare flip-flop in every group | run 20, `scripts/check_spares.tcl` |
+| Decap | at least 60% of empty row sites | 76.6% (76.5%) | run 20, `scripts/check_decap.tcl` |
+| TopMetal2 wide-line spacing | 5 um where lines over 5 um run side by side for over 50 um | passes | run 20, `scripts/check_tm2_spacing.py` |
+| Signal routing layers | Metal2 to Metal5 | 0 signal shapes above Metal5 on 58,892 routed nets (the sign-off command's own count is the listed tool row) | run 20, `scripts/check_routing.tcl` |
+| IR drop | at most 1.6% per rail at the workload's power | VDD 0.39%, VSS 0.56% (6.78 mV) (0.39% and 0.57%), estimates on the SRAMs' abstract views | run 20's sign-off run |
+| Power, workload | reported | 80.25 mW at typical, of it clock 27.17, sequential 31.56, SRAM macros 11.17, pads 7.19, combinational 3.16 (estimates; 80.04) | run 20's sign-off run |
+| BIST power | below the workload's | 42.57 mW at typical while a band-buffer pair is under test, 0.53 of the workload's 80.25 mW (42.46 mW, 0.53) | `tests/gates` bist-power on run 20's final netlist |
+| Electrical | every pin within its limits | **fails on one pin** (27 of 28): `hold31194/X`, 332.1 fF against 300 fF in `shift` at slow; every other mode and corner passes (28 of 28) | run 20's sign-off run |
+| Antenna | clean | clean | run 20's sign-off run |
+| DRC | clean, no waiver | clean (3 of 3) | run 20's sign-off run |
+| LVS | clean | clean (27 of 27) | run 20's sign-off run |
+| Frozen pins, pin order and outline | release 1.0's | unchanged (3 of 3) | run 20's sign-off run |
+| Scan | four chains within one flip-flop, shift simulation on the final netlist | 4 chains of 1,969, 1,969, 1,969 and 1,968 with the 166 spare flip-flops on them; the shift simulation passes on run 20's final netlist, and fails on a copy with one link cut | `scripts/check_spares.tcl`, tests/gates |
+| Memory BIST | every macro, done and fail on pads, on the final netlist | passes on run 20's final netlist in 30,253 cycles; a stuck bit in the differential-state SRAM reports fail, mask bit 22 | doc/bist_record.rst |
 
 ## Using the repository
 
