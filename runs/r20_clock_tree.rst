@@ -145,8 +145,11 @@ checked, so it never saw it; in ``func`` and ``bist`` the pin passes. The
 cell has no stronger size. A copy of the electrical ECO that lists the
 pins in ``shift`` as well, tried on run 20's second func ECO database in a
 folder of its own, added this one pin to the 41 of ``func`` and put an
-``sg13g2_buf_4`` beside the delay cell; that change is not part of the flow at
-the run's commits and was not carried through to a layout here.
+``sg13g2_buf_4`` beside the delay cell. An extraction of that trial's
+database, timed with the ``shift`` constraints at slow, reads no pin but the
+pads over its capacitance or slew limit. The change is not part of the flow
+at the run's commits, and it was not carried on through the shift ECO, the
+fill and a sign-off run here.
 
 Both pass lock, design, size, structure, placement, crossings (12 of 12),
 equiv, rtl, bench (16 of 16 on the base, 17 of 17 with release 1.4's run),
