@@ -149,11 +149,16 @@ module brc_diff_encoder #(
   logic        coder_idle;
 
   // Open a band when the coder has sent the last one
-  // A band never opens in a cycle with a table write, so a write offered while
-  // tbl_busy is low is always taken.
+  // A band never opens in a cycle with a table write. The register file sees
+  // the table as busy while a band is open and in every cycle in which one can
+  // open, so a write that it takes reaches the table in the next cycle, while
+  // the encoder is still idle.
+  logic band_open;
+
+  assign band_open = state == RUN || state == DRAIN;
   assign open_band = state == IDLE && pair_valid && !tbl_wr_valid && coder_idle;
   assign pair_ready = open_band || (state == RUN && (!next_valid || pair_shift) && !seen_last);
-  assign tbl_busy = state == RUN || state == DRAIN;
+  assign tbl_busy = band_open || (state == IDLE && pair_valid && coder_idle);
 
   // Mask each line to the band width
   logic [5:0]            beat_lines;
@@ -404,7 +409,7 @@ module brc_diff_encoder #(
   logic table_write;
   logic table_read;
 
-  assign table_write = tbl_wr_valid && !tbl_busy;
+  assign table_write = tbl_wr_valid && !band_open;
   assign table_read = issue_pixel && odd_line && x[0];
   assign dp_men = table_write || table_read;
   assign dp_wen = table_write;
