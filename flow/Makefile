@@ -139,6 +139,7 @@ $(FLOW_DIR)/13_eco_func2.odb: $(FLOW_DIR)/13_eco_func.odb
 # shared, up to 8 loads a tie
 $(FLOW_DIR)/13_eco_electrical.odb: $(FLOW_DIR)/13_eco_func2.odb $(SUMS)/eco_electrical.sum
 	ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco_electrical.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_electrical.log
+	ECO_INPUT=$< ECO_LIST_SHIFT=1 $(OPENROAD) flow/scripts/eco_electrical.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_electrical.log
 	ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco_electrical.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_electrical.log
 
 # hold in shift last, on the clock nets that the electrical ECO split

@@ -22,12 +22,18 @@
 # legalization (run 12b: one placed at the pin, inside the macro, was
 # legalized 300 um away and left the pin at 71.6 fF).
 # The stage also shares tie cells: see below.
-# Like eco.tcl, it runs twice: ECO_EXTRACT set writes the parasitics of
-# ECO_INPUT, then the repair reads them and writes ECO_OUTPUT. It runs after
-# the second func ECO, and the shift ECO's hold repair follows it.
+# The pins are listed in func and in shift. A scan link is held by case
+# analysis in func, so a hold buffer that drives a long scan link is read in
+# shift alone (run 20: hold31194, 332.1 fF at slow in shift against 300).
+# The stage runs three times: ECO_EXTRACT set writes the parasitics of
+# ECO_INPUT; ECO_LIST_SHIFT set reads them in shift and writes the shift
+# list; then the repair reads them in func, adds the shift list and writes
+# ECO_OUTPUT. It runs after the second func ECO, and the shift ECO's hold
+# repair follows it.
 source flow/scripts/load.tcl
 source flow/scripts/eco_common.tcl
-load_stage $::env(ECO_INPUT) 1 func
+set list_shift [info exists ::env(ECO_LIST_SHIFT)]
+load_stage $::env(ECO_INPUT) 1 [expr {$list_shift ? "shift" : "func"}]
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
@@ -43,8 +49,20 @@ read_spef -corner slow ${stem}_margin.spef
 read_spef -corner fast ${stem}_min.spef
 
 # List the pins over their limits at the slow corner
-proc violators {file} {
+proc report_violators {file} {
   report_check_types -max_slew -max_capacitance -violators -corner slow > $file
+}
+if {$list_shift} {
+  report_violators $reports/13_eco_electrical_shift.rpt
+  puts "listed the pins over their limits in shift"
+  exit
+}
+
+# Read a list of pins over their limits; a missing list stops the stage
+proc violators {file} {
+  if {![file exists $file]} {
+    fail "no list of pins over their limits: $file"
+  }
   set section ""
   set slew {}
   set cap {}
@@ -64,8 +82,25 @@ proc violators {file} {
   close $f
   return [list $slew $cap]
 }
+report_violators $reports/13_eco_electrical_before.rpt
 lassign [violators $reports/13_eco_electrical_before.rpt] slew_pins cap_pins
 puts "before: [llength $slew_pins] slew and [llength $cap_pins] capacitance pins over at slow with a 15% margin, pads left out"
+lassign [violators $reports/13_eco_electrical_shift.rpt] shift_slew shift_cap
+set added_slew 0
+set added_cap 0
+foreach pin $shift_slew {
+  if {$pin ni $slew_pins} {
+    lappend slew_pins $pin
+    incr added_slew
+  }
+}
+foreach pin $shift_cap {
+  if {$pin ni $cap_pins} {
+    lappend cap_pins $pin
+    incr added_cap
+  }
+}
+puts "shift adds $added_slew slew and $added_cap capacitance pins"
 
 # Add the SRAM outputs within 15% of their limit
 # The metal fill, drawn after this stage, adds more to a net along an SRAM's
