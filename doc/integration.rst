@@ -528,12 +528,6 @@ revision tie cells whose outputs move count as two added and two removed,
 though every cell stays as in the base. ``signoff/pending`` lists it as a
 fault of the check. Its own checks pass all 15.
 
-A TABLE_DATA write in the cycle in which the differential encoder opens a
-band is lost: the table is unchanged, but TABLE_ADDR moves on and
-STATUS.write_refused stays 0 (:doc:`interface`, Shared resources). The RTL
-is unchanged here. Load the table while the output is idle, after reset or
-BIST, as that row says.
-
 The routed utilization is 51.16% in run 20 (2,572,873 um2 of cells and
 macros in a 5,029,226 um2 core), within 51.0 to 53.0%, because the spare
 flip-flops and spare cells of release 1.3 add to the cell area. The ``bist`` mode's SDC view is the same

@@ -276,17 +276,16 @@ Shared resources and their outcome
        during a core reset
      - Refused: the table is unchanged, TABLE_ADDR does not move, and
        STATUS.write_refused is set. The encoder has a band open from the
-       band's first line pair to its flush. With ``BAND_LINES`` = 24 that
+       first cycle in which it can take the band's first line pair to the
+       band's flush. With ``BAND_LINES`` = 24 that
        starts at most 142 ``clk`` cycles after the band closes (COUNT[31:16]
        counts it) if the encoder is idle then. It ends while at most 58 of the
        band's differential payload words remain to leave the output port, plus
        one for each byte of a run of data bytes 0xFF (0x00 after a carry) that
        the encoder still holds then. A write is always taken while every
        closed band has left the output port and no core reset is in progress.
-       At other times it may be refused or taken, except that a write in the
-       cycle in which the encoder opens a band is lost: the table is
-       unchanged, but TABLE_ADDR moves on and STATUS.write_refused stays 0.
-       Load the table while the output is idle, after reset or BIST.
+       At other times it may be refused or taken. Load the table while the
+       output is idle, after reset or BIST.
    * - BIST start while an image is in progress
      - BIST starts at once and holds the core in reset. The image and every
        band in the buffer are lost; 0xFFFF is the first output word after the
