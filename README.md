@@ -6,25 +6,27 @@ The band rotation codec (BRC) decodes compressed portrait bands from a printer's
 
 The design is **not signed off**. Run 20 (runs/r20_clock_tree.rst) lays out run 19's repaired base again from the clock tree stage on, with a rebalanced tree, and builds its metal revision, revision 0x02, on it. The project's own checks now pass on the base, the clock check included (spread 0.449 ns at slow, no clock pin over 0.150 ns, no port-register delay buffer), where run 19's layout missed three clock targets. The sign-off command ends SIGNOFF FAIL on the base on one item that is not listed: in `shift` at slow, the hold buffer `hold31194`, an `sg13g2_dlygate4sd3_1` that drives a scan link about 980 um long across the band-buffer column, sees 332.1 fF against its 300 fF limit. The electrical ECO lists its misses in `func` alone, where the scan path is held by case analysis, so it never saw this pin. Every other check passes in every mode and corner (27 passed), and two rows stay open as listed in `signoff/pending`: mutants (23 of 30) and the routing layer check's tool row. On the metal revision the sign-off command ends SIGNOFF FAIL on the same pin, with 26 checks passed and three rows open as listed, mutants, routing's tool row and the goals' two tool rows on added and removed cells; its own checks pass all 15 (the same checks as the base's, with the comparison against the base fingerprint in place of its writing, and without the tree stage's spare count).
 
-## Repairs in runs 19 and 20
+## Repairs in run 21
 
-Run 19 (runs/r19_repairs.rst) laid the base out again with the repairs below and built the metal revision on it. Run 20 (runs/r20_clock_tree.rst) keeps run 19's placement and lays the base out again from the tree stage. Each mend has a test that failed on the design before it.
+Run 21 (runs/r21_table_write.rst) lays the base out again from synthesis with the repairs below and builds the metal revision on it. Each mend has a test that failed on the design before it.
 
 | Fault | Mend | Test |
 |---|---|---|
 | An image that kept no line closed a band of 63 lines, and sent both layers, after an input-port reset had dropped a line whose last pixel was decided but not settled | `rtl/brc_decoder.sv` clears its unsettled-line flag when an image ends or a header starts the next | decoder unit bench, run `unsettled_reset`, at 24, 32 and 48 lines |
-| A copy could take the previous image's last band-buffer write as proof that its source word was written | the decoder forgets that write at a header | decoder unit bench at 48 lines, which `make unit` now runs beside 24 and 32 |
+| A copy could take the previous image's last band-buffer write as proof that its source word was written | the decoder forgets that write at a header | decoder unit bench at 48 lines, which `make unit` runs beside 24 and 32 |
 | At revision 0x02, STATUS[6] and IRQ_ENABLE[6] survived a core reset and BIST | `eco/rtl.patch` clears both while the core is held in reset, and the gate-level change `eco/band_irq.tcl` adds an inverter of `core_block` and two AND gates | release 1.4 bench run `band_closed` (`eco/tb.patch`); `eco/band_irq_check.sh` proves the gates against the patched functions |
 | The input FIFO's Gray read pointer was bounded by 18.86 ns into `in_clk`, twice the 9.43 ns at which it can step | `constraints/brc_func.sdc` bounds every `clk` to `in_clk` path by 9.43 ns | `make check-crossings` (`scripts/check_crossings.tcl`, in CI) |
+| A TABLE_DATA write that the register file took in the cycle in which the differential encoder opened a band was dropped: TABLE_ADDR moved on, STATUS.write_refused stayed 0 and the table kept its old word | `rtl/brc_diff_encoder.sv` shows the table as busy also in each cycle in which a band can open, and writes the table in every cycle without a band open | `tests/unit/brc_table_write_tb.sv`, the register file and the differential encoder together, at 24 and 48 lines (`make unit`) |
 
-Two flow changes came with the new layout. Global placement is routability-driven as well as timing-driven, because the repaired netlist's global routes otherwise detoured round the differential encoder's SRAM and the repair on them stalled at -1.815 ns. The metal change takes request data bit 6 through a spare `sg13g2_buf_4`, which also takes over that register's scan load, because on the new layout the register's net already drives its limit of 8 loads.
+The flow has three changes since release 1.3's run 18, each made for a miss on a layout:
 
-Run 20 changes two flow stages, because run 19's layout missed three clock targets at slow (spread 0.515 ns, three tree pins up to 0.167 ns, one port-register delay buffer):
+- Global placement is routability-driven as well as timing-driven, because the repaired netlist's global routes otherwise detoured round the differential encoder's SRAM and the repair on them stalled at -1.815 ns (run 19).
+- The tree stage puts each register that the tree builder left on a level above its leaf buffers behind a leaf buffer of its own, and a load group that it moves to another branch's net, through a buffer, is delayed to the target as a branch of its own; the electrical ECO gives each cluster of a slow clock net's loads a buffer of its own (run 20, for run 19's clock spread of 0.515 ns and three tree pins over 150 ps).
+- The electrical ECO lists the pins over their limits in `shift` as well as in `func`, because a scan link is held by case analysis in `func`: on run 20's layout a hold buffer driving a scan link about 980 um long read 332.1 fF against 300 fF in `shift` at slow, and sign-off failed on it.
 
-- The tree stage puts each register that the tree builder left on a level above its leaf buffers behind a leaf buffer of its own (17 registers, 16 buffers), and a load group that it moves to another branch's net, through a buffer, is delayed to the target as a branch of its own.
-- The electrical ECO gives each cluster of a slow clock net's loads a buffer of its own, halfway along the path clear of the macros for a far cluster, so every load of the net gains the same one buffer.
+The metal change takes request data bit 6 through a spare `sg13g2_buf_4`, which also takes over that register's scan load, because the register's net already drives its limit of 8 loads.
 
-Run 19's base, its fingerprint and release 1.4's metal change on it rebuild from commit `6b0dc36`, run 18's from commit `c18ff1a`. No ECO script or patch of either layout is needed for run 20's.
+Run 20's base, its fingerprint and release 1.4's metal change on it rebuild from commit `d036292`, run 19's from `6b0dc36`, run 18's from `c18ff1a`. No ECO script or patch of those layouts is needed for run 21's.
 
 ## Release 1.4
 
