@@ -1,3 +1,5 @@
+`include "brc_diff_encoder_ports.svh"
+
 // Differential layer encoder bench
 
 module brc_diff_encoder_tb;
@@ -12,49 +14,7 @@ module brc_diff_encoder_tb;
 
   always #5 clk = ~clk;
 
-  logic                  pair_valid;
-  logic                  pair_ready;
-  logic [BAND_LINES-1:0] pair_hi0;
-  logic [BAND_LINES-1:0] pair_hi1;
-  logic                  pair_has_hi1;
-  logic [LOW_LINES-1:0]  pair_lo;
-  logic                  pair_first;
-  logic                  pair_last;
-  logic [5:0]            pair_lines;
-  logic                  pair_image_first;
-  logic                  pair_number_lsb;
-  logic                  enc_valid;
-  logic [15:0]           enc_data;
-  logic                  enc_last;
-  logic                  enc_ready;
-  logic [5:0]            enc_width_m1;
-  logic                  enc_image_first;
-  logic                  enc_number_lsb;
-  logic                  tbl_wr_valid;
-  logic [8:0]            tbl_wr_addr;
-  logic [31:0]           tbl_wr_data;
-  logic                  tbl_busy;
-  logic                  a_men;
-  logic                  a_wen;
-  logic                  a_ren;
-  logic [9:0]            a_addr;
-  logic [31:0]           a_din;
-  logic [31:0]           a_bm;
-  logic [31:0]           a_dout;
-  logic                  b_men;
-  logic                  b_wen;
-  logic                  b_ren;
-  logic [9:0]            b_addr;
-  logic [31:0]           b_din;
-  logic [31:0]           b_bm;
-  logic [31:0]           b_dout;
-  logic                  dp_men;
-  logic                  dp_wen;
-  logic                  dp_ren;
-  logic [8:0]            dp_addr;
-  logic [31:0]           dp_din;
-  logic [31:0]           dp_bm;
-  logic [31:0]           dp_dout;
+  `BRC_DIFF_ENCODER_SIGNALS
 
   brc_diff_encoder #(
     .BAND_LINES(BAND_LINES)
@@ -130,15 +90,7 @@ module brc_diff_encoder_tb;
     end
   end
 
-  assign pair_first = beats[beat][130];
-  assign pair_last = beats[beat][129];
-  assign pair_has_hi1 = beats[beat][128];
-  assign pair_lines = beats[beat][127:122];
-  assign pair_image_first = beats[beat][121];
-  assign pair_number_lsb = beats[beat][120];
-  assign pair_lo = beats[beat][96 +: LOW_LINES];
-  assign pair_hi1 = beats[beat][48 +: BAND_LINES];
-  assign pair_hi0 = beats[beat][0 +: BAND_LINES];
+  `BRC_DIFF_ENCODER_BEAT_FIELDS
 
   // Load the table before the first band, then try writes while a band is open
   logic        load_valid;
@@ -148,8 +100,18 @@ module brc_diff_encoder_tb;
   logic [8:0]  probe_addr;
   logic [31:0] probe_data;
 
-  // Offer garbage writes only while a band is open, where every one must be refused
-  assign tbl_wr_valid = table_index < 512 ? load_valid : probe_valid && tbl_busy;
+  // Offer garbage writes only while a band is open, where every one must be
+  // refused. tbl_busy is also high in a cycle in which a band can open, where
+  // an offered word is written and holds the opening back, so a probe waits
+  // for a second busy cycle: the first busy cycle of a run has no write
+  // offered, so the band opens in it and is open in the next.
+  logic busy_last;
+
+  always_ff @(posedge clk) begin
+    busy_last <= rst_n && tbl_busy;
+  end
+
+  assign tbl_wr_valid = table_index < 512 ? load_valid : probe_valid && tbl_busy && busy_last;
   assign tbl_wr_addr = table_index < 512 ? load_addr : probe_addr;
   assign tbl_wr_data = table_index < 512 ? load_data : probe_data;
 
@@ -171,7 +133,7 @@ module brc_diff_encoder_tb;
       probe_valid <= $urandom_range(99) < 5;
       probe_addr <= 9'($urandom);
       probe_data <= $urandom;
-      if (probe_valid && tbl_busy) begin
+      if (probe_valid && tbl_busy && busy_last) begin
         busy_writes <= busy_writes + 1;
       end
     end
