@@ -146,7 +146,18 @@ $(FLOW_DIR)/13_eco_electrical.odb: $(FLOW_DIR)/13_eco_func2.odb $(SUMS)/eco_elec
 # With the electrical ECO last, the development build after run 17 split five
 # clock leaves after the hold repair and ended 0.296 ns short of hold on scan
 # paths into the later leaves.
-$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco_electrical.odb $(SUMS)/eco.sum
+# The electrical ECO again, on its own routes
+# The first pass's legalization and routes can lengthen a net that it did not
+# touch: in run 21 the transposer's opening register drove 0.185 pF at slow
+# before the pass and 0.328 pF after it, and sign-off read 336.5 fF against
+# 300. A second pass lists and repairs the pins over their limits on the
+# first pass's routes.
+$(FLOW_DIR)/13_eco_electrical2.odb: $(FLOW_DIR)/13_eco_electrical.odb $(SUMS)/eco_electrical.sum
+	ECO_STEM=13_eco_electrical2 ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco_electrical.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_electrical2.log
+	ECO_STEM=13_eco_electrical2 ECO_INPUT=$< ECO_LIST_SHIFT=1 $(OPENROAD) flow/scripts/eco_electrical.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_electrical2.log
+	ECO_STEM=13_eco_electrical2 ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco_electrical.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_electrical2.log
+
+$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco_electrical2.odb $(SUMS)/eco.sum
 	ECO_MODE=shift ECO_INPUT=$< ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/13_eco_shift.log
 	ECO_MODE=shift ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/13_eco_shift.log
 

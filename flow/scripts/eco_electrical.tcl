@@ -38,7 +38,9 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set stem $flow_dir/13_eco_electrical
+# ECO_STEM names this pass's parasitics and reports (see flow/Makefile)
+set prefix [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "13_eco_electrical"}]
+set stem $flow_dir/$prefix
 
 if {[info exists ::env(ECO_EXTRACT)]} {
   eco_extract $stem 0.15
@@ -53,7 +55,7 @@ proc report_violators {file} {
   report_check_types -max_slew -max_capacitance -violators -corner slow > $file
 }
 if {$list_shift} {
-  report_violators $reports/13_eco_electrical_shift.rpt
+  report_violators $reports/${prefix}_shift.rpt
   puts "listed the pins over their limits in shift"
   exit
 }
@@ -82,10 +84,10 @@ proc violators {file} {
   close $f
   return [list $slew $cap]
 }
-report_violators $reports/13_eco_electrical_before.rpt
-lassign [violators $reports/13_eco_electrical_before.rpt] slew_pins cap_pins
+report_violators $reports/${prefix}_before.rpt
+lassign [violators $reports/${prefix}_before.rpt] slew_pins cap_pins
 puts "before: [llength $slew_pins] slew and [llength $cap_pins] capacitance pins over at slow with a 15% margin, pads left out"
-lassign [violators $reports/13_eco_electrical_shift.rpt] shift_slew shift_cap
+lassign [violators $reports/${prefix}_shift.rpt] shift_slew shift_cap
 set added_slew 0
 set added_cap 0
 foreach pin $shift_slew {
@@ -766,7 +768,7 @@ puts "split $split_nets clock nets with $clock_buffers buffers"
 
 
 # Legalize, route and put the decap back
-eco_end $reports 13_eco_electrical
-eco_route $reports 13_eco_electrical
+eco_end $reports $prefix
+eco_route $reports $prefix
 write_db $::env(ECO_OUTPUT)
 puts "wrote $::env(ECO_OUTPUT)"
