@@ -99,9 +99,13 @@ if {$mode eq "func" && $pass == 1} {
   # check holds each port register within 0.5 ns of it (scripts/check_clocks.tcl
   # within 0.3 ns). The tree builder left the transmit port's registers early
   # (run 12b: out_valid 0.73 ns before the mean of 4.61 ns at slow, 18 of 18
-  # over). Each port register more than 0.10 ns early gets buffers on its
+  # over). Each port register more than 0.20 ns early gets buffers on its
   # clock pin, in clusters of at most 8 on one clock net, one stage at a time
   # until the cluster's earliest register is within 0.06 ns of the mean. The
+  # release target is 0.3 ns with no such buffer, and 0.20 ns leaves a margin
+  # for the later stages' clock changes; at 0.10 ns run 21's routed ECO put 3
+  # buffers on transmit port registers 0.105 ns early, and the own check
+  # failed on them. The
   # hold repair below and in shift covers the paths that the later clock makes
   # shorter; the output budgets lose what the registers gain.
   set skew_before $skew_buffers
@@ -143,7 +147,7 @@ if {$mode eq "func" && $pass == 1} {
     set pin [get_pins $name]
     set early [expr {$mean - [get_property $pin arrival_max_rise]}]
     puts [format "  %s %+.3f ns from the mean" $name [expr {-$early}]]
-    if {$early <= 0.10} continue
+    if {$early <= 0.20} continue
     dict lappend clusters [get_full_name [get_nets -of_objects $pin]] [list $early $pin]
   }
   foreach clock_net [dict keys $clusters] {
