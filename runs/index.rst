@@ -28,7 +28,12 @@ again with two decoder repairs and a tighter crossing bound, in a development
 checkout whose build folder started empty, and builds the metal revision on
 it; its sign-off run judges both. Run 20 continues a copy of run 19's build
 from the clock tree stage with a rebalanced tree and a changed electrical ECO,
-and builds the metal revision on it; its sign-off run judges both.
+and builds the metal revision on it; its sign-off run judges both. Run 21
+lays out the base from synthesis with the table-write repair, in a
+development checkout whose build folder started empty, and its sign-off run
+judges both revisions. Run 22 continues a copy of run 21's build from the
+routed ECO with two flow changes; only part of the sign-off command was run
+on it.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +318,13 @@ and builds the metal revision on it; its sign-off run judges both.
      - 0
      - 0.996
      - :doc:`r20_clock_tree`
+   * - 21
+     - 24
+     - the base with the table-write repair and its metal revision, the electrical ECO listing pins in ``shift`` too; whole sign-off runs with ``--record`` on both, SIGNOFF FAIL on one register's net at 336.5 fF against 300 after the electrical ECO's own routes, own clock check failing on three ECO clock delay buffers
+     - +0.256
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 0.991
+     - :doc:`r21_table_write`
