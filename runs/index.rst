@@ -32,8 +32,8 @@ and builds the metal revision on it; its sign-off run judges both. Run 21
 lays out the base from synthesis with the table-write repair, in a
 development checkout whose build folder started empty, and its sign-off run
 judges both revisions. Run 22 continues a copy of run 21's build from the
-routed ECO with two flow changes; only part of the sign-off command was run
-on it.
+routed ECO with two flow changes, and its sign-off run judges both
+revisions.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +328,13 @@ on it.
      - 0
      - 0.991
      - :doc:`r21_table_write`
+   * - 22
+     - 24
+     - run 21's base from the routed ECO on, port-register delays only over 0.20 ns, a second electrical ECO pass on the first pass's routes, and its metal revision; whole sign-off runs with ``--record`` on both, base SIGNOFF OPEN (mutants, routing tool row), metal revision SIGNOFF OPEN (and the goals' tool rows), every own check passing on both
+     - +0.249
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 0.991
+     - :doc:`r22_electrical`
