@@ -73,7 +73,7 @@ views:
 
 # pinout page and hand-off list from the final database
 # RUN_NAME names the run in the pinout and hand-off pages
-RUN_NAME ?= run 21, the base with the table-write repair, and its metal revision
+RUN_NAME ?= run 22, the base with the table-write repair and the electrical ECO's second pass, and its metal revision
 pinout:
 	CHECK_ODB=build/flow/final.odb PINOUT_RUN="$(RUN_NAME)" openroad -exit scripts/pinout.tcl
 

@@ -8,7 +8,7 @@ on the north and south edges. The page is generated from the final database by
 ``CHECK_ODB=build/flow/final.odb openroad -exit scripts/pinout.tcl``, and ``scripts/check_pinout.sh``
 holds it to the database.
 
-The tables come from the final database of run 21, the base with the table-write repair, and its metal revision.
+The tables come from the final database of run 22, the base with the table-write repair and the electrical ECO's second pass, and its metal revision.
 
 West edge
 ---------
