@@ -11,9 +11,11 @@ power of the run, taken from the simulated activity of every cell pin.
 Netlist and models
 ------------------
 
-The runs below are on the final netlist of run 21, which lays out release
-1.3's base from synthesis with the decoder and table-write repairs, which the flow writes from the routed, filled and extracted
-database, at ``BAND_LINES`` = 24 with four band-buffer macros. They ran as
+The runs below are on the final netlist of run 22, which the flow writes
+from the routed, filled and extracted database, at ``BAND_LINES`` = 24 with
+four band-buffer macros. Run 22 lays out release 1.3's base with the decoder
+and table-write repairs, and runs the electrical ECO a second time on its own
+routes. They ran as
 part of ``make signoff`` (``scripts/signoff_checks.sh``). The netlist holds
 the datapath clock gate, the clock tree, the repair and shift-hold buffers,
 the 83 spare groups of release 1.3 with their 166 spare flip-flops on the scan
@@ -27,13 +29,13 @@ and the ``test_mode`` gates at each scan end.
    * - Item
      - Value
    * - Netlist
-     - ``build/flow/final.v`` of run 21 (MD5
-       ``81bf3fe1c73b8e588bb480658db933cd``), 7,875 flip-flops, 166 of them
+     - ``build/flow/final.v`` of run 22 (MD5
+       ``82de75902bb3f4b2a184789e37ffe19f``), 7,875 flip-flops, 166 of them
        spares
    * - Database
-     - ``build/flow/final.odb`` of run 21 (MD5 ``74566e63e19d60d1d6a14035e9c26040``)
+     - ``build/flow/final.odb`` of run 22 (MD5 ``a40364da0be8ae98a26a69e007f8c788``)
    * - Parasitics
-     - ``build/flow/final.spef`` of run 21 (MD5 ``12aacbfb011baa588dbe59ae6b4b3521``)
+     - ``build/flow/final.spef`` of run 22 (MD5 ``92b95077e18f1d756a9a9e6031d6870a``)
    * - Standard cells
      - functions from the PDK's typical Liberty, converted by
        ``tests/gates/make_netlist_models.sh``, zero delay
@@ -250,8 +252,8 @@ netlist differ in their instance count. It then reads ``power_mw`` and
 ``build/signoff/brc_chip/report.json``) and fails if the highest group draws
 more than the workload.
 
-Every window annotated 204,334 of 204,334 pins. Power is in mW, with the
-extracted parasitics of run 21's final layout, from the check that
+Every window annotated 204,336 of 204,336 pins. Power is in mW, with the
+extracted parasitics of run 22's final layout, from the check that
 ``make signoff`` ran.
 
 .. list-table::
@@ -268,34 +270,34 @@ extracted parasitics of run 21's final layout, from the check that
    * - Group 1
      - 5.310
      - 1.004
-     - 8.096
+     - 8.087
      - 21.479
      - 6.579
-     - 42.467
+     - 42.459
      - 50.6%
    * - Group 2
-     - 5.323
-     - 1.002
-     - 8.096
+     - 5.324
+     - 1.003
+     - 8.087
      - 21.479
      - 6.570
-     - 42.470
+     - 42.464
      - 50.6%
    * - Group 3
-     - 5.362
-     - 0.989
-     - 8.113
+     - 5.363
+     - 0.991
+     - 8.105
      - 8.911
      - 6.570
-     - 29.945
+     - 29.939
      - 29.8%
    * - Whole hold
-     - 5.249
-     - 0.999
-     - 8.103
+     - 5.250
+     - 1.000
+     - 8.095
      - 6.173
      - 6.573
-     - 27.095
+     - 27.088
      - 22.8%
 
 The datapath clock gates close for the whole hold, so the clock tree draws
@@ -317,7 +319,8 @@ flip-flop figure comes to about 4.5 uW for each of them. Run 19's layout added
 0.27 mW more (42.463 mW), 0.22 mW of it in the clock tree, and run 20's adds
 0.10 mW (42.565 mW), in the clock tree, whose leaf and split buffers it adds.
 Run 21's highest group is group 2 at 42.470 mW, 0.10 mW under run 20's, with
-0.1 mW less in the logic.
+0.1 mW less in the logic, and run 22's is group 2 at 42.464 mW, 0.01 mW
+less in the clock tree, which lost run 21's three port-register delay buffers.
 
 The SRAM figures are the same as in run 7: a band-buffer macro in BIST draws
 9.387 mW; the four macros of group 3 draw 0.420 (``decoder``), 0.420
@@ -327,13 +330,13 @@ energy by the probability that MEN is high as well as by the clock's toggle
 rate, and over the whole hold both are about a third of their value within
 the macro's own group. Judge BIST power by the group windows.
 
-The comparison with the workload of run 21's whole sign-off run::
+The comparison with the workload of run 22's whole sign-off run::
 
-   bist_power: workload power 80.781 mW, of it SRAM macros 11.174 mW (from /work/main/build/signoff/brc_chip/report.json)
-   bist_power: group1  42.467 mW, ratio 0.53 to the workload; SRAM macros 21.479 mW, ratio 1.92
-   bist_power: group2  42.470 mW, ratio 0.53 to the workload; SRAM macros 21.479 mW, ratio 1.92
-   bist_power: group3  29.945 mW, ratio 0.37 to the workload; SRAM macros 8.911 mW, ratio 0.80
-   bist_power: PASS, the highest group (band2+band3) draws 42.470 mW, 0.53 of the workload's 80.781 mW
+   bist_power: workload power 80.774 mW, of it SRAM macros 11.174 mW (from /work/main/build/signoff/brc_chip/report.json)
+   bist_power: group1  42.459 mW, ratio 0.53 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group2  42.464 mW, ratio 0.53 to the workload; SRAM macros 21.479 mW, ratio 1.92
+   bist_power: group3  29.939 mW, ratio 0.37 to the workload; SRAM macros 8.911 mW, ratio 0.80
+   bist_power: PASS, the highest group (band2+band3) draws 42.464 mW, 0.53 of the workload's 80.774 mW
 
 The ratio rose from run 13's 0.41 to run 16's 0.52 because the planned tree
 took 28 mW out of the workload's clock power and only 3 mW out of BIST's. In
@@ -382,7 +385,7 @@ Not shown
 ---------
 
 The runs check function without delays, so they say nothing about timing in
-the ``bist`` mode, which the sign-off run judges (setup +0.256 ns at the slow
-corner and hold +0.077 ns at the fast corner in run 21). The power is a
+the ``bist`` mode, which the sign-off run judges (setup +0.249 ns at the slow
+corner and hold +0.077 ns at the fast corner in run 22). The power is a
 zero-delay estimate without glitches, at the typical corner, and it rests on
 the typical Liberty of the SRAMs, so it is an estimate.

@@ -105,13 +105,14 @@ controller and collars run on ``clk`` itself.
 
 The ``clk`` tree is a planned trunk from the pad to six region taps, with a
 datapath gate beside each tap and leaf trees below them (``doc/floorplan.rst``,
-Clock tree). On run 20's final layout the ``clk`` registers see the clock at
-2.841 to 3.290 ns after the pad at slow (mean 3.033 ns) and 1.216 to 1.409 ns
-at fast (mean 1.292 ns). The range is the same in ``shift``, where the mean
-is 3 to 5 ps earlier. The latest register and the spread of 0.449 ns are
+Clock tree). On run 22's final layout the ``clk`` registers see the clock at
+2.740 to 3.126 ns after the pad at slow (mean 2.891 ns) and 1.168 to 1.348 ns
+at fast (mean 1.228 ns). The range is the same in ``shift``, where the mean
+is 2 ps earlier. The latest register and the spread of 0.387 ns are
 within release 1.3's limits of 3.5 ns and 0.5 ns. Each SRAM
-port's clock leads its read registers by 0.52 to 0.82 ns at slow, except the
-decoder's state SRAM, whose clock lands with the registers. The hand-off
+port's clock leads the mean of its read registers by 0.69 to 0.95 ns at
+slow, except the decoder's state SRAM, whose clock lands with the
+registers. The hand-off
 Liberty views are written from the layout with propagated clocks, so their
 port arcs include this latency.
 
@@ -332,50 +333,50 @@ specification's 2% at 1.25 times the peak load.
      - Run
    * - Power, total
      - typical (1.20 V, 25 C), ``func``, workload window
-     - 80.25 mW
-     - 20
+     - 80.77 mW
+     - 22
    * - Power, clock tree
      - as above
-     - 27.17 mW
-     - 20
+     - 27.60 mW
+     - 22
    * - Power, sequential cells
      - as above
-     - 31.56 mW
-     - 20
+     - 31.55 mW
+     - 22
    * - Power, SRAM macros
      - as above
      - 11.17 mW
-     - 20
+     - 22
    * - Power, pads
      - as above
      - 7.19 mW
-     - 20
+     - 22
    * - Power, combinational cells
      - as above
-     - 3.16 mW
-     - 20
+     - 3.25 mW
+     - 22
    * - IR drop, VDD
      - typical, at the workload power, pad current left out
-     - 0.39% of 1.2 V (4.7 mV)
-     - 20
+     - 0.50% of 1.2 V (6.0 mV)
+     - 22
    * - IR drop, VSS
      - as above
-     - 0.56% of 1.2 V (6.8 mV)
-     - 20
+     - 0.54% of 1.2 V (6.5 mV)
+     - 22
    * - BIST power, band-buffer group
      - typical (1.20 V, 25 C), ``bist``, first group window
-     - 42.57 mW
-     - 20
+     - 42.46 mW
+     - 22
 
 Every figure in the table is an estimate, because the power views of the SRAM
 macros are abstract. The BIST figure is also a zero-delay estimate without
-glitches. The table holds the figures of run 20, from its whole sign-off run
+glitches. The table holds the figures of run 22, from its whole sign-off run
 and its BIST power check on the final netlist. The BIST figure is 0.53 of the
 workload's power. The workload's
 clock-tree power fell from run 13's 53.50 mW to 25.61 mW with the planned
 tree of release 1.2, which has 1,582 clock cells where run 13's default tree
-had 2,389, most of them ``sg13g2_buf_16``. In run 20 the same tree also
-clocks the 166 spare flip-flops of release 1.3 and draws 27.17 mW, within
+had 2,389, most of them ``sg13g2_buf_16``. In run 22 the same tree also
+clocks the 166 spare flip-flops of release 1.3 and draws 27.60 mW, within
 release 1.3's limit of 32 mW.
 
 Memory BIST
@@ -393,7 +394,7 @@ core reset is released. ``clk`` must keep running, and so must ``ring_clk``
 if you watch the result pads or read BIST during the run. The macros are
 tested in groups, the band-buffer macros two at a time and then the other four
 together. With four band-buffer macros the run takes 30,810 ``clk`` cycles
-(291 us), as simulated on the final netlist of run 20 in
+(291 us), as simulated on the final netlist of run 22 in
 :doc:`bist_record`.
 
 ``bist_done`` rises at the end of the run, and ``bist_fail`` rises with it if
@@ -493,42 +494,42 @@ they are. The changed layout is signed off as the base is, with its own
 
 Release 1.4, the band-closed interrupt with revision 0x02
 (:doc:`interface`), is the first change of this kind. It is built on run
-19's layout by ``make signoff`` from ``eco/band_irq.tcl``, with 2 spare
-flip-flops and 18 spare gates from groups 24, 59 and 66. A chip of release
+22's layout by ``make signoff`` from ``eco/band_irq.tcl``, with 2 spare
+flip-flops and 18 spare gates from groups 24, 38 and 43. A chip of release
 1.3 reads revision 0x01.
 
 Open items
 ----------
 
-The chip is not signed off. Run 20 lays out the base with two decoder
-repairs, the 9.43 ns bound on the input FIFO's read pointer into ``in_clk``
-and a rebalanced clock tree, and builds the metal revision on it.
-``scripts/signoff_checks.sh`` passes all 16 of its checks on the base, the
-clock check at slow and fast included. The sign-off command ends SIGNOFF FAIL
-on the base on one pin: in ``shift`` at slow, the hold buffer ``hold31194``,
-which drives a scan link of about 980 um across the band-buffer column, sees
-332.1 fF against its 300 fF limit. The electrical ECO lists the pins over
-their limits in ``func``, where case analysis holds the scan path, so it did
-not see this one. Every other check passes in every mode and corner.
+The chip is not signed off. Run 22 is the base with two decoder repairs,
+the table-write repair, the 9.43 ns bound on the input FIFO's read pointer
+into ``in_clk`` and the rebalanced clock tree, laid out from synthesis in
+run 21 and continued from the routed ECO with a second electrical ECO pass
+on the first pass's routes and port-register delays only over 0.20 ns, and
+the metal revision built on it. Its whole sign-off run ends SIGNOFF OPEN on
+both revisions: every other check passes in every mode and corner, and
+``scripts/signoff_checks.sh`` passes all of its checks on both (16 on the
+base, 15 on the metal revision).
 
 Two rows of the sign-off stay open, and ``signoff/pending`` holds each with
 its figure and cause:
 
-- The testbench catches 23 of 30 mutants (76.7%), against 85%. The seven
-  survivors are those of release 1.2 and change nothing at the ports.
+- The testbench catches 24 of 30 mutants in run 22 (80.0%; the pending row
+  holds the earlier figure, 23 of 30), against 85%. The six survivors are among the
+  seven that the pending row describes and change nothing at the ports.
 - The routing-layer check counts the bond-pad pins of the 58 signal ports on
   TopMetal2 as wiring above Metal5, although the same check measures 0 um
   of signal wire on TopMetal1 and TopMetal2 (a fault of the check, listed as
   such).
 
-On the metal revision the sign-off command ends SIGNOFF FAIL on the same pin, with 26 checks passed, with the
-same two rows open and the goals' counts of added and removed cells as a
-third: the command counts only instances with a connected pin, so the
-revision tie cells whose outputs move count as two added and two removed,
-though every cell stays as in the base. ``signoff/pending`` lists it as a
-fault of the check. Its own checks pass all 15.
+On the metal revision the sign-off command ends SIGNOFF OPEN with 27
+checks passed, with the same two rows open and the goals'
+counts of added and removed cells as a third: the command counts only
+instances with a connected pin, so the revision tie cells whose outputs move
+count as two added and two removed, though every cell stays as in the base.
+``signoff/pending`` lists it as a fault of the check.
 
-The routed utilization is 51.16% in run 20 (2,572,873 um2 of cells and
+The routed utilization is 51.06% in run 22 (2,567,796 um2 of cells and
 macros in a 5,029,226 um2 core), within 51.0 to 53.0%, because the spare
 flip-flops and spare cells of release 1.3 add to the cell area. The ``bist`` mode's SDC view is the same
 file as ``func``'s, since BIST runs on the functional clocks and pins. This

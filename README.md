@@ -2,13 +2,13 @@
 
 The band rotation codec (BRC) decodes compressed portrait bands from a printer's host controller, turns each band by 90 degrees and encodes it again as a half-resolution base layer and a differential layer for the engine controller. It is one IHP SG13G2 chip: a 106 MHz core of about 44,000 logic cells, eight SRAM macros and 78 pads, built here from SystemVerilog RTL through placement, the clock tree and routing with this repository's own flow after OpenROAD-flow-scripts synthesis.
 
-![Run 20's final database: SRAM macros in blue with their names, each unit's flip-flop region in its own colour, other logic in grey, pads in dark grey (make picture)](doc/layout.png)
+![Run 22's final database: SRAM macros in blue with their names, each unit's flip-flop region in its own colour, other logic in grey, pads in dark grey (make picture)](doc/layout.png)
 
-The design is **not signed off**. Run 20 (runs/r20_clock_tree.rst) lays out run 19's repaired base again from the clock tree stage on, with a rebalanced tree, and builds its metal revision, revision 0x02, on it. The project's own checks now pass on the base, the clock check included (spread 0.449 ns at slow, no clock pin over 0.150 ns, no port-register delay buffer), where run 19's layout missed three clock targets. The sign-off command ends SIGNOFF FAIL on the base on one item that is not listed: in `shift` at slow, the hold buffer `hold31194`, an `sg13g2_dlygate4sd3_1` that drives a scan link about 980 um long across the band-buffer column, sees 332.1 fF against its 300 fF limit. The electrical ECO lists its misses in `func` alone, where the scan path is held by case analysis, so it never saw this pin. Every other check passes in every mode and corner (27 passed), and two rows stay open as listed in `signoff/pending`: mutants (23 of 30) and the routing layer check's tool row. On the metal revision the sign-off command ends SIGNOFF FAIL on the same pin, with 26 checks passed and three rows open as listed, mutants, routing's tool row and the goals' two tool rows on added and removed cells; its own checks pass all 15 (the same checks as the base's, with the comparison against the base fingerprint in place of its writing, and without the tree stage's spare count).
+The design is **not signed off**: the sign-off command ends SIGNOFF OPEN on both revisions of run 22's layout, with every miss listed in `signoff/pending`. Run 22 (runs/r22_electrical.rst) is the base with the repairs below, laid out from synthesis in run 21 and continued from the routed ECO with two flow mends, and its metal revision, revision 0x02, built on it. On the base 28 checks pass in every mode and corner, DRC, LVS, equivalence, electrical and timing among them (setup +0.249 ns at slow, hold +0.066 ns at fast), and two rows stay open: mutants, where the testbench catches 24 of 30 against 85%, and the routing layer check's tool row, which counts the 58 signal ports' own bond-pad pins on TopMetal2 as wiring above Metal5. On the metal revision 27 checks pass, and the goals' two tool rows on added and removed cells stay open as well. The project's own checks (`scripts/signoff_checks.sh`) pass on both, 16 of 16 on the base and 15 of 15 on the metal revision. Run 22's layout is what the flow at this commit builds, and `signoff/fingerprint/brc_chip_base.txt` is its fingerprint. Run 21 (runs/r21_table_write.rst) ended SIGNOFF FAIL on one net that the electrical ECO's own routes had lengthened to 336.5 fF against 300 fF, and the own clock check failed on three routed-ECO delay buffers on port registers; both causes are mended in the flow (below).
 
-## Repairs in run 21
+## Repairs in runs 21 and 22
 
-Run 21 (runs/r21_table_write.rst) lays the base out again from synthesis with the repairs below and builds the metal revision on it. Each mend has a test that failed on the design before it.
+Run 21 (runs/r21_table_write.rst) lays the base out again from synthesis with the repairs below and builds the metal revision on it; run 22 (runs/r22_electrical.rst) continues it from the routed ECO. Each mend has a test that failed on the design before it.
 
 | Fault | Mend | Test |
 |---|---|---|
@@ -18,33 +18,35 @@ Run 21 (runs/r21_table_write.rst) lays the base out again from synthesis with th
 | The input FIFO's Gray read pointer was bounded by 18.86 ns into `in_clk`, twice the 9.43 ns at which it can step | `constraints/brc_func.sdc` bounds every `clk` to `in_clk` path by 9.43 ns | `make check-crossings` (`scripts/check_crossings.tcl`, in CI) |
 | A TABLE_DATA write that the register file took in the cycle in which the differential encoder opened a band was dropped: TABLE_ADDR moved on, STATUS.write_refused stayed 0 and the table kept its old word | `rtl/brc_diff_encoder.sv` shows the table as busy also in each cycle in which a band can open, and writes the table in every cycle without a band open | `tests/unit/brc_table_write_tb.sv`, the register file and the differential encoder together, at 24 and 48 lines (`make unit`) |
 
-The flow has three changes since release 1.3's run 18, each made for a miss on a layout:
+The flow has five changes since release 1.3's run 18, each made for a miss on a layout:
 
 - Global placement is routability-driven as well as timing-driven, because the repaired netlist's global routes otherwise detoured round the differential encoder's SRAM and the repair on them stalled at -1.815 ns (run 19).
 - The tree stage puts each register that the tree builder left on a level above its leaf buffers behind a leaf buffer of its own, and a load group that it moves to another branch's net, through a buffer, is delayed to the target as a branch of its own; the electrical ECO gives each cluster of a slow clock net's loads a buffer of its own (run 20, for run 19's clock spread of 0.515 ns and three tree pins over 150 ps).
 - The electrical ECO lists the pins over their limits in `shift` as well as in `func`, because a scan link is held by case analysis in `func`: on run 20's layout a hold buffer driving a scan link about 980 um long read 332.1 fF against 300 fF in `shift` at slow, and sign-off failed on it.
+- The electrical ECO runs a second time on its own routes, because on run 21's layout the first pass's routes lengthened the net of `u_core.u_transposer.opening` from 0.185 to 0.328 pF at slow, and sign-off read 336.5 fF against 300 fF.
+- The routed ECO delays a `clk` port register only where it is over 0.20 ns before the clock's mean (it was 0.10 ns), because on run 21's layout it put three buffers on transmit port registers 0.084 to 0.105 ns early, against release 1.3's target of no such buffer.
 
 The metal change takes request data bit 6 through a spare `sg13g2_buf_4`, which also takes over that register's scan load, because the register's net already drives its limit of 8 loads.
 
-Run 20's base, its fingerprint and release 1.4's metal change on it rebuild from commit `d036292`, run 19's from `6b0dc36`, run 18's from `c18ff1a`. No ECO script or patch of those layouts is needed for run 21's.
+Run 21's base, its fingerprint and release 1.4's metal change on it rebuild from commit `a4198d3`, run 20's from `d036292`, run 19's from `6b0dc36`, run 18's from `c18ff1a`. No ECO script or patch of those layouts is needed for run 22's.
 
 ## Release 1.4
 
-Release 1.4 is a metal-only change of release 1.3's base that adds STATUS[6], band closed, with IRQ_ENABLE[6] and revision 0x02 (`doc/interface.rst`, Registers). `eco/rtl.patch`, `eco/tb.patch` and the gate-level change `eco/band_irq.tcl` hold it, and `make signoff` builds it on the rebuilt base after comparing that base with `signoff/fingerprint/brc_chip_base.txt`. Run 20 builds it on the repaired base.
+Release 1.4 is a metal-only change of release 1.3's base that adds STATUS[6], band closed, with IRQ_ENABLE[6] and revision 0x02 (`doc/interface.rst`, Registers). `eco/rtl.patch`, `eco/tb.patch` and the gate-level change `eco/band_irq.tcl` hold it, and `make signoff` builds it on the rebuilt base after comparing that base with `signoff/fingerprint/brc_chip_base.txt`. Run 22 builds it on the repaired base.
 
-![Run 20's metal change: the spares it takes and its new wires (make eco-picture)](doc/eco_spares.png)
+![Run 22's metal change: the spares it takes and its new wires (make eco-picture)](doc/eco_spares.png)
 
-| Figure | Release 1.4 target | Run 20 | Verdict |
+| Figure | Release 1.4 target | Run 22 | Verdict |
 |---|---|---|---|
 | cells added, moved, resized or removed; base layers | none; unchanged | none (metal_eco.tcl's cell comparison; the goals' added and removed counts are the listed tool rows); the frozen check passes 4 of 4 | met |
-| spare flip-flops and gates taken | listed by name, with the nets they join | 2 flip-flops and 18 gates from groups 24, 59 and 66, the same cells as on run 19's layout, listed in runs/r19_repairs.rst and runs/r20_clock_tree.rst | met |
-| worst setup, `func` and `bist`, slow | at least +0.10 ns | +0.196 ns (the new logic's paths +4.087 ns and over) | met |
-| hold, every mode and corner | met | +0.072 ns | met |
-| clock spread and latest register, slow | within 0.5 ns and 3.5 ns | latest 3.290 ns, spread 0.449 ns: the base's tree, which the change does not touch | met |
-| scan chains | four, within one flip-flop, with the used spare flip-flops on them | four chains of 1,969, 1,969, 1,969 and 1,968, both used spare flip-flops still on them; the shift simulation passes on the changed netlist and fails on a copy with one link cut | met |
+| spare flip-flops and gates taken | listed by name, with the nets they join | 2 flip-flops and 18 gates from groups 24, 38 and 43, the same cells as on run 21's layout, listed in runs/r21_table_write.rst and runs/r22_electrical.rst | met |
+| worst setup, `func` and `bist`, slow | at least +0.10 ns | +0.249 ns | met |
+| hold, every mode and corner | met | +0.067 ns (`shift`, fast), +0.077 ns in `func` and `bist` | met |
+| clock spread and latest register, slow | within 0.5 ns and 3.5 ns | latest 3.126 ns, spread 0.387 ns: the base's tree, which the change does not touch | met |
+| scan chains | four, within one flip-flop, with the used spare flip-flops on them | four chains of 1,969, 1,969, 1,969 and 1,968; the shift simulation passes on the changed netlist and fails on a copy with one link cut | met |
 | ID | 0x42524302 | 0x42524302 from the moved tie cells of bits 0 and 1 | met |
 
-The change needs two flip-flops and 18 gates. Request data bit 6 reaches its loads through a spare `sg13g2_buf_4` that also takes over that register's scan load, because the register's net already drives 8 loads on run 19's and run 20's layouts. STATUS[6] and IRQ_ENABLE[6] are cleared while the core is held in reset from the Q pin of `core_block`, which holds the register's complement because the register resets to 1.
+The change needs two flip-flops and 18 gates. Request data bit 6 reaches its loads through a spare `sg13g2_buf_4` that also takes over that register's scan load, because the register's net already drives 8 loads on run 19's to run 22's layouts. STATUS[6] and IRQ_ENABLE[6] are cleared while the core is held in reset from the Q pin of `core_block`, which holds the register's complement because the register resets to 1.
 
 ## Release 1.3
 
@@ -54,26 +56,26 @@ Release 1.3 makes the base ready for a metal-only change (`doc/floorplan.rst`, S
 - The spare flip-flops are sinks of the ungated `clk` tree and members of the four scan chains (1,969, 1,969, 1,968 and 1,968 flip-flops), with D low and reset inactive.
 - ID[7:0] comes from `rtl/brc_revision.sv`, one kept tie cell a bit and a spare of the other value beside it; equivalence and the RTL match pass on the final netlist with the spares and the tie cells.
 - No clock wire crosses an SRAM north to south, so after the tree builder each load that it left behind a macro, where the way round is over 250 um longer than the straight one, moves to a tree net of the same root that reaches it clear of the macros, keeping its levels (10 groups in run 18 and in run 20); a net of another region's branch takes it only through a buffer, which is delayed to the target as a branch of its own. The electrical ECO feeds a far register clock pin that still reads over 150 ps the same way, and the shift ECO's hold repair runs after it.
-- `scripts/eco_fit.tcl` counts release 1.4's change (2 flip-flops and 18 gates from groups 24, 59 and 66 on run 20's layout) against the groups within 400 um of the register file and passes with every group drawn from keeping a flip-flop and a gate; `scripts/check_spares.tcl` checks the groups, the spare flip-flops' clocks and chains and the revision cells; `scripts/fingerprint.sh` writes the base fingerprint and fails on a changed layout.
+- `scripts/eco_fit.tcl` counts release 1.4's change (2 flip-flops and 18 gates from groups 24, 38 and 43 on run 21's and run 22's layouts) against the groups within 400 um of the register file and passes with every group drawn from keeping a flip-flop and a gate; `scripts/check_spares.tcl` checks the groups, the spare flip-flops' clocks and chains and the revision cells; `scripts/fingerprint.sh` writes the base fingerprint and fails on a changed layout.
 
-![Run 20's spare groups and revision tie cells (make spares-picture)](doc/spares.png)
+![Run 22's spare groups and revision tie cells (make spares-picture)](doc/spares.png)
 
-Release 1.3's targets, on run 18's final layout, on run 19's, which lays the base out again with the repairs above, and on run 20's, which lays it out again from the tree stage:
+Release 1.3's targets, on run 18's final layout, on run 19's, which lays the base out again with the repairs above, on run 20's, which lays it out again from the tree stage, on run 21's, which lays it out from synthesis with the table-write repair, and on run 22's, which continues run 21's from the routed ECO:
 
-| Figure | Run 16 | Release 1.3 target | Run 18 | Run 19 | Run 20 | Run 20's verdict |
-|---|---|---|---|---|---|---|
-| spare groups with flip-flops | none | every group | 83 of 83 | 83 of 83 | 83 of 83 | met |
-| spare share of cell area; farthest point from a group | 1.95%; 199.8 um | 1.8 to 2.5%; at most 200 um | 2.28%; 199.9 um | 2.27%; 199.9 um | 2.27%; 199.9 um | met |
-| spare flip-flops on the ungated tree and on the chains | none | all | 166 of 166 | 166 of 166 | 166 of 166 | met |
-| revision bits from kept tie cells | none | ID[7:0] | ID[7:0], reading 0x01 | ID[7:0], reading 0x01 | ID[7:0], reading 0x01 | met |
-| latest `clk` register, slow | 3.042 ns | at most 3.5 ns | 3.140 ns | 3.245 ns | 3.290 ns | met |
-| spread over every `clk` register, slow, `func` and `shift` | 0.387 and 0.389 ns | at most 0.5 ns | 0.461 and 0.461 ns | 0.515 and 0.515 ns | 0.449 and 0.449 ns | met |
-| port registers from their clock's mean, slow | 0.030 ns, no ECO delay buffer | at most 0.3 ns, with none | 0.063 ns, with none | 0.050 ns, with one | 0.098 ns, with none | met |
-| clock network power, workload, typical | 25.61 mW | at most 32 mW | 26.41 mW | 26.95 mW | 27.17 mW | met |
-| worst setup, `func` and `bist`, slow | +0.224 ns | at least +0.10 ns | +0.333 ns | +0.218 ns | +0.196 ns | met |
-| hold, every mode and corner | +0.052 ns | met | +0.057 ns | +0.064 ns | +0.072 ns | met |
+| Figure | Run 16 | Release 1.3 target | Run 18 | Run 19 | Run 20 | Run 21 | Run 22 | Run 22's verdict |
+|---|---|---|---|---|---|---|---|---|
+| spare groups with flip-flops | none | every group | 83 of 83 | 83 of 83 | 83 of 83 | 83 of 83 | 83 of 83 | met |
+| spare share of cell area; farthest point from a group | 1.95%; 199.8 um | 1.8 to 2.5%; at most 200 um | 2.28%; 199.9 um | 2.27%; 199.9 um | 2.27%; 199.9 um | 2.28%; 199.9 um | 2.28%; 199.9 um | met |
+| spare flip-flops on the ungated tree and on the chains | none | all | 166 of 166 | 166 of 166 | 166 of 166 | 166 of 166 | 166 of 166 | met |
+| revision bits from kept tie cells | none | ID[7:0] | ID[7:0], reading 0x01 | ID[7:0], reading 0x01 | ID[7:0], reading 0x01 | ID[7:0], reading 0x01 | ID[7:0], reading 0x01 | met |
+| latest `clk` register, slow | 3.042 ns | at most 3.5 ns | 3.140 ns | 3.245 ns | 3.290 ns | 3.126 ns | 3.126 ns | met |
+| spread over every `clk` register, slow, `func` and `shift` | 0.387 and 0.389 ns | at most 0.5 ns | 0.461 and 0.461 ns | 0.515 and 0.515 ns | 0.449 and 0.449 ns | 0.387 and 0.387 ns | 0.387 and 0.387 ns | met |
+| port registers from their clock's mean, slow | 0.030 ns, no ECO delay buffer | at most 0.3 ns, with none | 0.063 ns, with none | 0.050 ns, with one | 0.098 ns, with none | 0.093 ns, with three | 0.105 ns, with none | met |
+| clock network power, workload, typical | 25.61 mW | at most 32 mW | 26.41 mW | 26.95 mW | 27.17 mW | 27.61 mW | 27.60 mW | met |
+| worst setup, `func` and `bist`, slow | +0.224 ns | at least +0.10 ns | +0.333 ns | +0.218 ns | +0.196 ns | +0.256 ns | +0.249 ns | met |
+| hold, every mode and corner | +0.052 ns | met | +0.057 ns | +0.064 ns | +0.072 ns | +0.066 ns | +0.066 ns | met |
 
-In run 19 the `column ungated` registers alone spread from 2.768 to 3.245 ns at slow, three pins of the ungated east tree read 0.155 to 0.167 ns of slew at slow against the own check's 0.150 ns (the sign-off command's clock check, at typical, passed), and the routed ECO delayed one port register of that tree with one `sg13g2_buf_2`. Run 20's tree changes (above) bring the spread to 0.449 ns, the worst tree pin to 0.143 ns and the port-register delay buffers to none; its latest registers (3.290 ns) are a leaf of the west gated tree that the tree stage feeds round the decoder's SRAM with a level more.
+In run 21 the routed ECO delayed every transmit port register more than 0.10 ns before the clock's mean, three clusters of them 0.084 to 0.105 ns early, with one buffer each; the flow now acts only over 0.20 ns, and run 22's routed ECO delayed none, its transmit port registers sitting at most 0.105 ns early. In run 19 the `column ungated` registers alone spread from 2.768 to 3.245 ns at slow, three pins of the ungated east tree read 0.155 to 0.167 ns of slew at slow against the own check's 0.150 ns (the sign-off command's clock check, at typical, passed), and the routed ECO delayed one port register of that tree with one `sg13g2_buf_2`. Run 20's tree changes (above) bring the spread to 0.449 ns, the worst tree pin to 0.143 ns and the port-register delay buffers to none; its latest registers (3.290 ns) are a leaf of the west gated tree that the tree stage feeds round the decoder's SRAM with a level more.
 
 In run 18 the spread was wider than run 16's because the electrical ECO split the trunk spoke to the column's north tap, which put one more buffer ahead of that whole region; the worst clock pin reads 0.148 ns against 0.150. Run 17 (runs/r17_release_1_3.rst), the first release run, stopped in detailed routing; three development builds after it fixed a hold miss behind the electrical ECO's clock splits, clock wires laid across SRAMs to loads behind them, an antenna ratio that no diode could mend and an SRAM output that the metal fill took over its limit.
 
@@ -87,7 +89,7 @@ Release 1.2 is commit `00794a8`, layout run 16 (runs/r16_release_1_2.rst). Its s
 - Nothing is reconnected after the tree is built, no buffer pitch is fixed, and no blanket pass buffers clock wires. The electrical ECO splits a clock net only where its loads read over 150 ps at slow on the routes.
 - `scripts/check_clocks.tcl` reports the tree at slow and fast, in `func` and `shift` (gated, ungated and per region, each SRAM port's interval, port registers, the slew at every pin of the tree) and judges the release targets; `make clock-picture` and `make clock-inventory` draw and count the tree.
 
-![Run 20's clock tree over the floorplan, release 1.2's planned tree with release 1.3's spare flip-flops: trunk, taps, gate clones, SRAM port gates and leaf buffers (make clock-picture)](doc/clock_tree.png)
+![Run 22's clock tree over the floorplan, release 1.2's planned tree with release 1.3's spare flip-flops: trunk, taps, gate clones, SRAM port gates and leaf buffers (make clock-picture)](doc/clock_tree.png)
 
 Release 1.2's targets, on run 16's final layout (runs/r16_release_1_2.rst):
 
@@ -128,37 +130,37 @@ The core and die outline is frozen with it, sized so that run 7's routed cell an
 
 ## Targets and results
 
-Every row is run 20's base (runs/r20_clock_tree.rst) unless it says otherwise; run 19's figure stands in brackets where it differs. Run 20 takes run 19's synthesis and placement, whose inputs it leaves unchanged, so the rows up to the cell count judge the same RTL and netlist again.
+Every row is run 22's base (runs/r22_electrical.rst), from its whole sign-off run unless it says otherwise; run 21's figure stands in brackets where it differs. Run 22 takes run 21's synthesis, placement and routing, whose inputs it leaves unchanged, so the rows up to the cell count judge the same RTL and netlist again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decoder throughput, dense halftone | at least 499.5 pixels per 1000 cycles | 499.9 | bench `test=workload`, run 20's sign-off run |
-| Typical-line copy | 64 pixels a cycle (80 cycles a 5,120-pixel line) | 80.0 cycles a line with the transposer idle and busy; every width held to max(N, 4), plus one where N >= 7 and N mod 4 = 3 | bench `test=copy`, run 20's sign-off run |
-| Bench runs | all pass, on RTL and netlists | 16 of 16 on RTL; gatesim passes (22 of 22) on the synthesized and final netlists | run 20's sign-off run |
-| Coverage | 90% of lines and branches | 97.6% of lines, 95.6% of branches | run 20's sign-off run, and CI |
-| Mutants | 85% of 30, 70% of 20 in control | all: 23 of 30 (76.7%), open; control 18 of 20 (90%) | run 20's sign-off run |
-| Cells | about 32,000 (ceiling 64,000) | 58,100 cells after synthesis, 44,260 of them counted by the size check, which passes | run 20's sign-off run |
-| Setup, slow, 1.08 V, 125 C, 5% OCV | met in func, shift and bist | +0.196 ns (func and bist; +0.218), over the +0.10 target; shift +12.613 ns | run 20's sign-off run |
-| Hold, every corner | met | +0.072 ns worst (func and bist, fast; +0.064) | run 20's sign-off run |
-| Clock-domain crossings | every crossing with a listed scheme and its structure | 12 of 12; the read pointer into `in_clk` is bounded by 9.43 ns and met with +8.553 ns at slow | run 20's sign-off run |
-| Clock-pin slew | 150 ps at typical (sign-off); 150 ps at every pin of the tree at slow and fast (own check) | the sign-off clocks check passes (27 of 27, worst 100 ps at typical); own check: none over, worst 0.143 ns at slow and 0.091 ns at fast (3 pins over at slow, worst 0.167 ns) | run 20's sign-off run, `scripts/check_clocks.tcl` |
-| Port registers near the clock mean | sign-off 0.5 ns; own check 2% of the period or 300 ps | the sign-off clocks check passes; own check, `clk`: within 0.098 ns at slow and 0.029 ns at fast, with no ECO delay buffer (0.050 and 0.019, with one) | run 20's sign-off run, `scripts/check_clocks.tcl` |
-| Clock insertion delay and skew, `clk` | release 1.2: latest at most 3.5 ns, spread at most 0.5 ns at slow | 2.841 to 3.290 ns, 0.449 ns over all registers at slow in func and shift (2.729 to 3.245, 0.515); 1.216 to 1.409 ns at fast | run 20, `scripts/check_clocks.tcl` |
-| Utilization, routed | 52% within one point | 51.16%, inside the band (51.14%) | run 20, `scripts/check_final.tcl` |
-| Spare cells | about 2%, every point within 200 um | 2.27%, 199.9 um, a spare flip-flop in every group | run 20, `scripts/check_spares.tcl` |
-| Decap | at least 60% of empty row sites | 76.6% (76.5%) | run 20, `scripts/check_decap.tcl` |
-| TopMetal2 wide-line spacing | 5 um where lines over 5 um run side by side for over 50 um | passes | run 20, `scripts/check_tm2_spacing.py` |
-| Signal routing layers | Metal2 to Metal5 | 0 signal shapes above Metal5 on 58,892 routed nets (the sign-off command's own count is the listed tool row) | run 20, `scripts/check_routing.tcl` |
-| IR drop | at most 1.6% per rail at the workload's power | VDD 0.39%, VSS 0.56% (6.78 mV) (0.39% and 0.57%), estimates on the SRAMs' abstract views | run 20's sign-off run |
-| Power, workload | reported | 80.25 mW at typical, of it clock 27.17, sequential 31.56, SRAM macros 11.17, pads 7.19, combinational 3.16 (estimates; 80.04) | run 20's sign-off run |
-| BIST power | below the workload's | 42.57 mW at typical while a band-buffer pair is under test, 0.53 of the workload's 80.25 mW (42.46 mW, 0.53) | `tests/gates` bist-power on run 20's final netlist |
-| Electrical | every pin within its limits | **fails on one pin** (27 of 28): `hold31194/X`, 332.1 fF against 300 fF in `shift` at slow; every other mode and corner passes (28 of 28) | run 20's sign-off run |
-| Antenna | clean | clean | run 20's sign-off run |
-| DRC | clean, no waiver | clean (3 of 3) | run 20's sign-off run |
-| LVS | clean | clean (27 of 27) | run 20's sign-off run |
-| Frozen pins, pin order and outline | release 1.0's | unchanged (3 of 3) | run 20's sign-off run |
-| Scan | four chains within one flip-flop, shift simulation on the final netlist | 4 chains of 1,969, 1,969, 1,969 and 1,968 with the 166 spare flip-flops on them; the shift simulation passes on run 20's final netlist, and fails on a copy with one link cut | `scripts/check_spares.tcl`, tests/gates |
-| Memory BIST | every macro, done and fail on pads, on the final netlist | passes on run 20's final netlist in 30,253 cycles; a stuck bit in the differential-state SRAM reports fail, mask bit 22 | doc/bist_record.rst |
+| Decoder throughput, dense halftone | at least 499.5 pixels per 1000 cycles | 499.9 | bench `test=workload` |
+| Typical-line copy | 64 pixels a cycle (80 cycles a 5,120-pixel line) | 80.0 cycles a line with the transposer idle and busy | bench `test=copy` |
+| Bench runs | all pass, on RTL and netlists | 16 of 16 on RTL; gatesim passes (22 of 22) on the synthesized and final netlists | sign-off run |
+| Coverage | 90% of lines and branches | 97.6% of lines, 95.6% of branches | sign-off run, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | all: 24 of 30 (80.0%), open; control 18 of 20 (90%) | sign-off run |
+| Cells | about 32,000 (ceiling 64,000) | 57,397 cells after synthesis, 43,767 of them counted by the size check, which passes | sign-off run |
+| Setup, slow, 1.08 V, 125 C, 5% OCV | met in func, shift and bist | +0.249 ns (func and bist; +0.256), over the +0.10 target; shift +12.801 ns | sign-off run |
+| Hold, every corner | met | +0.066 ns worst (shift, fast), +0.077 ns in func and bist | sign-off run |
+| Clock-domain crossings | every crossing with a listed scheme and its structure | 12 of 12; the read pointer into `in_clk` is bounded by 9.43 ns (`make check-crossings`) | sign-off run, CI |
+| Clock-pin slew | 150 ps at typical (sign-off); 150 ps at every pin of the tree at slow and fast (own check) | the sign-off clocks check passes (27 of 27, worst 103 ps at typical); own check: none over, worst 0.147 ns at slow and 0.089 ns at fast | sign-off run, `scripts/check_clocks.tcl` |
+| Port registers near the clock mean | sign-off 0.5 ns; own check 2% of the period or 300 ps, with no ECO delay buffer | the sign-off clocks check passes (0.100 ns at slow); own check, `clk`: within 0.105 ns at slow and 0.037 ns at fast, with no ECO delay buffer (three) | sign-off run, `scripts/check_clocks.tcl` |
+| Clock insertion delay and skew, `clk` | release 1.2: latest at most 3.5 ns, spread at most 0.5 ns at slow | 2.740 to 3.126 ns, 0.387 ns over all registers at slow in func and shift; 1.168 to 1.348 ns at fast | `scripts/check_clocks.tcl` |
+| Utilization, routed | 52% within one point | 51.06%, inside the band | `scripts/check_final.tcl` |
+| Spare cells | about 2%, every point within 200 um | 2.28%, 199.9 um, a spare flip-flop in every group | `scripts/check_spares.tcl` |
+| Decap | at least 60% of empty row sites | 76.2% | `scripts/check_decap.tcl` |
+| TopMetal2 wide-line spacing | 5 um where lines over 5 um run side by side for over 50 um | passes | `scripts/check_tm2_spacing.py` |
+| Signal routing layers | Metal2 to Metal5 | 0 signal shapes above Metal5 on 58,384 routed nets (the sign-off command's own count is the listed tool row) | `scripts/check_routing.tcl` |
+| IR drop | at most 1.6% per rail at the workload's power | VDD 0.50% (6.02 mV), VSS 0.54% (6.51 mV), estimates on the SRAMs' abstract views | sign-off run |
+| Power, workload | reported | 80.77 mW at typical, of it clock 27.60, sequential 31.55, SRAM macros 11.17, pads 7.19, combinational 3.25 (estimates; 80.78) | sign-off run |
+| BIST power | below the workload's | 42.46 mW at typical while a band-buffer pair is under test, 0.53 of the workload's 80.77 mW (42.47 mW, 0.53) | `tests/gates` bist-power on the final netlist |
+| Electrical | every pin within its limits | passes, 28 of 28 items, in every mode and corner (failed on one pin, `u_core.u_transposer.opening$_DFFE_PN0P_/Q`, 336.5 fF at slow against 300 fF) | sign-off run |
+| Antenna | clean | clean | sign-off run |
+| DRC | clean, no waiver | clean (3 of 3) | sign-off run |
+| LVS | clean | clean (27 of 27) | sign-off run |
+| Frozen pins, pin order and outline | release 1.0's | unchanged (3 of 3) | sign-off run |
+| Scan | four chains within one flip-flop, shift simulation on the final netlist | 4 chains of 1,969, 1,969, 1,969 and 1,968 with the 166 spare flip-flops on them; the shift simulation passes on the final netlist, and fails on a copy with one link cut | `scripts/check_spares.tcl`, tests/gates |
+| Memory BIST | every macro, done and fail on pads, on the final netlist | passes on the final netlist, a hold of 30,810 cycles | `tests/gates` bist-sim, doc/bist_record.rst |
 
 ## Using the repository
 
@@ -172,7 +174,7 @@ It installs what it needs, then runs `make ci`: the reference model's tests, the
 |---|---|
 | `make model-test` | reference model tests (pytest) |
 | `make cases` | writes `tests/cases/` from the model |
-| `make unit` | unit benches of every RTL unit, the decoder's at 24, 32 and 48 lines a band |
+| `make unit` | unit benches of every RTL unit, the decoder's at 24, 32 and 48 lines a band, and the register file with the differential encoder at 24 and 48 |
 | `make bench` | `signoff run signoff/brc_chip.toml --only lock,design,bench,mutants` |
 | `make xcheck` | four-state Icarus check of the control outputs after reset |
 | `make place` | synthesis, floorplan, macros, scan, power grid, the spare groups, placement and scan stitching |
@@ -181,7 +183,7 @@ It installs what it needs, then runs `make ci`: the reference model's tests, the
 | `make eco-proof` | proves the metal change's gates (`eco/band_irq.tcl`) against the patched register file's functions (`eco/band_irq_check.sh`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make coverage` | `signoff run --only coverage` |
-| `make final` | clock tree, repair, routing, decap, the routed timing ECO (two func passes), the electrical ECO with tie sharing, hold in shift, fill and the sealed GDS |
+| `make final` | clock tree, repair, routing, decap, the routed timing ECO (two func passes), the electrical ECO with tie sharing (two passes, the second on the first one's routes), hold in shift, fill and the sealed GDS |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, Liberty and SPEF at slow, typical and fast, SDC for func, shift and bist, the routed, power-aware and scan-inserted netlists |
 | `make pinout` | writes `doc/pinout.rst` from the final database |
 | `make check-pinout` | fails where `doc/pinout.rst` differs from the final database |
