@@ -106,20 +106,21 @@ The setup target took two routed attempts. Run 15, the first release run, read +
 
 ## Earlier releases
 
-- Run 18, commit `19b415b` (runs/r18_release_1_3.rst), was release 1.3's release run from a clean clone. Its layout met every release 1.3 target, and the sign-off command ended SIGNOFF FAIL on the crossing list alone (the FIFO read pointer's top bit renamed `rd_bin[4]` by synthesis), corrected after the run. Runs 19 and 20 replace its layout with the repaired base.
+- Run 18, commit `19b415b` (runs/r18_release_1_3.rst), was release 1.3's release run from a clean clone. Its layout met every release 1.3 target, and the sign-off command ended SIGNOFF FAIL on the crossing list alone (the FIFO read pointer's top bit renamed `rd_bin[4]` by synthesis), corrected after the run. Runs 19 to 22 replace its layout with the repaired base.
 - Run 15, commit `8024cd5` (runs/r15_release_1_2.rst), was release 1.2's first release run: the same tree, and setup +0.060 ns against the +0.10 ns target.
 - Release 1.1 is commit `9033c92`, layout run 13 (runs/r13_release_1_1.rst): the typical-line copy at 80 cycles a full-width line; SIGNOFF OPEN with mutants and the routing tool row open. The electrical ECO change after it is in runs/r14_electrical_sites.rst.
 - Release 1.0 is commit `359a11c`, layout run 11 (runs/r11_release_run.rst): SIGNOFF OPEN with the same two rows; its copy took 88 cycles a line.
 
 ## RTL freeze
 
-The RTL was frozen at commit `e3ea227`, the RTL of run 7. After freeze an RTL change needs a reason from a report, a review or a failing test. Five have been made since, all in `rtl/` and all covered by the unit benches, the bench and the four-state check:
+The RTL was frozen at commit `e3ea227`, the RTL of run 7. After freeze an RTL change needs a reason from a report, a review or a failing test. Six have been made since, all in `rtl/` and all covered by the unit benches, the bench and the four-state check:
 
 - Every BIST collar keeps its own registers beside its macro (`26d8b24`), because flat synthesis had merged them into one expect register whose fan-out across the die missed setup (run 8's ECO report, RSZ-0075).
 - A datapath clock gate closes while BIST holds the core in reset (`10fccdc`), because BIST drew 107.53 mW against the workload's 96.751 mW (run 7's BIST power report).
 - ID[7:0] comes from one kept tie cell a bit behind `rtl/brc_revision.sv` (`9c4f02f`), because synthesis had folded the revision byte into the register file's read logic, so a metal-only change could not give a revised part its own revision (the review of the ECO-ready base, rows F1 to F5 of `doc/design_review.rst`). ID still reads 0x42524301.
 - The decoder clears its unsettled-line flag when an image ends or a header starts the next (`1f4779c`), because an image ended by an input-port reset with its last line decided but not settled left the flag set, and the next image that ended before its coder ran closed a band of 63 lines (the decoder unit bench's `unsettled_reset` run).
 - The decoder forgets the previous image's last band-buffer write at a header (`dc1f792`), because a copy could take that write as proof that its source word was written and read a word still in the write queue (the decoder unit bench at 48 lines). At chip level the band buffer takes every write at once, so the bench on the whole chip did not show it.
+- The differential encoder shows the table as busy in each cycle in which a band can open, and writes an offered table word in every cycle without a band open (`23685d4`), because a TABLE_DATA write that the register file took in the cycle of the opening was dropped with TABLE_ADDR moved on and STATUS.write_refused 0 (`tests/unit/brc_table_write_tb.sv`).
 
 The core and die outline is frozen with it, sized so that run 7's routed cell and macro area (2,614,704 um2) fills 52% of the core:
 
